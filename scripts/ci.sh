@@ -68,11 +68,11 @@ collect() {
   grep -E '^(PASS|FAIL|ERROR|OPEN|N/A) |^SIGNOFF|^figures:' "$log" | sed 's/^/    /' || true
 }
 
-# Check sources, bench and mutants of both levels while the partition is placed
+# Check sources, bench, mutants and coverage of both levels while the partition is placed
 rm -f "$out"/*.rc
-start_step function_fls_part signoff run signoff/fls_part.toml --only lock,design,bench,mutants \
+start_step function_fls_part signoff run signoff/fls_part.toml --only lock,design,bench,mutants,coverage \
   -j 3 --out "$out/signoff_fls_part"
-start_step function_fls signoff run signoff/fls.toml --only lock,design,bench,mutants \
+start_step function_fls signoff run signoff/fls.toml --only lock,design,bench,mutants,coverage \
   -j 3 --out "$out/signoff_fls"
 
 # Take the partition through global placement with the flow's own checks as errors
