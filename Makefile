@@ -55,6 +55,10 @@ MACRO_LEFS := $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
 # Views of hardened blocks, which a level's settings name
 BLOCK_LEFS ?=
 BLOCK_LIBS ?=
+FAST_BLOCK_LIBS ?=
+BLOCK_GDS ?=
+BLOCK_CLOCK ?=
+BLOCK_CHAINS ?=
 
 # Registers that synthesis must keep although they only load their own value
 SYNTH_KEEP_REGISTERS ?=
@@ -65,15 +69,17 @@ DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 export LEVEL NUM_CORES PLATFORM_DIR TECH_LEF SITE BUILD DESIGN_TOP DESIGN_FILES DESIGN_INCLUDES
 export PRIMARY_TAG
 export STDCELL_LIBS STDCELL_LEFS MACRO_LIBS MACRO_LEFS BLOCK_LEFS BLOCK_LIBS DONT_USE_CELLS
+export FAST_BLOCK_LIBS BLOCK_GDS BLOCK_CLOCK
 SYNTH_PARAMS ?=
 export SYNTH_PARAMS MACROS SYNTH_BLACKBOXES SYNTH_KEEP_REGISTERS CLOCK_PERIOD_PS SDC_FILE
 export DIE_WIDTH DIE_HEIGHT CORE_MARGIN MACRO_HALO TAP_CELL TAP_DISTANCE PLACE_DENSITY
 export FAST_STDCELL_LIBS MAX_ROUTING_LAYER
+export SCAN_EXCLUDE SCAN_FIRST_CHAIN SCAN_CHAIN_GROUPS
 
 OPENROAD := openroad -exit -no_init -threads $(NUM_CORES)
 timed = /usr/bin/time -f "$(1) %e s" -a -o $(BUILD)/reports/runtime.txt
 
-.PHONY: all synth floorplan pdn place scan cts route final abstract bumps ci ci-flow clean FORCE
+.PHONY: all synth floorplan pdn place scan cts route final abstract handoff bumps ci ci-flow clean FORCE
 all: place
 
 synth: $(BUILD)/1_synth.v
@@ -95,8 +101,10 @@ ci-flow:
 # reaches them.
 FLOW_EXPORTS := LEVEL PLATFORM_DIR TECH_LEF SITE BUILD DESIGN_TOP DESIGN_FILES DESIGN_INCLUDES \
   PRIMARY_TAG STDCELL_LIBS STDCELL_LEFS MACRO_LIBS MACRO_LEFS BLOCK_LEFS BLOCK_LIBS DONT_USE_CELLS \
+  FAST_BLOCK_LIBS BLOCK_GDS BLOCK_CLOCK \
   SYNTH_PARAMS MACROS SYNTH_BLACKBOXES SYNTH_KEEP_REGISTERS CLOCK_PERIOD_PS SDC_FILE DIE_WIDTH \
-  DIE_HEIGHT CORE_MARGIN MACRO_HALO TAP_CELL TAP_DISTANCE PLACE_DENSITY VT_FLAVOURS
+  DIE_HEIGHT CORE_MARGIN MACRO_HALO TAP_CELL TAP_DISTANCE PLACE_DENSITY VT_FLAVOURS \
+  SCAN_EXCLUDE SCAN_FIRST_CHAIN SCAN_CHAIN_GROUPS
 ci:
 	env $(addprefix -u ,$(FLOW_EXPORTS)) NUM_CORES=$(NUM_CORES) bash scripts/ci.sh
 
@@ -129,20 +137,20 @@ PLACE_INPUTS = $(BUILD)/3_pdn.odb $(SDC_INPUTS) $(KIT_LIBS) $(BLOCK_LIBS) $(PLAT
   flow/load.tcl flow/checks.tcl flow/timing.tcl flow/place.tcl flow/$(LEVEL)/settings.mk
 PLACE_VARS = VT_FLAVOURS MACROS PLACE_DENSITY
 
-SCAN_INPUTS = $(BUILD)/4_place.odb $(SDC_INPUTS) $(KIT_LIBS) $(PLATFORM_DIR)/setRC.tcl flow/load.tcl \
+SCAN_INPUTS = $(BUILD)/4_place.odb $(SDC_INPUTS) $(KIT_LIBS) $(PLATFORM_DIR)/setRC.tcl flow/load.tcl flow/clock.tcl \
   flow/checks.tcl flow/timing.tcl flow/scan.tcl
-SCAN_VARS = VT_FLAVOURS MACROS DONT_USE_CELLS
+SCAN_VARS = VT_FLAVOURS MACROS DONT_USE_CELLS SCAN_EXCLUDE SCAN_FIRST_CHAIN SCAN_CHAIN_GROUPS
 # The tree, routing and final stages load the fast corner too, so that repair sees its hold.
-REPAIR_INPUTS = $(SDC_INPUTS) $(KIT_LIBS) $(FAST_STDCELL_LIBS) $(PLATFORM_DIR)/setRC.tcl \
-  flow/corners.tcl flow/checks.tcl flow/timing.tcl
-CTS_INPUTS = $(BUILD)/5_scan.odb $(REPAIR_INPUTS) flow/cts.tcl
+REPAIR_INPUTS = $(SDC_INPUTS) $(KIT_LIBS) $(FAST_STDCELL_LIBS) $(BLOCK_LIBS) $(FAST_BLOCK_LIBS) \
+  $(PLATFORM_DIR)/setRC.tcl flow/corners.tcl flow/checks.tcl flow/timing.tcl
+CTS_INPUTS = $(BUILD)/5_scan.odb $(REPAIR_INPUTS) $(BLOCK_CLOCK) flow/clock.tcl flow/cts.tcl
 CTS_VARS = VT_FLAVOURS MACROS DONT_USE_CELLS
 ROUTE_INPUTS = $(BUILD)/6_cts.odb $(REPAIR_INPUTS) $(PLATFORM_DIR)/rcx_patterns.rules flow/route.tcl \
   flow/$(LEVEL)/settings.mk
 ROUTE_VARS = VT_FLAVOURS MACROS DONT_USE_CELLS MAX_ROUTING_LAYER
 STDCELL_GDS := $(foreach vt,$(VT_FLAVOURS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call vt_tag,$(vt))_220121a.gds)
 FINAL_INPUTS = $(BUILD)/7_route.odb $(REPAIR_INPUTS) $(TECH_LEF) $(STDCELL_LEFS) $(MACRO_LEFS) \
-  $(BLOCK_LEFS) $(STDCELL_GDS) $(PLATFORM_DIR)/KLayout/asap7.lyt $(PLATFORM_DIR)/rcx_patterns.rules \
+  $(BLOCK_LEFS) $(BLOCK_GDS) $(STDCELL_GDS) $(PLATFORM_DIR)/KLayout/asap7.lyt $(PLATFORM_DIR)/rcx_patterns.rules \
   flow/final.tcl flow/stream.py
 FINAL_VARS = VT_FLAVOURS MACROS TAP_CELL
 
@@ -164,19 +172,22 @@ $(STAMPS)/final: $(FINAL_INPUTS) FORCE
 	$(call write_stamp,$(FINAL_INPUTS),$(FINAL_VARS))
 
 # Abstract views
-# They come from the placed block for now, so the top can start before the block is routed.
+# They come from the routed block. ABSTRACT_SOURCE=4_place gives early views of the placed block,
+# with an ideal clock inside, so that work on the top can start before the block is routed.
 # Each corner's timing view is written in a session of its own with only that corner's Liberty,
 # because with several corners loaded every view takes the slow corner's clock-to-output.
-ABSTRACT_SOURCE ?= 4_place
-ABSTRACT_INPUTS = $(BUILD)/$(ABSTRACT_SOURCE).odb $(SDC_INPUTS) $(PLATFORM_DIR)/setRC.tcl \
-  flow/checks.tcl flow/abstract.tcl
+ABSTRACT_SOURCE ?= final
+ABSTRACT_INPUTS = $(BUILD)/$(ABSTRACT_SOURCE).odb $(if $(filter final,$(ABSTRACT_SOURCE)),$(BUILD)/final.spef) \
+  $(SDC_INPUTS) $(PLATFORM_DIR)/setRC.tcl flow/checks.tcl flow/abstract.tcl
 ABSTRACT_VARS = VT_FLAVOURS MACROS ABSTRACT_SOURCE
 CORNER_SS := slow
 CORNER_TT := typ
 CORNER_FF := fast
 $(foreach corner,SS TT FF,$(eval \
-  $$(STAMPS)/abstract_$(CORNER_$(corner)): $$(ABSTRACT_INPUTS) $(call corner_libs,$(corner)) $$(MACRO_LIBS) FORCE ; \
-	$$(call write_stamp,$$(ABSTRACT_INPUTS) $(call corner_libs,$(corner)) $$(MACRO_LIBS),$$(ABSTRACT_VARS))))
+  $$(STAMPS)/abstract_$(CORNER_$(corner)): $$(ABSTRACT_INPUTS) $(call corner_libs,$(corner)) $$(MACRO_LIBS) \
+    $(subst _slow.lib,_$(CORNER_$(corner)).lib,$(BLOCK_LIBS)) FORCE ; \
+	$$(call write_stamp,$$(ABSTRACT_INPUTS) $(call corner_libs,$(corner)) $$(MACRO_LIBS) \
+	  $(subst _slow.lib,_$(CORNER_$(corner)).lib,$(BLOCK_LIBS)),$$(ABSTRACT_VARS))))
 
 # Stages
 $(BUILD)/1_synth.v: $(STAMPS)/synth
@@ -211,7 +222,8 @@ $(BUILD)/final.odb: $(STAMPS)/final
 $(BUILD)/final.gds $(BUILD)/final.v $(BUILD)/final.def: $(BUILD)/final.odb
 
 $(foreach corner,SS TT FF,$(eval \
-  $$(BUILD)/$$(DESIGN_TOP)_$(CORNER_$(corner)).lib: export CORNER_LIBS = $(call corner_libs,$(corner))))
+  $$(BUILD)/$$(DESIGN_TOP)_$(CORNER_$(corner)).lib: export CORNER_LIBS = $(call corner_libs,$(corner)) \
+    $(subst _slow.lib,_$(CORNER_$(corner)).lib,$(BLOCK_LIBS))))
 $(BUILD)/$(DESIGN_TOP)_%.lib: export ABSTRACT_SOURCE := $(ABSTRACT_SOURCE)
 $(BUILD)/$(DESIGN_TOP)_%.lib: $(STAMPS)/abstract_%
 	$(call timed,abstract_$*) env CORNER=$* $(OPENROAD) -log $(BUILD)/logs/5_abstract_$*.log \
@@ -219,6 +231,32 @@ $(BUILD)/$(DESIGN_TOP)_%.lib: $(STAMPS)/abstract_%
 
 # The layout view comes with the slow timing view.
 $(BUILD)/$(DESIGN_TOP).lef: $(BUILD)/$(DESIGN_TOP)_slow.lib
+
+# Hand-off views
+# The layout, netlist and parasitics are copies of the final stage's, the timing and layout views
+# those of the abstract, and each mode's constraints are written from the final layout.
+MODES := func capture shift
+HANDOFF := $(BUILD)/handoff
+HANDOFF_FILES := $(addprefix $(HANDOFF)/$(DESIGN_TOP),.gds .v .spef .lef _slow.lib _typ.lib _fast.lib \
+  $(foreach mode,$(MODES),_$(mode).sdc) _scan_chains.txt)
+handoff: $(HANDOFF_FILES)
+$(HANDOFF)/$(DESIGN_TOP).gds: $(BUILD)/final.gds
+$(HANDOFF)/$(DESIGN_TOP).v: $(BUILD)/final.v
+$(HANDOFF)/$(DESIGN_TOP).spef: $(BUILD)/final.spef
+$(HANDOFF)/$(DESIGN_TOP).lef: $(BUILD)/$(DESIGN_TOP).lef
+$(foreach corner,slow typ fast,$(eval $$(HANDOFF)/$$(DESIGN_TOP)_$(corner).lib: $$(BUILD)/$$(DESIGN_TOP)_$(corner).lib))
+$(addprefix $(HANDOFF)/$(DESIGN_TOP),.gds .v .spef .lef _slow.lib _typ.lib _fast.lib):
+	@mkdir -p $(HANDOFF)
+	cp $< $@
+$(BUILD)/final.spef: $(BUILD)/final.odb
+$(HANDOFF)/$(DESIGN_TOP)_%.sdc: $(BUILD)/final.odb $(BUILD)/final.spef sdc/$(DESIGN_TOP)_%.sdc \
+  $(wildcard sdc/$(DESIGN_TOP).sdc) flow/handoff_sdc.tcl
+	@mkdir -p $(HANDOFF)
+	env MODE=$* MODE_SDC=sdc/$(DESIGN_TOP)_$*.sdc $(OPENROAD) -log $(BUILD)/logs/9_handoff_$*.log \
+	  flow/handoff_sdc.tcl
+$(HANDOFF)/$(DESIGN_TOP)_scan_chains.txt: $(BUILD)/scan_chains.txt $(BLOCK_CHAINS) scripts/scan_description.py
+	@mkdir -p $(HANDOFF)
+	python3 scripts/scan_description.py $@ $(BUILD)/scan_chains.txt $(BLOCK_CHAINS)
 
 # Bump sources for sign-off
 # The power grid step writes them beside its database. Sign-off includes the copy in signoff/, which

@@ -7,16 +7,12 @@ set platform $::env(PLATFORM_DIR)
 
 # Read timing views of both corners
 # The macros have a typical view only, which both corners take under the constraints' derate.
-# Hardened blocks have no fast view here yet, so a level with blocks cannot use this file.
-if {[string trim $::env(BLOCK_LIBS)] ne ""} {
-  utl::error FLW 2 "no fast views of the hardened blocks"
-}
 suppress_message STA 1212
 define_corners slow fast
-foreach lib [concat $::env(STDCELL_LIBS) $::env(MACRO_LIBS)] {
+foreach lib [concat $::env(STDCELL_LIBS) $::env(MACRO_LIBS) $::env(BLOCK_LIBS)] {
   read_liberty -corner slow $lib
 }
-foreach lib [concat $::env(FAST_STDCELL_LIBS) $::env(MACRO_LIBS)] {
+foreach lib [concat $::env(FAST_STDCELL_LIBS) $::env(MACRO_LIBS) $::env(FAST_BLOCK_LIBS)] {
   read_liberty -corner fast $lib
 }
 
@@ -64,4 +60,24 @@ proc report_paths {name} {
     report_checks -corner $corner -path_delay min -group_path_count 5 -fields {fanout cap slew} \
       -digits 1 >> $rpt
   }
+}
+
+# Write the slow corner's clock arrival at the flops
+# Macro clock pins are left out. The top balances its own flops against the mean.
+proc write_arrivals {file} {
+  set arrivals {}
+  foreach pin [all_registers -clock_pins -edge_triggered] {
+    if {![[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+      lappend arrivals [get_property $pin arrival_max_rise]
+    }
+  }
+  set arrivals [lsort -real $arrivals]
+  set sum 0.0
+  foreach arrival $arrivals {
+    set sum [expr {$sum + $arrival}]
+  }
+  puts $file "arrival_min_ps [format %.1f [lindex $arrivals 0]]"
+  puts $file "arrival_max_ps [format %.1f [lindex $arrivals end]]"
+  puts $file "arrival_mean_ps [format %.1f [expr {$sum / [llength $arrivals]}]]"
+  puts $file "arrival_spread_ps [format %.1f [expr {[lindex $arrivals end] - [lindex $arrivals 0]}]]"
 }

@@ -1,6 +1,7 @@
 # Clock tree
 
 source [file dirname [info script]]/corners.tcl
+source [file dirname [info script]]/clock.tcl
 
 # Read scan placement and constraints
 read_db $build/5_scan.odb
@@ -13,17 +14,23 @@ set block [ord::get_db_block]
 # The tree builder gives macros a tree of their own, which clocks them well before the flops.
 # Each gets a leaf of the register tree once it is built.
 set macro_pins {}
+set block_pins {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
   }
   foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "is_clock==1"] {
     set iterm [$inst findITerm [get_property $pin lib_pin_name]]
-    lappend macro_pins $iterm [$iterm getNet]
+    if {[[$inst getMaster] getName] in $::env(MACROS)} {
+      lappend macro_pins $iterm [$iterm getNet]
+    } else {
+      lappend block_pins $iterm [$iterm getNet]
+    }
     $iterm disconnect
   }
 }
-puts "cts: [expr {[llength $macro_pins] / 2}] macro clock pins set aside"
+puts "cts: [expr {[llength $macro_pins] / 2}] macro and [expr {[llength $block_pins] / 2}] block\
+  clock pins set aside"
 
 # Build the tree
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_$::env(PRIMARY_TAG) \
@@ -39,37 +46,168 @@ foreach pin [all_registers -clock_pins -edge_triggered] {
   }
 }
 
-# Give each macro clock pin a leaf buffer
-# The buffer hangs on the branch that feeds the nearest register leaf, so the macro is clocked
-# with the flops. Hung on that leaf itself, six banks loaded one buffer and were clocked 235 ps after the flops.
-set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_$::env(PRIMARY_TAG)]
+# Hang each macro clock pin on a register leaf
+# A buffer of its own clocked a bank about 90 ps after the flops, which cost thousands of hold
+# buffers on its inputs. Each macro takes the nearest leaf of its own clock root that no other
+# macro has taken.
+set leaf_roots [dict create]
+foreach net $leaves {
+  dict set leaf_roots $net [clock_root $net]
+}
+set taken {}
 set index 0
 foreach {iterm clock_net} $macro_pins {
   lassign [$iterm getAvgXY] found x y
+  set root [clock_root $clock_net]
   set nearest ""
   set nearest_distance 0
   foreach net $leaves {
+    if {[lsearch -exact $taken $net] >= 0 || [dict get $leaf_roots $net] ne $root} {
+      continue
+    }
     set driver [[$net getFirstOutput] getInst]
     lassign [$driver getLocation] driver_x driver_y
     set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
     if {$nearest eq "" || $distance < $nearest_distance} {
-      set nearest $driver
+      set nearest $net
       set nearest_distance $distance
     }
   }
-  set buffer [odb::dbInst_create $block $master clkbuf_macro_$index]
-  set net [odb::dbNet_create $block clknet_macro_$index]
-  $net setSigType CLOCK
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
-  [$buffer findITerm Y] connect $net
-  $iterm connect $net
-  puts "cts: [[$iterm getInst] getName] clocked by [$buffer getName] beside [$nearest getName]"
+  if {$nearest eq ""} {
+    fail "no free register leaf of $root for [[$iterm getInst] getName]"
+  }
+  lappend taken $nearest
+  $iterm connect $nearest
+  puts "cts: [[$iterm getInst] getName] on leaf [$nearest getName],\
+    [format %.1f [expr {$nearest_distance / 1000.0}]] um from its driver"
   incr index
 }
-if {$index > 0} {
-  global_connect
+
+# Return the mean slow arrival at pins, in ps
+proc mean_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$sum / max(1, [llength $pins])}]
+}
+
+# Put a buffer between a net and the given loads, at a place in dbu
+proc insert_stage {net loads name x y} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_$::env(PRIMARY_TAG)]
+  set buffer [odb::dbInst_create $block $master $name]
+  set output [odb::dbNet_create $block ${name}_net]
+  $output setSigType CLOCK
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  foreach load $loads {
+    $load disconnect
+    $load connect $output
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  return $output
+}
+
+# Clock each hardened block ahead of the top's flops
+# A block's flops lie its own insertion delay behind its clock pin. Each block pin gets a buffer
+# from the root of its slot, and the top's flops of that slot are delayed by a string of buffers
+# at each of the slot's tree roots until their mean arrival matches the block's flops. The tree
+# builder may clone a root mux, so a slot can have more than one tree root.
+if {[llength $block_pins] > 0} {
+  set file [open $::env(BLOCK_CLOCK)]
+  if {![regexp -line {^arrival_mean_ps (\S+)} [read $file] -> inside]} {
+    fail "no arrival_mean_ps in $::env(BLOCK_CLOCK)"
+  }
+  close $file
+  puts "cts: block flops lie [format %.1f $inside] ps behind their clock pin"
+
+  # Find the tree roots and flops of each slot
+  set slot_roots [dict create]
+  set slot_sinks [dict create]
+  foreach pin [all_registers -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[[[$iterm getInst] getMaster] isBlock] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set net [$iterm getNet]
+    while {1} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || ![regexp {^(BUF|INV)} [[[$driver getInst] getMaster] getName]]} {
+        break
+      }
+      set net [[[$driver getInst] findITerm A] getNet]
+    }
+    set group [clock_root $net]
+    if {![dict exists $slot_roots $group] || [lsearch -exact [dict get $slot_roots $group] $net] < 0} {
+      dict lappend slot_roots $group $net
+    }
+    dict lappend slot_sinks $group $pin
+  }
+
+  # Clock the blocks
+  set ::clock_tree_built 1
+  source [file dirname [info script]]/timing.tcl
+  unset_case_analysis [get_ports scan_en]
+  set_propagated_clock [all_clocks]
+  set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_$::env(PRIMARY_TAG)]
+  set block_index 0
+  foreach {iterm root} $block_pins {
+    set name [$iterm getInst]
+    set name [$name getName]
+    set group [clock_root $root]
+    if {![dict exists $slot_roots $group]} {
+      fail "no top flops share the clock root $group of $name"
+    }
+    set roots [dict get $slot_roots $group]
+    set sinks [dict get $slot_sinks $group]
+    set root_loads [dict create]
+    foreach net $roots {
+      set loads {}
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal]} {
+          lappend loads $load
+        }
+      }
+      dict set root_loads $net $loads
+    }
+    lassign [$iterm getAvgXY] found x y
+    set buffer [odb::dbInst_create $block $master clkbuf_block_$block_index]
+    set net [odb::dbNet_create $block clknet_block_$block_index]
+    $net setSigType CLOCK
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $root
+    [$buffer findITerm Y] connect $net
+    $iterm connect $net
+    estimate_parasitics -placement
+    set pin_arrival [get_property [iterm_pin $iterm] arrival_max_rise]
+    set target [expr {$pin_arrival + $inside}]
+    set arrival [mean_arrival $sinks]
+    puts "cts: $name clock pin at [format %.1f $pin_arrival] ps, its flops near\
+      [format %.1f $target] ps, [llength $sinks] top flops of $group on [llength $roots] roots at\
+      [format %.1f $arrival] ps"
+
+    # Delay the top's flops of this slot
+    set stage 0
+    while {$arrival < $target - 8.0} {
+      if {$stage == 24} {
+        fail "$name: 24 delay stages leave the top's flops at [format %.1f $arrival] ps"
+      }
+      foreach net $roots {
+        lassign [[[$net getFirstOutput] getInst] getLocation] root_x root_y
+        set loads [dict get $root_loads $net]
+        set top_net [[lindex $loads 0] getNet]
+        insert_stage $top_net $loads clkdelay_${block_index}_[lsearch $roots $net]_$stage $root_x $root_y
+      }
+      incr stage
+      estimate_parasitics -placement
+      set arrival [mean_arrival $sinks]
+    }
+    puts "cts: $stage delay stages put the top's flops of $group at [format %.1f $arrival] ps"
+    incr block_index
+  }
   detailed_placement
 }
 
@@ -89,7 +227,7 @@ foreach corner {slow fast} {
 
 # Repair setup and hold at both corners
 # The hold margin covers the change from estimated to routed wires, which took up to 12 ps.
-repair_timing -setup -hold -hold_margin 20
+repair_timing -setup -hold -hold_margin 12
 
 # Legalize
 detailed_placement
@@ -110,14 +248,6 @@ foreach corner {slow fast} {
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/cts_limits.rpt
 
 # Measure the tree at flop clock pins
-# Arrivals are the late ones at the slow corner, with the derate.
-set arrivals {}
-foreach pin [all_registers -clock_pins -edge_triggered] {
-  if {![[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
-    lappend arrivals [get_property $pin arrival_max_rise]
-  }
-}
-set arrivals [lsort -real $arrivals]
 set buffers 0
 foreach inst [$block getInsts] {
   if {[string match clkbuf* [$inst getName]]} {
@@ -127,9 +257,7 @@ foreach inst [$block getInsts] {
 set file [open $reports/cts_stat.txt w]
 puts $file "clock_buffers $buffers"
 write_hold_buffers $file
-puts $file "arrival_min_ps [format %.1f [lindex $arrivals 0]]"
-puts $file "arrival_max_ps [format %.1f [lindex $arrivals end]]"
-puts $file "arrival_spread_ps [format %.1f [expr {[lindex $arrivals end] - [lindex $arrivals 0]}]]"
+write_arrivals $file
 write_slacks $file
 close $file
 puts "cts: [exec cat $reports/cts_stat.txt]"

@@ -34,6 +34,7 @@ set gds_files {}
 foreach lef $::env(STDCELL_LEFS) {
   lappend gds_files [regsub {/lef/(.*)_1x_(.*)\.lef$} $lef {/gds/\1_\2.gds}]
 }
+lappend gds_files {*}$::env(BLOCK_GDS)
 exec klayout -zz -rd tech_file=$platform/KLayout/asap7.lyt -rd def_file=$build/final.def \
   -rd lef_files=[join [concat $::env(TECH_LEF) $::env(STDCELL_LEFS) $::env(MACRO_LEFS) \
   $::env(BLOCK_LEFS)] " "] -rd gds_files=[join $gds_files " "] -rd black_boxes=$::env(MACROS) \
@@ -56,6 +57,7 @@ foreach corner {slow fast} {
 set file [open $reports/final_stat.txt w]
 write_slacks $file
 write_hold_buffers $file
+write_arrivals $file
 puts $file "gds [file size $build/final.gds] bytes"
 close $file
 puts "final: [exec cat $reports/final_stat.txt]"

@@ -42,8 +42,13 @@ foreach corner {slow fast} {
     hold [format %.1f [sta::worst_slack -corner $corner -min]] ps before repair"
 }
 
+# Repair slew and load on routed wires
+# The scan output buffers sit at their ports, far from the chains' last flops, and only the routed
+# wires show their input slew.
+repair_design
+
 # Repair setup and hold on routed wires at both corners
-repair_timing -setup -hold -hold_margin 20
+repair_timing -setup -hold -hold_margin 12
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -1,6 +1,7 @@
 # Scan insertion
 
 source [file dirname [info script]]/load.tcl
+source [file dirname [info script]]/clock.tcl
 
 # Read placement and constraints
 # Scan enable is left free here, so that timing sees the shift paths next to the functional ones.
@@ -64,11 +65,23 @@ proc centre {insts} {
 
 # Swap flops for scan flops
 # Every drive strength and flavour of DFFHQN has an SDFH twin with the same QN and D pins.
+# Flops of the clock controller stay plain, because they build the slot clocks themselves.
+set excluded [dict create]
+foreach inst [$block getInsts] {
+  foreach pattern $::env(SCAN_EXCLUDE) {
+    if {[string match $pattern [$inst getName]]} {
+      dict set excluded [$inst getName] 1
+    }
+  }
+}
 set flops {}
 set swapped [dict create]
 foreach inst [$block getInsts] {
   set name [[$inst getMaster] getName]
   if {![regexp {^DFFHQNx([0-9]+)_ASAP7_75t_([A-Z]+)$} $name -> drive flavour]} {
+    continue
+  }
+  if {[dict exists $excluded [$inst getName]]} {
     continue
   }
   set master [$db findMaster SDFHx${drive}_ASAP7_75t_$flavour]
@@ -82,61 +95,193 @@ dict for {swap count} $swapped {
   puts "scan: $count $swap"
 }
 foreach inst [$block getInsts] {
-  if {[string match DFF* [[$inst getMaster] getName]]} {
+  if {[string match DFF* [[$inst getMaster] getName]] && ![dict exists $excluded [$inst getName]]} {
     fail "flop [$inst getName] ([[$inst getMaster] getName]) has no scan twin"
   }
 }
+puts "scan: [dict size $excluded] cells of the clock controller left out"
 
-# Find the ports' side
-set dbu [$block getDbUnitsPerMicron]
-set core [$block getCoreArea]
-set port_x [expr {double([$core xMax]) / $dbu - 1.0}]
-proc port_y {port} {
-  set box [lindex [[lindex [[[ord::get_db_block] findBTerm $port] getBPins] 0] getBoxes] 0]
-  return [expr {([$box yMin] + [$box yMax]) / 2.0 / [[ord::get_db_block] getDbUnitsPerMicron]}]
+# Find the point inside the core next to a port, in um
+proc port_point {port} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  set x [expr {min(max($x, [$core xMin] / double($dbu) + 1.0), [$core xMax] / double($dbu) - 1.0)}]
+  set y [expr {min(max($y, [$core yMin] / double($dbu) + 1.0), [$core yMax] / double($dbu) - 2.0)}]
+  return [list $x $y]
+}
+
+# Sort flops by clock group
+set groups [dict create]
+foreach inst $flops {
+  dict lappend groups [clock_root [[$inst findITerm CLK] getNet]] $inst
+}
+dict for {group members} $groups {
+  puts "scan: [llength $members] flops clocked by $group"
+}
+
+# Plan chains
+# Each chain takes its flops from one clock group. An entry such as slot0:ls adds a second group's
+# flops behind the first, after a lockup latch.
+set first_chain $::env(SCAN_FIRST_CHAIN)
+set chain_groups {}
+set chain_tails {}
+foreach entry $::env(SCAN_CHAIN_GROUPS) {
+  lassign [split $entry :] group tail
+  lappend chain_groups $group
+  lappend chain_tails $tail
+}
+set chains [llength $chain_groups]
+for {set chain $first_chain} {$chain < $first_chain + $chains} {incr chain} {
+  if {[$block findBTerm "scan_in\[$chain\]"] eq "NULL"} {
+    fail "no port scan_in\[$chain\]"
+  }
+}
+dict for {group members} $groups {
+  if {[lsearch -exact [concat $chain_groups $chain_tails] $group] < 0} {
+    fail "no chain is planned for the [llength $members] flops clocked by $group"
+  }
+}
+proc group_members {group} {
+  return [expr {[dict exists $::groups $group] ? [dict get $::groups $group] : {}}]
 }
 
 # Order flops into chains by location
-# The flops are cut into as many bands of equal count as there are chains, from south to north.
-# Each chain runs west along the lower half of its band and back east along the upper half, so
-# both of its ends lie near the ports on the east edge.
-set chains 0
-while {[$block findBTerm "scan_in\[$chains\]"] ne "NULL"} {
-  incr chains
-}
-set places {}
-foreach inst $flops {
-  lassign [$inst getLocation] x y
-  lappend places [list $inst $x $y]
-}
-set places [lsort -integer -index 2 $places]
-set total [llength $places]
-set orders {}
+# Each group's flops are cut into bands across the edge that holds the scan ports, one band a
+# chain, so that every chain ends up with the same length once its tail is added. Each chain runs
+# away from the edge along one half of its band and back along the other half, so both of its ends
+# lie near the ports.
+set orders [dict create]
+set lockups [dict create]
 set links 0
-for {set chain 0} {$chain < $chains} {incr chain} {
-  set band [lrange $places [expr {$chain * $total / $chains}] [expr {($chain + 1) * $total / $chains - 1}]]
-  set half [expr {[llength $band] / 2}]
-  set lower [lsort -integer -decreasing -index 1 [lrange $band 0 [expr {$half - 1}]]]
-  set upper [lsort -integer -increasing -index 1 [lrange $band $half end]]
-  set order {}
-  foreach place [concat $lower $upper] {
-    lappend order [lindex $place 0]
+foreach group [lsort -unique $chain_groups] {
+  set members [group_members $group]
+  set group_chains {}
+  set tails {}
+  for {set index 0} {$index < $chains} {incr index} {
+    if {[lindex $chain_groups $index] eq $group} {
+      lappend group_chains [expr {$first_chain + $index}]
+      lappend tails [lindex $chain_tails $index]
+    }
   }
-  if {[llength $order] > 400} {
-    fail "chain $chain holds [llength $order] flops, more than 400"
+  set count [llength $group_chains]
+  set total [llength $members]
+  foreach tail $tails {
+    if {$tail ne ""} {
+      incr total [llength [group_members $tail]]
+    }
   }
-  lappend orders $order
+  lassign [port_point "scan_in\[[lindex $group_chains 0]\]"] edge_x edge_y
+  set core [$block getCoreArea]
+  set dbu [$block getDbUnitsPerMicron]
+  set across_x [expr {$edge_y < [$core yMin] / double($dbu) + 5.0 || $edge_y > [$core yMax] / double($dbu) - 5.0}]
+  set band_index [expr {$across_x ? 1 : 2}]
+  set run_index [expr {$across_x ? 2 : 1}]
+  set away [expr {$across_x ? ($edge_y < [$core yMin] / double($dbu) + 5.0 ? "-increasing" : "-decreasing")
+                            : ($edge_x > [$core xMax] / double($dbu) - 5.0 ? "-decreasing" : "-increasing")}]
+  set back [expr {$away eq "-increasing" ? "-decreasing" : "-increasing"}]
+  set places {}
+  foreach inst $members {
+    lassign [$inst getLocation] x y
+    lappend places [list $inst $x $y]
+  }
+  set places [lsort -integer -index $band_index $places]
+  set start 0
+  for {set band 0} {$band < $count} {incr band} {
+    set chain [lindex $group_chains $band]
+    set tail [lindex $tails $band]
+    set tail_flops [expr {$tail eq "" ? {} : [group_members $tail]}]
+    set length [expr {($band + 1) * $total / $count - $band * $total / $count - [llength $tail_flops]}]
+    set part [lrange $places $start [expr {$start + $length - 1}]]
+    incr start $length
+    set half [expr {[llength $part] / 2}]
+    set outward [lsort -integer $away -index $run_index [lrange $part 0 [expr {$half - 1}]]]
+    set inward [lsort -integer $back -index $run_index [lrange $part $half end]]
+    set order {}
+    foreach place [concat $outward $inward] {
+      lappend order [lindex $place 0]
+    }
+    if {[llength $order] == 0} {
+      fail "chain $chain of $group has no flops"
+    }
+
+    # Add the tail behind a lockup latch
+    # The latch is open while the first group's clock is low, so the tail's flops, on another
+    # branch of the same slot, take the value half a cycle after the last flop ahead of it changed.
+    if {$tail ne ""} {
+      set last [lindex $order end]
+      lassign [$last getLocation] x y
+      set latch_master [$db findMaster DLLx1_ASAP7_75t_$::env(PRIMARY_TAG)]
+      set latch [odb::dbInst_create $block $latch_master scan_lockup_$chain]
+      $latch setLocation $x $y
+      $latch setPlacementStatus PLACED
+      [$latch findITerm CLK] connect [[$last findITerm CLK] getNet]
+
+      # Walk the tail from the nearest flop onwards
+      set left $tail_flops
+      set first ""
+      while {[llength $left] > 0} {
+        set best 0
+        set best_distance -1
+        for {set index 0} {$index < [llength $left]} {incr index} {
+          lassign [[lindex $left $index] getLocation] next_x next_y
+          set distance [expr {abs($next_x - $x) + abs($next_y - $y)}]
+          if {$best_distance < 0 || $distance < $best_distance} {
+            set best $index
+            set best_distance $distance
+          }
+        }
+        set inst [lindex $left $best]
+        set left [lreplace $left $best $best]
+        lassign [$inst getLocation] x y
+        lappend order $inst
+        if {$first eq ""} {
+          set first $inst
+        }
+      }
+      dict set lockups $chain [list $latch $first]
+      puts "scan: chain $chain adds [llength $tail_flops] flops clocked by $tail behind [$latch getName]"
+    }
+    if {[llength $order] > 400} {
+      fail "chain $chain holds [llength $order] flops, more than 400"
+    }
+
+    # Keep a synchronizer's first stage off the chain's end
+    # Its output would then reach the scan port with no second stage behind it.
+    set last [expr {[llength $order] - 1}]
+    for {set index $last} {$index >= 0} {incr index -1} {
+      if {![string match *first_stage* [[lindex $order $index] getName]]} {
+        break
+      }
+    }
+    if {$index < 0} {
+      fail "chain $chain holds only synchronizer first stages"
+    }
+    if {$index != $last} {
+      set tail_flop [lindex $order $index]
+      set order [concat [lreplace $order $index $index] [list $tail_flop]]
+    }
+    dict set orders $chain $order
+  }
 }
 
 # Stitch chains
 # Each scan input and output gets a buffer at its port. The tie cell that held an output low goes.
-for {set chain 0} {$chain < $chains} {incr chain} {
-  set order [lindex $orders $chain]
+dict for {chain order} $orders {
   set in_port "scan_in\[$chain\]"
   set out_port "scan_out\[$chain\]"
   set net [odb::dbNet_create $block scan_in_buffered_$chain]
-  add_buffer scan_in_buffer_$chain BUFx2 [$block findNet $in_port] $net $port_x [port_y $in_port]
+  add_buffer scan_in_buffer_$chain BUFx2 [$block findNet $in_port] $net {*}[port_point $in_port]
   foreach inst $order {
+    if {[dict exists $lockups $chain] && $inst eq [lindex [dict get $lockups $chain] 1]} {
+      set latch [lindex [dict get $lockups $chain] 0]
+      [$latch findITerm D] connect $net
+      set net [odb::dbNet_create $block scan_lockup_net_$chain]
+      [$latch findITerm Q] connect $net
+    }
     [$inst findITerm SI] connect $net
     set output [$inst findITerm QN]
     set net [$output getNet]
@@ -153,22 +298,30 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     }
     odb::dbInst_destroy $tie
   }
-  add_buffer scan_out_buffer_$chain BUFx2 $net $port_net $port_x [port_y $out_port]
+  add_buffer scan_out_buffer_$chain BUFx2 $net $port_net {*}[port_point $out_port]
 }
 
 # Build the scan enable tree
-# Each band of flops gets a buffer, and each eighth of a band by x a leaf buffer. Left to
-# repair_design, the enable's loads hung on one string of buffers nearly 1.5 ns long.
+# Each chain's band of flops gets a buffer, and each eighth of a band along its length a leaf
+# buffer. Left to repair_design, the enable's loads hung on one string of buffers nearly 1.5 ns long.
 set enable_net [odb::dbNet_create $block scan_en_buffered]
-add_buffer scan_en_buffer BUFx4 [$block findNet scan_en] $enable_net $port_x [port_y scan_en]
+add_buffer scan_en_buffer BUFx4 [$block findNet scan_en] $enable_net {*}[port_point scan_en]
 set leaves 8
-for {set chain 0} {$chain < $chains} {incr chain} {
-  set band [lindex $orders $chain]
+dict for {chain band} $orders {
   set band_net [odb::dbNet_create $block scan_en_band_$chain]
   add_buffer scan_en_band_buffer_$chain BUFx8 $enable_net $band_net {*}[centre $band]
+  set xs {}
+  set ys {}
+  foreach inst $band {
+    lassign [$inst getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set along [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                   [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
   set places {}
   foreach inst $band {
-    lappend places [list $inst [lindex [$inst getLocation] 0]]
+    lappend places [list $inst [lindex [$inst getLocation] $along]]
   }
   set places [lsort -integer -index 1 $places]
   for {set leaf 0} {$leaf < $leaves} {incr leaf} {
@@ -204,6 +357,7 @@ proc trace_chain {chain} {
   set net [[$block findBTerm "scan_out\[$chain\]"] getNet]
   set input_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
   set flops {}
+  set lines {}
   set inversions 0
   while {$net ne $input_net} {
     set driver ""
@@ -219,10 +373,14 @@ proc trace_chain {chain} {
     set master [[$inst getMaster] getName]
     if {[string match SDFH* $master]} {
       set flops [linsert $flops 0 $inst]
+      set lines [linsert $lines 0 "  [$inst getName]"]
       incr inversions
       set input SI
     } elseif {[string match BUF* $master] || [string match HB* $master]} {
       set input A
+    } elseif {[string match DLL* $master]} {
+      set lines [linsert $lines 0 "  lockup [$inst getName]"]
+      set input D
     } elseif {[string match INV* $master]} {
       incr inversions
       set input A
@@ -231,27 +389,28 @@ proc trace_chain {chain} {
     }
     set net [[$inst findITerm $input] getNet]
   }
-  return [list $flops $inversions]
+  return [list $flops $inversions $lines]
 }
 
 # Check chains and write their description
 set reports $build/reports
 set file [open $build/scan_chains.txt w]
 puts $file "# Scan chains of $::env(DESIGN_TOP), generated by flow/scan.tcl from the scan database."
-puts $file "# Every chain shifts on the partition's own slot clock. A flop passes its inverted value from"
-puts $file "# QN to the next SI, so a chain inverts when it holds an odd number of inverting cells."
+puts $file "# A chain's slot is own where it shifts on the block's clock pin, which the top gives one slot."
+puts $file "# A flop passes its inverted value from QN to the next SI, so a chain inverts when it holds an"
+puts $file "# odd number of inverting cells."
 puts $file "# chain slot length scan_in scan_out inverts, then the flops from scan_in to scan_out"
 set lengths {}
-for {set chain 0} {$chain < $chains} {incr chain} {
-  lassign [trace_chain $chain] traced inversions
-  if {$traced ne [lindex $orders $chain]} {
+foreach chain [lsort -integer [dict keys $orders]] {
+  lassign [trace_chain $chain] traced inversions lines
+  if {$traced ne [dict get $orders $chain]} {
     fail "chain $chain does not trace back to its planned order"
   }
   set inverts [expr {$inversions % 2 ? "yes" : "no"}]
-  puts $file "chain $chain own [llength $traced] scan_in\[$chain\] scan_out\[$chain\] $inverts"
-  foreach inst $traced {
-    puts $file "  [$inst getName]"
-  }
+  set group [lindex $chain_groups [expr {$chain - $first_chain}]]
+  set slot [expr {$group eq "ls" ? 0 : [regsub {^slot} $group {}]}]
+  puts $file "chain $chain $slot [llength $traced] scan_in\[$chain\] scan_out\[$chain\] $inverts"
+  puts $file [join $lines \n]
   lappend lengths [llength $traced]
 }
 close $file

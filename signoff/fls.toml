@@ -72,6 +72,11 @@ names = ["pick_src[4]", "pick_src[5]", "pick_src[10]", "pick_src[11]", "pick_src
 reason = "the top two bits of each lane's global source link are the partition index of that lane"
 
 # scan
+[[allow]]
+what = "latch"
+names = ["scan_lockup_67"]
+reason = "lockup latch of chain 67, where the link status flops follow the slot 0 flops on their own clock branch"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -7,6 +7,10 @@ MACROS := fakeram7_256x256 fakeram_256x64
 # Hardened partition
 BLOCK_LEFS := build/fls_part/fls_part.lef
 BLOCK_LIBS := build/fls_part/fls_part_slow.lib
+FAST_BLOCK_LIBS := build/fls_part/fls_part_fast.lib
+BLOCK_GDS := build/fls_part/final.gds
+BLOCK_CLOCK := build/fls_part/reports/final_stat.txt
+BLOCK_CHAINS := build/fls_part/scan_chains.txt
 
 # Synthesis
 # LVT comes first, so flops and clock buffers take it. SLVT is added because the multicast
@@ -29,6 +33,14 @@ TAP_DISTANCE := 25
 # Routing
 MIN_ROUTING_LAYER := M2
 MAX_ROUTING_LAYER := M7
+
+# Scan
+# The clock controller's flops build the slot clocks and stay out of the chains. Chains 64 to 79
+# shift four to a slot. The link status flops shift in slot 0 on a branch of their own, so they
+# ride behind a lockup latch at the end of chain 67.
+SCAN_EXCLUDE := u_clocks.*
+SCAN_FIRST_CHAIN := 64
+SCAN_CHAIN_GROUPS := slot0 slot0 slot0 slot0:ls $(foreach slot,1 2 3,$(foreach chain,1 2 3 4,slot$(slot)))
 
 # Placement
 PLACE_DENSITY ?= 0.60

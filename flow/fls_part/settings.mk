@@ -25,6 +25,12 @@ TAP_DISTANCE := 25
 # Routing
 MAX_ROUTING_LAYER := M6
 
+# Scan
+# All sixteen chains shift on the partition's clock pin.
+SCAN_EXCLUDE :=
+SCAN_FIRST_CHAIN := 0
+SCAN_CHAIN_GROUPS := $(foreach chain,$(shell seq 16),own)
+
 # Placement
 # The die sets utilization, so the density only decides how closely the logic gathers by its pins
 # and banks. Densities of 0.4 to 0.6 spread the arbiter's cones and lost 45 to 95 ps at placement.
