@@ -166,13 +166,24 @@ module fls_arbiter
     assign reserve[b] = FREE_W'(hit_next[0][b]) + FREE_W'(hit_next[1][b]);
   end
 
+`ifndef SYNTHESIS
+  // Check only after the first reset, because the flops may start at any value.
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_seen && !reset) begin
       for (int b = 0; b < BANKS; b++) begin
         assert (free[b] >= reserve[b]);
       end
     end
   end
+`endif
 
   // Take a lane's credit one cycle after its grant, from the grant register, to
   // keep the grant decision off the counter. The open check allows for that grant.

@@ -108,14 +108,25 @@ module fls_bank
 
   assign queue_count = 3'(count);
 
+`ifndef SYNTHESIS
+  // Check only after the first reset, because the flops may start at any value.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // check for queue overflow and the stored row flags
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (reset_seen && !reset) begin
       assert (count_next <= (COUNT_W + 1)'(BANK_QUEUE));
       assert (pair == (load > (COUNT_W + 1)'(1)
                        && oldest[ENTRY_W-1 -: ROW_W] == second[ENTRY_W-1 -: ROW_W]));
     end
   end
+`endif
 
   // drive the macro
   fls_ram_256x64 u_ram (

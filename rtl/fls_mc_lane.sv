@@ -98,12 +98,23 @@ module fls_mc_lane
     end
   end
 
+`ifndef SYNTHESIS
+  // Check only after the first reset, because the flops may start at any value.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // credits guarantee a free slot
   always_ff @(posedge clk) begin
-    if (!reset && request_valid) begin
+    if (reset_seen && !reset && request_valid) begin
       assert (!kept[MC_LANE_SLOTS-1]);
     end
   end
+`endif
 
   always_ff @(posedge clk) begin
     if (reset) begin
