@@ -79,7 +79,8 @@ export SCAN_EXCLUDE SCAN_FIRST_CHAIN SCAN_CHAIN_GROUPS
 OPENROAD := openroad -exit -no_init -threads $(NUM_CORES)
 timed = /usr/bin/time -f "$(1) %e s" -a -o $(BUILD)/reports/runtime.txt
 
-.PHONY: all synth floorplan pdn place scan cts route final abstract handoff bumps ci ci-flow clean FORCE
+.PHONY: all synth floorplan pdn place scan cts route final abstract handoff checks signoff bumps ci ci-flow \
+  clean FORCE
 all: place
 
 synth: $(BUILD)/1_synth.v
@@ -257,6 +258,14 @@ $(HANDOFF)/$(DESIGN_TOP)_%.sdc: $(BUILD)/final.odb $(BUILD)/final.spef sdc/$(DES
 $(HANDOFF)/$(DESIGN_TOP)_scan_chains.txt: $(BUILD)/scan_chains.txt $(BLOCK_CHAINS) scripts/scan_description.py
 	@mkdir -p $(HANDOFF)
 	python3 scripts/scan_description.py $@ $(BUILD)/scan_chains.txt $(BLOCK_CHAINS)
+
+# The project's own checks on the final layout of this level
+checks:
+	bash scripts/checks.sh $(LEVEL)
+
+# Rebuild both levels from a clean checkout, judge them and run the own checks
+signoff:
+	bash scripts/signoff.sh
 
 # Bump sources for sign-off
 # The power grid step writes them beside its database. Sign-off includes the copy in signoff/, which

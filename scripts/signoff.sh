@@ -1,0 +1,44 @@
+#!/usr/bin/env bash
+# Full rebuild and sign-off of both levels
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+cores=${NUM_CORES:-8}
+out=build/signoff_run
+mkdir -p "$out"
+failures=()
+
+# Run one step, keep its log and note a failure
+step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  echo "signoff: $name: $*"
+  if "$@" > "$out/$name.log" 2>&1; then
+    echo "signoff: $name passed in $((SECONDS - start)) s"
+  else
+    failures+=("$name")
+    echo "signoff: $name FAILED in $((SECONDS - start)) s, last lines of $out/$name.log:"
+    tail -n 15 "$out/$name.log" | sed 's/^/    /'
+  fi
+  grep -E '^(FAIL|OPEN|ERROR) |^SIGNOFF' "$out/$name.log" | sed 's/^/    /' || true
+}
+
+# Build the partition and its views, then judge it
+step build_fls_part make LEVEL=fls_part NUM_CORES="$cores" final abstract handoff
+step signoff_fls_part signoff run signoff/fls_part.toml -j "$cores"
+
+# Build the top on the routed partition, then judge it
+step build_fls make LEVEL=fls NUM_CORES="$cores" final abstract handoff
+step signoff_fls signoff run signoff/fls.toml -j "$cores"
+
+# Run the project's own checks at both levels
+step checks_fls_part bash scripts/checks.sh fls_part
+step checks_fls bash scripts/checks.sh fls
+
+echo
+if [ ${#failures[@]} -gt 0 ]; then
+  echo "signoff: failed steps: ${failures[*]}"
+  exit 1
+fi
+echo "signoff: every step passed"
