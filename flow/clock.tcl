@@ -1,4 +1,4 @@
-# Clock tree helpers
+# Clock tree procedures
 
 # Return the timing pin of a database pin
 proc iterm_pin {iterm} {

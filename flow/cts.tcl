@@ -172,14 +172,25 @@ if {[llength $block_pins] > 0} {
       }
       dict set root_loads $net $loads
     }
+
+    # Run a line of buffers from the root to the block pin
+    # One buffer stands about every 60 um, the last one beside the pin.
     lassign [$iterm getAvgXY] found x y
-    set buffer [odb::dbInst_create $block $master clkbuf_block_$block_index]
-    set net [odb::dbNet_create $block clknet_block_$block_index]
-    $net setSigType CLOCK
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect $root
-    [$buffer findITerm Y] connect $net
+    lassign [[[$root getFirstOutput] getInst] getLocation] root_x root_y
+    set length [expr {(abs($x - $root_x) + abs($y - $root_y)) / double([$block getDbUnitsPerMicron])}]
+    set count [expr {max(1, int(ceil($length / 60.0)))}]
+    set net $root
+    for {set step 1} {$step <= $count} {incr step} {
+      set buffer [odb::dbInst_create $block $master clkbuf_block_${block_index}_$step]
+      set output [odb::dbNet_create $block clknet_block_${block_index}_$step]
+      $output setSigType CLOCK
+      $buffer setLocation [expr {round($root_x + ($x - $root_x) * $step / double($count))}] \
+        [expr {round($root_y + ($y - $root_y) * $step / double($count))}]
+      $buffer setPlacementStatus PLACED
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $output
+      set net $output
+    }
     $iterm connect $net
     estimate_parasitics -placement
     set pin_arrival [get_property [iterm_pin $iterm] arrival_max_rise]
@@ -220,6 +231,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # Report slack before repair
+report_paths cts_tree
 foreach corner {slow fast} {
   puts "cts: $corner worst setup [format %.1f [sta::worst_slack -corner $corner -max]] ps,\
     hold [format %.1f [sta::worst_slack -corner $corner -min]] ps before repair"
