@@ -171,7 +171,8 @@ A lockup latch stands wherever a chain changes clock branch.
      - From scan insertion, at most 400 flops
 
 The slot ring, the ``scan_en`` synchronizer and the two capture controllers
-are not scanned. Every other flop is.
+are not scanned. Every other flop is. The 68 link status flops end chain 67,
+behind the lockup latch ``scan_lockup_67``.
 
 
 Power
@@ -199,34 +200,42 @@ estimates.
 Hand-off views
 ==============
 
-The Makefile builds these views from a clean checkout. None of them is kept
-in the repository.
+``make handoff`` writes a level's views into ``build/LEVEL/handoff/`` from
+its final layout (``make LEVEL=fls_part handoff`` for the partition,
+``make LEVEL=fls handoff`` for the top). None of them is kept in the
+repository.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 30 50
+   :widths: 30 70
 
-   * - View
-     - Levels
-     - Per
-   * - GDS
-     - ``fls``, ``fls_part``
-     - level
-   * - LEF abstract
-     - ``fls``, ``fls_part``
-     - level
-   * - Liberty
-     - ``fls``, ``fls_part``
-     - corner (slow SS 0.63 V 100 C, fast FF 0.77 V 0 C)
-   * - Verilog netlist
-     - ``fls``, ``fls_part``
-     - level
-   * - SPEF
-     - ``fls``, ``fls_part``
-     - corner (maximum and minimum RC)
-   * - SDC
-     - ``fls``, ``fls_part``
-     - mode (``func``, ``capture``, ``shift``)
+   * - File
+     - Contents
+   * - ``LEVEL.gds``
+     - Layout. The top's GDS holds the partition's layout. The SRAMs stay as
+       black boxes, because the kit gives them no layout.
+   * - ``LEVEL.lef``
+     - Layout abstract, with every layer up to the level's top routing layer
+       blocked
+   * - ``LEVEL_slow.lib``, ``LEVEL_typ.lib``, ``LEVEL_fast.lib``
+     - Timing views at SS 0.63 V 100 C, TT and FF 0.77 V 0 C, each written in
+       a session with that corner alone, from constraints that give the clock
+       port no driving cell
+   * - ``LEVEL.v``
+     - Netlist without fill and tap cells
+   * - ``LEVEL.spef``
+     - Extracted parasitics of the final layout
+   * - ``LEVEL_func.sdc``, ``LEVEL_capture.sdc``, ``LEVEL_shift.sdc``
+     - Constraints of each mode, with every port budget resolved to a number
+       against a register near the mean clock arrival of the final layout
+   * - ``LEVEL_scan_chains.txt``
+     - Scan chain description. At the top it lists all 80 chains, the
+       partitions' chains under their instance names.
 
-The scan chain description and the IR results of both workloads are handed
-over with the views.
+The scan chain description gives one line for each chain (number, slot,
+length, scan input, scan output and whether it inverts) followed by its
+cells from ``scan_in`` to ``scan_out``, with the lockup latch marked.
+ASAP7's scan flop has only an inverted output, so a chain with an odd count
+of flops gives out the complement of what was shifted in. A chain shifts on
+every fourth ``test_clk`` edge, in its own slot. The IR results of both
+workloads come from ``signoff`` (functional) and ``make checks`` (shift).

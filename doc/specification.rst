@@ -387,6 +387,15 @@ The earlier split of 300 and 270 ps read 598.5 ps after derate at the far
 corner of partition 1 (D8). The top's own registers are delayed to match the
 partitions' registers.
 
+The flow builds the tree in three steps. The macro and partition clock pins
+are taken off their nets, and the tree builder buffers the rest. Each
+multicast or bank macro is then hung on the nearest register leaf of its own
+slot, so it is clocked with the flops. Each partition clock pin gets a buffer
+from its slot root, and a string of buffers is put between each slot root and
+its tree until the top's flops of that slot arrive, on average, as late as
+the partition's flops (its pin arrival plus the mean insertion delay inside
+the routed partition).
+
 Staggered slots
 ---------------
 
@@ -509,7 +518,9 @@ Tester sequence
    both capture controllers give their pulses.
 #. Raise ``scan_en`` and continue at step 3 with the next pattern.
 #. To leave test, stop all clocks, clear ``test_mode`` and reset both domains
-   before functional use.
+   before functional use. Capture pulses clock the reachability and multicast
+   macros with whatever the chains held, so the table contents are undefined
+   after test mode, and the tables must be written again.
 
 IR drop in shift gets its own sign-off, because shifting toggles far more
 flops at once than functional operation does ("High-Speed Functional Clocks
@@ -530,6 +541,19 @@ registers. The top's chains 64+4k to 67+4k shift in slot k. The link status
 flops shift on their own root in slot 0, and a lockup latch joins them to the
 rest of their chain. The shift simulation counts the flops that each
 ``test_clk`` edge clocks.
+
+Chains are stitched after placement by location. Each chain runs away from its
+scan ports along one half of a band of flops and back along the other half, so
+both ends lie near the ports. The flops of the clock controller (the slot
+ring, the ``scan_en`` synchronizer and both capture controllers) stay plain
+flops, because they make the slot clocks. The top's 68 link status flops
+follow the slot 0 flops of chain 67 behind the lockup latch
+``scan_lockup_67``, a latch that is open while the slot 0 clock is low. No
+other chain changes clock branch. No chain ends on the first stage of a
+synchronizer. ASAP7's scan flop has only an inverted output, so a chain with
+an odd number of flops gives out the complement of what was shifted in. The
+scan chain description, which ``make handoff`` writes for each level, lists
+every chain with its slot, length, ports, inversion and cells in shift order.
 
 
 Floorplan

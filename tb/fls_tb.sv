@@ -1423,9 +1423,11 @@ module fls_tb;
     model.core_reset_release(cycle);
     model.ls_reset_release(cycle);
 
-    $display("resets: functional traffic after test mode");
+    // Capture pulses wrote the macros with shifted data, so write the tables again.
     tick(5);
     wait_links();
+    setup_tables(128, 32);
+    $display("resets: functional traffic after test mode");
     deq_permille = 250;
     traffic_on('1);
     tick(150);
