@@ -126,6 +126,7 @@ if {[llength $block_pins] > 0} {
   # Find the tree roots and flops of each slot
   set slot_roots [dict create]
   set slot_sinks [dict create]
+  set root_sinks [dict create]
   foreach pin [all_registers -clock_pins] {
     set iterm [sta::sta_to_db_pin $pin]
     if {[[[$iterm getInst] getMaster] isBlock] || [$iterm getNet] eq "NULL"} {
@@ -144,6 +145,7 @@ if {[llength $block_pins] > 0} {
       dict lappend slot_roots $group $net
     }
     dict lappend slot_sinks $group $pin
+    dict incr root_sinks $net
   }
 
   # Clock the blocks
@@ -174,7 +176,15 @@ if {[llength $block_pins] > 0} {
     }
 
     # Run a line of buffers from the root to the block pin
-    # One buffer stands about every 60 um, the last one beside the pin.
+    # The line starts at the slot's busiest tree root. The tree builder may have cloned the root
+    # mux, and the original then drives only a few sinks from wherever the placer left it. One
+    # buffer stands about every 60 um, the last one beside the pin.
+    set root [lindex $roots 0]
+    foreach net $roots {
+      if {[dict get $root_sinks $net] > [dict get $root_sinks $root]} {
+        set root $net
+      }
+    }
     lassign [$iterm getAvgXY] found x y
     lassign [[[$root getFirstOutput] getInst] getLocation] root_x root_y
     set length [expr {(abs($x - $root_x) + abs($y - $root_y)) / double([$block getDbUnitsPerMicron])}]
@@ -239,7 +249,7 @@ foreach corner {slow fast} {
 
 # Repair setup and hold at both corners
 # The hold margin covers the change from estimated to routed wires, which took up to 12 ps.
-repair_timing -setup -hold -hold_margin 12
+repair_timing -setup -hold -hold_margin 12 {*}$::env(REPAIR_TIMING_ARGS)
 
 # Legalize
 detailed_placement

@@ -48,7 +48,9 @@ foreach corner {slow fast} {
 repair_design
 
 # Repair setup and hold on routed wires at both corners
-repair_timing -setup -hold -hold_margin 12
+# A bound on setup repair must not cut hold repair short, so hold has a call of its own.
+repair_timing -setup {*}$::env(REPAIR_TIMING_ARGS)
+repair_timing -hold -hold_margin 12
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -1,6 +1,8 @@
 # Quthing-FLS top level sign-off
 include = ["signoff/fls.limits.toml", "signoff/fls_bumps.toml"]
 design = "designs/fls.json"
+# The top holds about 150,000 instances with its partitions, so every tool gets three times its time.
+patience = 3
 
 [files]
 synth = "build/fls/1_synth.v"
