@@ -9,10 +9,11 @@ covering runs are testbench runs (``+test=NAME``), sign-off runs and the
 project's own check scripts.
 
 The status gives what has run. Every testbench run named below passes on the
-RTL at commit a534e6c in the top's sign-off bench, which reports 8 headers a
-cycle, an uncontended latency of 8 cycles and a level loop of 5 cycles. Both
-levels have been synthesized and placed. Placed timing sign-off, the flat
-timing script, the shift simulation and the IR analysis have not run yet.
+frozen RTL (commit 10b38b1) in the top's sign-off bench, which reports 8
+headers a cycle, an uncontended latency of 8 cycles and a level loop of 5
+cycles. The partition is routed and judged by a full sign-off run (run P8).
+The top has its clock tree but is not routed (run T5), so the flat timing
+script and the top's sign-off and IR runs have not run yet.
 
 .. list-table:: Plan review
    :header-rows: 1
@@ -48,7 +49,8 @@ timing script, the shift simulation and the IR analysis have not run yet.
        that gives a set number of pulses after ``scan_en`` has settled.
      - Shift simulation with a capture (exact pulse count, no short pulse),
        sign-off timing in ``capture``
-     - not yet run
+     - pass: shift simulation on the partition (P8) and the top (T5), exact
+       pulse counts for capture counts 0 to 3
    * - D3
      - Every header of a multicast burst names one broadcast group. All
        requests land on one macro, which is read once a cycle, and the block
@@ -109,7 +111,8 @@ timing script, the shift simulation and the IR analysis have not run yet.
      - 280 ps to the partition clock pin and 255 ps inside, 562 ps after
        derate.
      - Flat timing script, insertion delay and skew at the slow corner
-     - not yet run
+     - fail: 77 to 672 ps at the top's flops after the tree (T5,
+       estimated wires); the partition alone 191 to 230 ps (P8)
    * - D9
      - From the centre register to the counter in one cycle, the decode,
        12-input count, 10-bit add, saturation, shift and clamp take about
@@ -168,7 +171,8 @@ timing script, the shift simulation and the IR analysis have not run yet.
        96.12 um wide as placed.
      - Floorplan check script (channel widths), pending row with the
        measured width
-     - open
+     - open: the top's global route overflows, mostly over the
+       partitions and in the arms (T5)
    * - D15
      - The plan called 48,000 cells the ceiling, but the size check allows
        1.5 times ``cells``. A trial at 1.7 times the estimate would pass and
@@ -213,7 +217,8 @@ The plan was reviewed again after these fixes.
        Shifting resumes on the first edge after a capture, so the tester
        waits at least 5 ns after raising ``scan_en``.
      - Sign-off timing in ``capture``, shift simulation
-     - not yet run
+     - partition: sign-off timing passes in ``capture`` (P8), shift
+       simulation passes (P8, T5); top: not yet routed
    * - S3
      - Four multicast headers a cycle with uniformly random groups. Random
        requests often meet on one macro, and a single-port macro sustains
@@ -233,7 +238,8 @@ The plan was reviewed again after these fixes.
        and VSS alternating in a checkerboard, each rail's bumps 70.7 um
        apart diagonally.
      - Power grid and static IR drop of the functional and shift workloads
-     - grid built, IR not yet run
+     - partition: functional and shift IR pass (P8); top: shift IR
+       passes on the tree's database with estimated wires (T5)
 
 The first review did not put numbers on hold between slots at the fast
 corner, on whether the timer drops the scan flop's conditional data checks

@@ -376,10 +376,10 @@ the slow corner (SS, 0.63 V, 100 C) and the fast corner (FF, 0.77 V, 0 C),
 with 5% derates.
 
 The core clock enters at the south-west corner, where the chip's clock root
-sits, far from most of the flops. The top builds one trunk of about 330 um
+sits, far from most of the flops. The plan has one trunk of about 330 um
 from there to the centre of the cross, where the four slot roots sit, and
 branches from them to the four partition clock pins, each about 120 um away,
-and to its own registers. Insertion delay must be at most 595 ps to every
+and to the top's registers. Insertion delay must be at most 595 ps to every
 flop, with skew at most 100 ps across the hierarchy. The budget is 280 ps
 from the port to a partition clock pin and 255 ps inside a partition. The sum
 of 535 ps becomes 562 ps under the 5% derate, which leaves 33 ps of margin.
@@ -390,11 +390,18 @@ partitions' registers.
 The flow builds the tree in three steps. The macro and partition clock pins
 are taken off their nets, and the tree builder buffers the rest. Each
 multicast or bank macro is then hung on the nearest register leaf of its own
-slot, so it is clocked with the flops. Each partition clock pin gets a buffer
-from its slot root, and a string of buffers is put between each slot root and
-its tree until the top's flops of that slot arrive, on average, as late as
-the partition's flops (its pin arrival plus the mean insertion delay inside
-the routed partition).
+slot, so it is clocked with the flops. Each partition clock pin gets a line of
+buffers, about one every 60 um, from the busiest tree root of its slot, and a
+string of buffers is put between each slot root and its tree until the top's
+flops of that slot arrive, on average, as late as the partition's flops (its
+pin arrival plus the mean insertion delay inside the routed partition).
+
+The placer keeps the clock controller, and with it the slot roots, beside
+the clock ports in the south-west corner, so each slot's tree carries the
+clock from there to the centre. Moving the controller to the centre after
+placement left its glue gates behind and broke the capture controller's
+paths by about 520 ps, and the partition pins then arrived later (about
+440 ps against 365 to 406 ps from the corner).
 
 Staggered slots
 ---------------

@@ -92,6 +92,16 @@ macros.
      - 0
      - 0
      - -
+   * - P8
+     - fls_part
+     - fcfeb19 flow, banks on register leaves, 12 ps hold margin
+     - GDS
+     - +4.6
+     - 0
+     - +18.2 slow, +7.1 fast
+     - 0
+     - 0
+     - 8,347
    * - T1
      - fls
      - RTL during the size cut, after 1fa04eb
@@ -132,7 +142,21 @@ macros.
      - -
      - -
      - 16,136
+   * - T5
+     - fls
+     - 1981cf4, P8's views
+     - global route (stopped)
+     - -28.7
+     - -346.7
+     - -110.4 slow, -112.9 fast
+     - 149,811
+     - -
+     - -
 
 The records in this folder are titled by their runs: partition placement
 (P1 to P5), partition trial route (P6), partition route with both corners
-(P7) and top placement (T1 to T4).
+(P7), partition route with the banks on register leaves (P8), top placement
+(T1 to T4) and the top's clock tree and global route (T5). T5's timing is
+after the tree with estimated wires, and its overflow is that of a separate
+global route of the tree's database. ``signoff.csv`` holds the figures of the
+partition's full sign-off run on P8.

@@ -110,12 +110,13 @@ if {$mode ne "shift"} {
     set_max_delay 4000 -ignore_clock_latency -from [get_cells capture_count*] -to [get_clocks ls_clk]
     set_false_path -hold -from [get_cells capture_count*] -to [get_clocks ls_clk]
 
-    # Leave the lockup latch of chain 67 untimed against ls_clk. It passes the
-    # last slot 0 scan bit to the first link status flop, which takes it only
-    # while shifting, when both sides run on test_clk. The latch exists from
-    # scan insertion on.
+    # Bound the lockup latch of chain 67 to one link status cycle, with no
+    # hold check. It passes the last slot 0 scan bit to the first link status
+    # flop, which takes it only while shifting, when both sides run on
+    # test_clk. The latch exists from scan insertion on.
     set lockup [get_cells -quiet scan_lockup_67]
     if {[llength $lockup] > 0} {
-        set_false_path -from $lockup -to [get_clocks ls_clk]
+        set_max_delay 4000 -ignore_clock_latency -from $lockup -to [get_clocks ls_clk]
+        set_false_path -hold -from $lockup -to [get_clocks ls_clk]
     }
 }

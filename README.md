@@ -9,49 +9,51 @@ load counters, the multicast table, configuration and link status. The block
 runs at 900 MHz in the ASAP7 kit with 36 SRAM macros and shifts its scan chains
 in four staggered slots of the test clock.
 
-![Routed lookup partition, run P7](doc/images/fls_part_routed.png)
+![Routed lookup partition, run P8](doc/images/fls_part_routed.png)
 
-The design is **not signed off**. Both levels are synthesized and placed at full
-size on the designed floorplan, and the partition is taken through scan, clock
-tree, routing and GDS by `make final` (run P7, pictured). The top's tree and
-routing and the full sign-off run at either level are the next stage of work.
+The design is **not signed off**. The partition is routed to GDS (run P8,
+pictured) and its full sign-off run ends SIGNOFF OPEN, with one slew miss
+listed. The top has its scan chains and clock tree on the routed
+partition's views (run T5), but its global route does not converge, so the
+top has no GDS and no full sign-off run yet.
 
 ## Targets and results
 
-Figures come from commit c0d29b8 unless a row names a run: P7 ran at
-a01644b. fafb59f only rewrites three loops of the multicast scheduler for
-Icarus, with the same logic. "Bench"
-is `signoff run --only lock,design,bench,mutants`; "placed" is the slow-corner
-timing of `make place` with the sign-off derates and uncertainty.
+Every row names the run that gave its figure. Run P8 (partition) ran with the
+flow of fcfeb19 and the RTL before 10b38b1, which changes only
+simulation-only assertion code; run T5 (top) ran at 1981cf4. The bench
+figures come from CI at 1981cf4. "Bench" is
+`signoff run --only lock,design,bench,mutants,coverage`; "signoff" is the
+full `signoff run` of the level on the named run's layout; "checks" is
+`make checks`, the project's own scripts. The `runs/` folder holds a record
+for each run.
 
-| target | specification | measured | run |
+| target | specification | measured | source |
 |---|---|---|---|
 | headers accepted per cycle | 8.0 | 8.000 | bench, workload run |
 | header to pick, no conflict | at most 9 cycles | 8 | bench, latency run |
 | pick to every selector's levels | at most 7 cycles | 5 | bench, loop run |
-| partition cells (synthesized) | about 24,000 (size check 72,000) | 24,105 (22,371 logic), 3,101 flops | `make synth` |
-| top's own logic cells | about 16,000 (size check 48,000) | 37,659 (40,557 with buffers), 5,969 flops | `make LEVEL=fls synth` |
-| partition placed WNS at 1,111 ps | within 55 ps of the period | +5.2 ps, TNS 0 (run P5) | `make place` |
-| top placed WNS at 1,111 ps | within 55 ps of the period | -15.8 ps, TNS -15.8 ps (run T4) | `make LEVEL=fls place` |
-| partition utilization | 53% routed | 49.5% at placement (run P5) | `make place` |
-| SLVT share | at most 32% | 16.5% partition, 7.9% top | placement reports |
+| coverage, both levels | 90% of lines and branches | 100% and 100% | bench |
 | mutants caught, partition | 85% of 30, 70% of 20 | 28 of 30, 19 of 20 | bench |
 | mutants caught, top | 85% of 30, 70% of 20 | 27 of 30, 17 of 20 | bench |
-| channel width between partitions | at most 12 um | 10.80 um horizontal arm; vertical arm 96.12 um (open) | floorplan check |
-| partition insertion delay | 255 ps budget, 595 ps block | 198 to 240 ps at the flops, about 263 ps at the SRAMs | run P7 |
-| partition routed, slow corner | setup and hold clean | setup -6.6 ps (signoff: -5.8 ps, open), hold +19.0 ps | run P7, extracted |
-| partition routed, fast corner | hold clean | hold +10.1 ps | run P7, extracted |
-| partition router violations | none | 0 | run P7 |
-| hold buffers, partition | under 10% of cell area | 11.3%, 5,557 buffers (open) | run P7 |
-| scan chains, partition | at most 400 flops | 16 chains of 193 or 194 | run P7 |
-| slew, partition | 320 ps at the slow corner | 5 pins over, worst 354 ps (open) | run P7, signoff timing groups |
-| hold, partition, every mode | clean at both corners | clean in func, capture and shift | run P7, signoff timing groups |
-| clock tree, partition | built tree, clock slew, port register skew | clocks check passes in every mode | run P7, signoff timing groups |
-
-The "run" column names the records in `runs/`. Everything else in the
-specification (skew across the hierarchy, hold in every mode, slot share, IR
-drop at both workloads, DRC and LVS) waits for the routed layout of both
-levels and stands in `signoff/pending`, as do the misses above.
+| partition cells (synthesized) | about 24,000 (size check 72,000) | 24,105 (22,371 logic), 3,101 flops | signoff, P8 |
+| top's own logic cells | about 16,000 (size check 48,000) | 40,666 (37,801 without buffers and ties), 5,969 flops | `make LEVEL=fls synth`, T5 |
+| partition setup and hold, every mode, both corners | met | setup +12.0 ps, hold +3.9 ps | signoff, P8 |
+| partition slew | 320 ps at the slow corner | 1 pin at 326 ps (open) | signoff, P8 |
+| partition DRC, LVS, IR (functional) | clean, within 0.8% | pass | signoff, P8 |
+| partition utilization | 53% | 52.6% | checks, P8 |
+| SLVT share | at most 32% | 16.9% partition, 9.2% top | checks, P8 and T5 |
+| hold buffers | under 10% of cell area | 6.7% partition (3,151), 3.9% after the tree, hold not yet met top | checks, P8 and T5 |
+| partition insertion delay | 255 ps budget | 191 to 230 ps, skew 38.8 ps | checks, P8 |
+| insertion delay across the hierarchy | at most 595 ps, skew 100 ps | 77 to 672 ps at the top's flops after the tree, estimated wires (open) | checks, T5 |
+| scan chains | at most 400 flops | 16 of 193 or 194 in a partition; top 361 to 380 | scan stage, P8 and T5 |
+| slot share of scan flops | at most 35% a test_clk edge | 25.2% (4,619 of 18,349 scan flops), every edge one slot | checks, T5 |
+| capture pulses (review D2) | capture_count + 1 | exact for counts 0 to 3 on every scan flop | checks, P8 |
+| shift IR drop, partition | within its 0.8% share (1.0% at 1.25x) | 0.112% VDD, 0.123% VSS at 1.25x | checks, P8 |
+| shift IR drop, top | within its 1.6% share (2.0% at 1.25x) | 0.486% VDD, 0.680% VSS at 1.25x on the tree's database with estimated wires | `scripts/shift_ir.sh`, T5 |
+| top setup and hold, routed | met | setup -28.7 ps, hold -110.4 ps after the tree, estimated wires; not routed (open) | tree stage, T5 |
+| channel width between partitions | at most 12 um | 10.80 um horizontal arm; vertical arm 96.12 um (open) | checks |
+| router violations | none | 0 partition, not routed top | P8, T5 |
 
 ## Using the repository
 
@@ -64,49 +66,90 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs the bench and mutants of both levels, takes the partition through
-global placement with the flow's own checks as errors, holds the placed
-partition to the floorplan and scan targets, runs the four-state reset check
-of the top RTL in Icarus (each of these two checks is also shown failing on a
-bad input), and runs `signoff run --early` on both levels.
+It runs the bench, mutants and coverage of both levels, takes the partition
+through global placement with the flow's own checks as errors, holds the
+placed partition to the floorplan and scan targets, runs the four-state reset
+check of the top RTL in Icarus (each of these two checks is also shown failing
+on a bad input), and runs `signoff run --early` on both levels.
 
-Other targets: `make synth|floorplan|pdn|place|scan|cts|route|final` for the
-partition and `make LEVEL=fls synth|floorplan|pdn|place` for the top; `make abstract` writes the partition's LEF
-and Liberty views for the top. Every stage saves a checkpoint under
-`build/LEVEL/` and reruns only when the content of its inputs changes.
+Other targets, each for `LEVEL=fls_part` (the default) or `LEVEL=fls`:
+
+| target | does |
+|---|---|
+| `synth` `floorplan` `pdn` `place` `scan` `cts` `route` `final` | one flow stage, saved as a database under `build/LEVEL/` |
+| `abstract` | LEF and slow, typical and fast Liberty views of the routed level, one corner a session |
+| `handoff` | GDS, LEF, Liberty, netlist, SPEF, an SDC per mode and the scan chain description in `build/LEVEL/handoff/` |
+| `checks` | the project's own checks on the final layout (below) |
+| `signoff` | rebuilds both levels from a clean checkout, runs `signoff` at each level and the own checks |
+
+Every stage reruns only when the content of its inputs changes. The top
+needs the partition's final layout and views, so build the partition first
+(`make final abstract`, then `make LEVEL=fls final`).
+
+The project's own checks cover what `signoff` does not measure. Each is shown
+failing on a bad input kept in `tests/cases/`.
+
+| script | checks |
+|---|---|
+| `scripts/scan_shift_sim.sh` | flushes every chain, captures with the capture controller and compares with a reference, counts capture pulses at every scan flop and the scan flops that each `test_clk` edge clocks, writes the shift activity |
+| `scripts/check_layout.tcl` | utilization, channel widths, SLVT share, hold-buffer area, insertion delay and skew at the flops |
+| `scripts/flat_timing.sh` | flat timing of both levels' netlists and parasitics in sta, every mode at both corners, with insertion delay and skew |
+| `scripts/shift_ir.sh` | static IR drop of the shift workload from the simulated activity, against each level's share |
+| `scripts/reset_xcheck.sh` | no control output unknown after reset, in Icarus |
 
 ## Layout of the repository
 
 | folder | contents |
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file |
-| `tb/` | self-checking bench, reference model and SRAM models |
+| `tb/` | self-checking bench, reference model, SRAM models and the scan shift bench |
 | `sdc/` | constraints per level and mode (`func`, `capture`, `shift`) |
-| `flow/` | synthesis, floorplan, power grid, placement and later stage scripts |
+| `flow/` | synthesis, scan, floorplan, power grid, placement, clock tree, routing, final and view scripts |
 | `signoff/` | sign-off configurations, locked limits and pending items |
 | `doc/` | specification, interface, design review and integration notes |
-| `runs/` | the run table and records of runs that decided something |
-| `scripts/` | the project's own checks and the CI driver |
-| `tests/cases/` | inputs that the project's own checks use |
+| `runs/` | the run table, records of runs that decided something, and sign-off figures |
+| `scripts/` | the project's own checks, the CI driver and the full rebuild |
+| `tests/cases/` | bad inputs that the project's own checks must fail on |
 
 ## Status
 
-Closed: the specification and interface, the reference model and a bench of
-twelve runs that meets the throughput, latency and level-loop targets; the
-RTL of both levels at full size; constraints for three modes at both levels;
-synthesis, floorplan, power grid and placement of both levels; scan, clock tree,
-routing and GDS of the partition by make.
+RTL freeze: the RTL is frozen at commit 10b38b1. From there on the RTL
+changes only for a reason from a report, a review or a failing test, named
+in the commit.
 
-Open, each with its figure in `signoff/pending` (sign-off keeps one list, so
-the bench's rows are there too): the partition's routed setup (-5.8 ps),
-slew (5 pins) and hold-buffer area (11.3%), three partition mutants that survive within the bar,
-the vertical arm's width and the top's size against the plan's estimate.
+Closed: the specification, interface and design review; the reference model
+and a bench of twelve runs that meets the throughput, latency and level-loop
+targets with 100% line and branch coverage at both levels; the RTL of both
+levels at full size, frozen; constraints for three modes at both levels; the
+partition from synthesis to GDS with a full sign-off run that ends SIGNOFF
+OPEN (run P8); the top through scan and its clock tree (run T5); the scan
+chain description; the project's own checks, each shown failing on a bad
+input; `make handoff`, `make checks` and `make signoff`.
 
-Not run yet: a full `signoff run` at either level (the partition's routed
-layout exists since P7, the top's does not); the top's clock tree and routing;
-coverage. Not written yet:
-the scan shift simulation, flat timing across the hierarchy and the shift IR
-script. RTL freeze is not declared.
+Open, each with its figure in `signoff/pending`: the partition's one slew
+miss (326 ps at a scan output buffer against 320 ps), the vertical arm's
+width, the top's size against the plan's estimate, and the surviving
+mutants of both levels.
+
+Open and not yet in `signoff/pending`, because the top has no routed layout
+that sign-off could judge:
+
+- the top's global route overflows (149,811 resources, mostly over the
+  partitions and in the arms, run T5), so the top has no detailed route, GDS
+  or full sign-off run in any mode;
+- insertion delay across the hierarchy reaches 672 ps after the tree
+  against 595 ps, because the trunk from the south-west corner and the lines
+  to the partition pins cost about 1 ps a micron;
+- the top's setup (-28.7 ps on the multicast scheduler loop) and hold
+  (-110.4 ps on the slot gates' enables) after the tree;
+- flat timing across the hierarchy, and the top's shift IR drop on extracted
+  wires, which need the routed top.
+
+The partition's layout (P8) was built before the last RTL commit, which
+changes only assertion code that synthesis leaves out, and before the flow
+edits of 1981cf4, so `make` rebuilds it from the scan stage on. Yosys gave
+the top between 40,644 and 40,804 cells in repeated runs of the same RTL
+and synthesis script, so a rebuild of the top does not repeat T5 exactly.
 
 Where `signoff` itself could not serve the design, a row would start with
-`tool:`; there is none so far.
+`tool:`; there is none.
