@@ -131,23 +131,18 @@ miss (326 ps at a scan output buffer against 320 ps), the vertical arm's
 width, the top's size against the plan's estimate, and the surviving
 mutants of both levels.
 
-Open and not yet in `signoff/pending`, because the top has no routed layout
-that sign-off could judge:
-
-- the top's global route overflows (149,811 resources, mostly over the
-  partitions and in the arms, run T5), so the top has no detailed route, GDS
-  or full sign-off run in any mode;
-- insertion delay across the hierarchy reaches 672 ps after the tree
-  against 595 ps, because the trunk from the south-west corner and the lines
-  to the partition pins cost about 1 ps a micron;
-- the top's setup (-28.7 ps on the multicast scheduler loop) and hold
-  (-110.4 ps on the slot gates' enables) after the tree;
-- flat timing across the hierarchy, and the top's shift IR drop on extracted
-  wires, which need the routed top.
+The top's own open items stand in `signoff/pending` too, with figures from the
+tree stage of run T5: its global route overflows (149,811 resources, mostly
+over the partitions and in the arms), so it has no detailed route, GDS or
+full sign-off run in any mode; insertion delay reaches 672 ps against 595 ps,
+because the trunk from the south-west corner and the lines to the partition
+pins cost about 1 ps a micron; and setup (-28.7 ps) and hold (-110.4 ps) are
+not met after the tree. Flat timing across the hierarchy and the top's shift
+IR drop on extracted wires wait for the routed top.
 
 The partition's layout (P8) was built before the last RTL commit, which
 changes only assertion code that synthesis leaves out, and before the flow
-edits of 1981cf4, so `make` rebuilds it from the scan stage on. Yosys gave
+edits of 1981cf4, so `make` rebuilds it from synthesis on. Yosys gave
 the top between 40,644 and 40,804 cells in repeated runs of the same RTL
 and synthesis script, so a rebuild of the top does not repeat T5 exactly.
 
