@@ -42,12 +42,12 @@ for each run.
 | partition slew | 320 ps at the slow corner | 1 pin at 326 ps (open) | signoff, P8 |
 | partition DRC, LVS, IR (functional) | clean, within 0.8% | pass | signoff, P8 |
 | partition utilization | 53% | 52.6% | checks, P8 |
-| SLVT share | at most 32% | 16.9% partition, 9.2% top | checks, P8 and T5 |
-| hold buffers | under 10% of cell area | 6.7% partition (3,151), 3.9% after the tree, hold not yet met top | checks, P8 and T5 |
+| SLVT share | at most 32% | 16.9% partition, 9.2% top | checks, P8; placement, T5 |
+| hold buffers | under 10% of cell area | 6.7% partition (3,151); top 3.9% after the tree, with hold not yet met | checks, P8; tree stage, T5 |
 | partition insertion delay | 255 ps budget | 191 to 230 ps, skew 38.8 ps | checks, P8 |
-| insertion delay across the hierarchy | at most 595 ps, skew 100 ps | 77 to 672 ps at the top's flops after the tree, estimated wires (open) | checks, T5 |
+| insertion delay across the hierarchy | at most 595 ps, skew 100 ps | 77 to 672 ps at the top's flops after the tree, estimated wires (open) | tree stage, T5 |
 | scan chains | at most 400 flops | 16 of 193 or 194 in a partition; top 361 to 380 | scan stage, P8 and T5 |
-| slot share of scan flops | at most 35% a test_clk edge | 25.2% (4,619 of 18,349 scan flops), every edge one slot | checks, T5 |
+| slot share of scan flops | at most 35% a test_clk edge | 25.2% (4,619 of 18,349 scan flops), every edge one slot | `scripts/scan_shift_sim.sh` on the tree's netlist, T5 |
 | capture pulses (review D2) | capture_count + 1 | exact for counts 0 to 3 on every scan flop | checks, P8 |
 | shift IR drop, partition | within its 0.8% share (1.0% at 1.25x) | 0.112% VDD, 0.123% VSS at 1.25x | checks, P8 |
 | shift IR drop, top | within its 1.6% share (2.0% at 1.25x) | 0.486% VDD, 0.680% VSS at 1.25x on the tree's database with estimated wires | `scripts/shift_ir.sh`, T5 |
