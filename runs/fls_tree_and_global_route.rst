@@ -73,7 +73,13 @@ resources::
 
 Most overflowed gcells lie over the partitions, where the router found no
 capacity at all (7,176 horizontal and 9,925 vertical gcells with a capacity
-of 0 in the congestion report), and the rest in the two arms. The
+of 0 in the congestion report), and the rest in the two arms. A further
+global route without extra iterations wrote its guides: of 3,484 guides on
+M7, none lies over a partition, while 4,804 guides on the blocked layers M2
+to M6 do. So the router did not use M7 over the partitions at all, although
+the partition's abstract blocks only M1 to M6. Why it sees no M7 capacity
+there has not been found yet, and it is the first thing to settle before the
+top is routed again. The
 partition's abstract blocks M1 to M6, so the top can cross a partition only
 on M7. Every net from the west and east edges to the vertical arm, and every
 top cell that placement or repair put beyond an arm, then needs the 10.8 um
