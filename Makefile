@@ -83,6 +83,10 @@ OPENROAD := openroad -exit -no_init -threads $(NUM_CORES)
 # minutes, so the top repairs a tenth of its failing endpoints in at most 300 moves a call.
 REPAIR_TIMING_ARGS ?= $(if $(filter fls,$(LEVEL)),-repair_tns 10 -max_iterations 300)
 export REPAIR_TIMING_ARGS
+
+# Hold margin of timing repair after the tree and at global route, in ps
+HOLD_MARGIN_PS ?= 12
+export HOLD_MARGIN_PS
 timed = /usr/bin/time -f "$(1) %e s" -a -o $(BUILD)/reports/runtime.txt
 
 .PHONY: all synth floorplan pdn place scan cts route final abstract handoff checks signoff bumps ci ci-flow \
@@ -111,7 +115,7 @@ FLOW_EXPORTS := LEVEL PLATFORM_DIR TECH_LEF SITE BUILD DESIGN_TOP DESIGN_FILES D
   FAST_BLOCK_LIBS BLOCK_GDS BLOCK_CLOCK \
   SYNTH_PARAMS MACROS SYNTH_BLACKBOXES SYNTH_KEEP_REGISTERS CLOCK_PERIOD_PS SDC_FILE DIE_WIDTH \
   DIE_HEIGHT CORE_MARGIN MACRO_HALO TAP_CELL TAP_DISTANCE PLACE_DENSITY VT_FLAVOURS \
-  SCAN_EXCLUDE SCAN_FIRST_CHAIN SCAN_CHAIN_GROUPS REPAIR_TIMING_ARGS
+  SCAN_EXCLUDE SCAN_FIRST_CHAIN SCAN_CHAIN_GROUPS REPAIR_TIMING_ARGS HOLD_MARGIN_PS
 ci:
 	env $(addprefix -u ,$(FLOW_EXPORTS)) NUM_CORES=$(NUM_CORES) bash scripts/ci.sh
 
@@ -151,10 +155,10 @@ SCAN_VARS = VT_FLAVOURS MACROS DONT_USE_CELLS SCAN_EXCLUDE SCAN_FIRST_CHAIN SCAN
 REPAIR_INPUTS = $(SDC_INPUTS) $(KIT_LIBS) $(FAST_STDCELL_LIBS) $(BLOCK_LIBS) $(FAST_BLOCK_LIBS) \
   $(PLATFORM_DIR)/setRC.tcl flow/corners.tcl flow/checks.tcl flow/timing.tcl
 CTS_INPUTS = $(BUILD)/5_scan.odb $(REPAIR_INPUTS) $(BLOCK_CLOCK) flow/clock.tcl flow/cts.tcl
-CTS_VARS = VT_FLAVOURS MACROS DONT_USE_CELLS REPAIR_TIMING_ARGS
+CTS_VARS = VT_FLAVOURS MACROS DONT_USE_CELLS REPAIR_TIMING_ARGS HOLD_MARGIN_PS
 ROUTE_INPUTS = $(BUILD)/6_cts.odb $(REPAIR_INPUTS) $(PLATFORM_DIR)/rcx_patterns.rules flow/route.tcl \
   flow/$(LEVEL)/settings.mk
-ROUTE_VARS = VT_FLAVOURS MACROS DONT_USE_CELLS MAX_ROUTING_LAYER REPAIR_TIMING_ARGS
+ROUTE_VARS = VT_FLAVOURS MACROS DONT_USE_CELLS MAX_ROUTING_LAYER REPAIR_TIMING_ARGS HOLD_MARGIN_PS
 STDCELL_GDS := $(foreach vt,$(VT_FLAVOURS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call vt_tag,$(vt))_220121a.gds)
 FINAL_INPUTS = $(BUILD)/7_route.odb $(REPAIR_INPUTS) $(TECH_LEF) $(STDCELL_LEFS) $(MACRO_LEFS) \
   $(BLOCK_LEFS) $(BLOCK_GDS) $(STDCELL_GDS) $(PLATFORM_DIR)/KLayout/asap7.lyt $(PLATFORM_DIR)/rcx_patterns.rules \

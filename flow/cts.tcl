@@ -248,8 +248,11 @@ foreach corner {slow fast} {
 }
 
 # Repair setup and hold at both corners
-# The hold margin covers the change from estimated to routed wires, which took up to 12 ps.
-repair_timing -setup -hold -hold_margin 12 {*}$::env(REPAIR_TIMING_ARGS)
+# The hold margin covers the change from estimated to routed wires, which took up to 12 ps, and
+# the level's own allowance (settings.mk). A bound on setup repair must not cut hold repair short,
+# so hold has a call of its own: at the top, one bounded call left hold at -110 ps (run T5).
+repair_timing -setup {*}$::env(REPAIR_TIMING_ARGS)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS)
 
 # Legalize
 detailed_placement

@@ -44,13 +44,14 @@ foreach corner {slow fast} {
 
 # Repair slew and load on routed wires
 # The scan output buffers sit at their ports, far from the chains' last flops, and only the routed
-# wires show their input slew.
-repair_design
+# wires show their input slew. Routed wires read a little worse again once extracted: on run P8
+# one such input read 326 ps against the 320 ps limit, so the repair keeps 10% in hand.
+repair_design -slew_margin 10
 
 # Repair setup and hold on routed wires at both corners
 # A bound on setup repair must not cut hold repair short, so hold has a call of its own.
 repair_timing -setup {*}$::env(REPAIR_TIMING_ARGS)
-repair_timing -hold -hold_margin 12
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS)
 detailed_placement
 optimize_mirroring
 check_placement -verbose

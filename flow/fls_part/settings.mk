@@ -35,3 +35,8 @@ SCAN_CHAIN_GROUPS := $(foreach chain,$(shell seq 16),own)
 # The die sets utilization, so the density only decides how closely the logic gathers by its pins
 # and banks. Densities of 0.4 to 0.6 spread the arbiter's cones and lost 45 to 95 ps at placement.
 PLACE_DENSITY ?= 0.70
+
+# Hold margin
+# Sign-off read +3.9 ps of hold on run P8, whose repair kept 12 ps, and flat timing across the
+# hierarchy reads a block's hold a few ps worse than the block alone, so the partition keeps 18.
+HOLD_MARGIN_PS := 18
