@@ -87,6 +87,12 @@ export REPAIR_TIMING_ARGS
 # Hold margin of timing repair after the tree and at global route, in ps
 HOLD_MARGIN_PS ?= 12
 export HOLD_MARGIN_PS
+
+# A first pass may start detailed routing with some global overflow and bound its iterations.
+# The level's settings give both; a level that sets neither allows no overflow and no bound.
+ROUTE_MAX_OVERFLOW ?= 0
+DETAILED_ROUTE_END_ITER ?=
+export ROUTE_MAX_OVERFLOW DETAILED_ROUTE_END_ITER
 timed = /usr/bin/time -f "$(1) %e s" -a -o $(BUILD)/reports/runtime.txt
 
 .PHONY: all synth floorplan pdn place scan cts route final abstract handoff checks signoff bumps ci ci-flow \
@@ -115,7 +121,8 @@ FLOW_EXPORTS := LEVEL PLATFORM_DIR TECH_LEF SITE BUILD DESIGN_TOP DESIGN_FILES D
   FAST_BLOCK_LIBS BLOCK_GDS BLOCK_CLOCK \
   SYNTH_PARAMS MACROS SYNTH_BLACKBOXES SYNTH_KEEP_REGISTERS CLOCK_PERIOD_PS SDC_FILE DIE_WIDTH \
   DIE_HEIGHT CORE_MARGIN MACRO_HALO TAP_CELL TAP_DISTANCE PLACE_DENSITY VT_FLAVOURS \
-  SCAN_EXCLUDE SCAN_FIRST_CHAIN SCAN_CHAIN_GROUPS REPAIR_TIMING_ARGS HOLD_MARGIN_PS
+  SCAN_EXCLUDE SCAN_FIRST_CHAIN SCAN_CHAIN_GROUPS REPAIR_TIMING_ARGS HOLD_MARGIN_PS \
+  ROUTE_MAX_OVERFLOW DETAILED_ROUTE_END_ITER
 ci:
 	env $(addprefix -u ,$(FLOW_EXPORTS)) NUM_CORES=$(NUM_CORES) bash scripts/ci.sh
 

@@ -13,9 +13,23 @@ set reports $build/reports
 
 # Set routing layers
 # M1 holds only the cells' pins. The clock keeps to M4 and up, near the M5 that its estimate uses.
+# The global router takes a layer that is the top of its range and lies over a block that obstructs
+# the layer below as unusable, so at the top it saw no M7 over the partitions, where the plan runs
+# the southern partitions' headers, and overflowed 149,811 times (run T5). The layer above the top
+# one therefore joins the global router's range with no capacity: it gets no guides, and the
+# detailed router is held to the level's layers.
 set top_layer $::env(MAX_ROUTING_LAYER)
-set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+set tech [ord::get_db_tech]
+set above_layer [[$tech findRoutingLayer [expr {[[$tech findLayer $top_layer] getRoutingLevel] + 1}]] getName]
+set_routing_layers -signal M2-$above_layer -clock M4-$top_layer
 set_global_routing_layer_adjustment M2-$top_layer 0.25
+set_global_routing_layer_adjustment $above_layer 1.0
+
+# Limits of a first pass
+# A level may go on to detailed routing with some global overflow and bound the detailed router's
+# iterations (settings.mk); by default neither is allowed.
+set max_overflow [expr {[info exists ::env(ROUTE_MAX_OVERFLOW)] ? $::env(ROUTE_MAX_OVERFLOW) : 0}]
+set end_iteration [expr {[info exists ::env(DETAILED_ROUTE_END_ITER)] ? $::env(DETAILED_ROUTE_END_ITER) : ""}]
 
 # Route globally and return the overflow
 proc route_globally {} {
@@ -79,13 +93,17 @@ report_paths global_route
 
 # Stop on congestion or a setup miss
 # Detailed routing takes most of the run and does not mend either.
-if {$overflow > 0 || $wns < -30} {
+if {$overflow > $max_overflow || $wns < -30} {
   write_db $build/7_global_route.odb
   fail "global route left $overflow overflow and [format %.1f $wns] ps of setup slack"
 }
 
 # Route in detail
-detailed_route -output_drc $reports/route_drc.rpt -drc_report_iter_step 5 -verbose 1
+if {$overflow > 0} {
+  puts "route: warning: detailed routing starts with $overflow global overflow (at most $max_overflow allowed)"
+}
+detailed_route -output_drc $reports/route_drc.rpt -drc_report_iter_step 5 -verbose 1 \
+  -top_routing_layer $top_layer {*}[expr {$end_iteration eq "" ? "" : "-droute_end_iter $end_iteration"}]
 set violations 0
 if {[file exists $reports/route_drc.rpt]} {
   set file [open $reports/route_drc.rpt]

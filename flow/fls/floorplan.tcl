@@ -156,7 +156,9 @@ place_block [dict get $partitions u_part1] MY $east_x $north_y nearest below
 # Macro k serves partition k, so it stands in the west column for even k and north of the
 # horizontal arm for k below 2. West macros are MY and east ones R0, so both columns face their
 # pins into the channel between them. The gaps to the partitions take what the arm leaves.
-set channel [expr {round(10.0 * $dbu)}]
+# The channel between the columns is 20 um, twice the plan's first estimate, since the scheduler
+# and the macros' 1,024 read data pins fill it; the gaps take the rest of the 120 um arm.
+set channel [expr {round(20.0 * $dbu)}]
 set arm_west [[[dict get $partitions u_part0] getBBox] xMax]
 set arm_east [[[dict get $partitions u_part1] getBBox] xMin]
 set arm_south $south_top

@@ -22,9 +22,13 @@ SYNTH_KEEP_REGISTERS := capture_count
 CLOCK_PERIOD_PS := 1111
 
 # Floorplan
-# The die is two 133.92 um partitions, the 96 um vertical arm and two 5 um edge margins wide, and
-# two partitions, the 12 um horizontal arm and two margins high.
-DIE_WIDTH ?= 374
+# The die is two 133.92 um partitions, the vertical arm and two 5 um edge margins wide, and two
+# partitions, the 10.8 um horizontal arm and two margins high. The plan's first estimate of the
+# vertical arm was 96 um; with the top's 45,092 placed cells that left 83% of the free area filled
+# and the global route overflowed in the arms (run T5), so the arm is 120 um, which leaves about
+# two thirds filled. The horizontal arm stays under the specification's 12 um: the partitions' pins
+# put its height on a 2.16 um grid, and 12.96 um is the next step.
+DIE_WIDTH ?= 398
 DIE_HEIGHT ?= 289.84
 CORE_MARGIN := 1.08
 MACRO_HALO := 1.08
@@ -33,6 +37,12 @@ TAP_DISTANCE := 25
 # Routing
 MIN_ROUTING_LAYER := M2
 MAX_ROUTING_LAYER := M7
+
+# First pass
+# The top goes on to detailed routing with up to 2,000 global overflows, and the detailed router
+# stops after 20 iterations, so that a dirty first pass still reaches a layout and a sign-off run.
+ROUTE_MAX_OVERFLOW := 2000
+DETAILED_ROUTE_END_ITER := 20
 
 # Scan
 # The clock controller's flops build the slot clocks and stay out of the chains. Chains 64 to 79
