@@ -37,6 +37,6 @@ SCAN_CHAIN_GROUPS := $(foreach chain,$(shell seq 16),own)
 PLACE_DENSITY ?= 0.70
 
 # Hold margin
-# Sign-off read +3.9 ps of hold on run P8, whose repair kept 12 ps, and flat timing across the
-# hierarchy reads a block's hold a few ps worse than the block alone, so the partition keeps 18.
-HOLD_MARGIN_PS := 18
+# The partition keeps the flow's 12 ps. Sign-off read +3.9 ps of hold on run P8; 18 ps took the
+# hold buffers after the tree from 3,060 (6.6% of cell area) to 5,242 (10.7%, over the 10% limit).
+HOLD_MARGIN_PS := 12
