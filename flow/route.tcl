@@ -16,8 +16,8 @@ set reports $build/reports
 # The global router takes a layer that is the top of its range and lies over a block that obstructs
 # the layer below as unusable, so at the top it saw no M7 over the partitions, where the plan runs
 # the southern partitions' headers, and overflowed 149,811 times (run T5). The layer above the top
-# one therefore joins the global router's range with no capacity: it gets no guides, and the
-# detailed router is held to the level's layers.
+# one therefore joins the global router's range with no capacity. It gets no guides, and the range
+# is set back to the level's layers for the detailed router.
 set top_layer $::env(MAX_ROUTING_LAYER)
 set tech [ord::get_db_tech]
 set above_layer [[$tech findRoutingLayer [expr {[[$tech findLayer $top_layer] getRoutingLevel] + 1}]] getName]
@@ -102,8 +102,9 @@ if {$overflow > $max_overflow || $wns < -30} {
 if {$overflow > 0} {
   puts "route: warning: detailed routing starts with $overflow global overflow (at most $max_overflow allowed)"
 }
+set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 detailed_route -output_drc $reports/route_drc.rpt -drc_report_iter_step 5 -verbose 1 \
-  -top_routing_layer $top_layer {*}[expr {$end_iteration eq "" ? "" : "-droute_end_iter $end_iteration"}]
+  {*}[expr {$end_iteration eq "" ? "" : "-droute_end_iter $end_iteration"}]
 set violations 0
 if {[file exists $reports/route_drc.rpt]} {
   set file [open $reports/route_drc.rpt]
