@@ -24,10 +24,11 @@ CLOCK_PERIOD_PS := 1111
 # Floorplan
 # The die is two 133.92 um partitions, the vertical arm and two 5 um edge margins wide, and two
 # partitions, the 10.8 um horizontal arm and two margins high. The plan's first estimate of the
-# vertical arm was 96 um; with the top's 45,092 placed cells that left 83% of the free area filled
-# and the global route overflowed in the arms (run T5), so the arm is 120 um, which leaves about
-# two thirds filled. The horizontal arm stays under the specification's 12 um: the partitions' pins
-# put its height on a 2.16 um grid, and 12.96 um is the next step.
+# vertical arm was 96 um. Its standard cells fill only about a quarter of the arm, but the global
+# route of run T5 overflowed most in the arm, along the macro columns and in the channel between
+# them, where the partitions' inner pins and the macros' pins meet, so the arm is 120 um. The
+# horizontal arm stays under the specification's 12 um: the partitions' pins put its height on a
+# 2.16 um grid, and 12.96 um is the next step.
 DIE_WIDTH ?= 398
 DIE_HEIGHT ?= 289.84
 CORE_MARGIN := 1.08
