@@ -84,7 +84,10 @@ partition's abstract blocks M1 to M6, so the top can cross a partition only
 on M7. Every net from the west and east edges to the vertical arm, and every
 top cell that placement or repair put beyond an arm, then needs the 10.8 um
 horizontal arm or the margins. The arms also hold about 50,000 placed cells
-at 83% of their free area, against the plan's 16,000 cells for the top.
+(taps included) against the plan's 16,000 cells for the top. Their standard
+cells cover about 6,500 um2, a quarter of the area that the partitions and
+macros leave free. The placement report's utilization of 0.83 counts the
+partitions and macros too.
 
 The shift IR script on the tree's database, with wires estimated from
 placement and each partition's own result, gave 0.486% on VDD and 0.680% on
