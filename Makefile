@@ -88,6 +88,11 @@ export REPAIR_TIMING_ARGS
 HOLD_MARGIN_PS ?= 12
 export HOLD_MARGIN_PS
 
+# Hold margin of the timing ECO on the routed layout, in ps
+# Sign-off read the partition's hold about 3 ps worse than the flow's extracted figure (run P8).
+ECO_HOLD_MARGIN_PS ?= 8
+export ECO_HOLD_MARGIN_PS
+
 # A first pass may start detailed routing with some global overflow and bound its iterations.
 # The level's settings give both; a level that sets neither allows no overflow and no bound.
 ROUTE_MAX_OVERFLOW ?= 0
@@ -95,7 +100,7 @@ DETAILED_ROUTE_END_ITER ?=
 export ROUTE_MAX_OVERFLOW DETAILED_ROUTE_END_ITER
 timed = /usr/bin/time -f "$(1) %e s" -a -o $(BUILD)/reports/runtime.txt
 
-.PHONY: all synth floorplan pdn place scan cts route final abstract handoff checks signoff bumps ci ci-flow \
+.PHONY: all synth floorplan pdn place scan cts route eco final abstract handoff checks signoff bumps ci ci-flow \
   clean FORCE
 all: place
 
@@ -106,6 +111,7 @@ place: $(BUILD)/4_place.odb
 scan: $(BUILD)/5_scan.odb $(BUILD)/scan_chains.txt
 cts: $(BUILD)/6_cts.odb
 route: $(BUILD)/7_route.odb
+eco: $(BUILD)/7_eco.odb
 final: $(BUILD)/final.odb $(BUILD)/final.gds $(BUILD)/final.v $(BUILD)/final.def
 abstract: $(BUILD)/$(DESIGN_TOP).lef $(foreach corner,slow typ fast,$(BUILD)/$(DESIGN_TOP)_$(corner).lib)
 
@@ -122,7 +128,7 @@ FLOW_EXPORTS := LEVEL PLATFORM_DIR TECH_LEF SITE BUILD DESIGN_TOP DESIGN_FILES D
   SYNTH_PARAMS MACROS SYNTH_BLACKBOXES SYNTH_KEEP_REGISTERS CLOCK_PERIOD_PS SDC_FILE DIE_WIDTH \
   DIE_HEIGHT CORE_MARGIN MACRO_HALO TAP_CELL TAP_DISTANCE PLACE_DENSITY VT_FLAVOURS \
   SCAN_EXCLUDE SCAN_FIRST_CHAIN SCAN_CHAIN_GROUPS REPAIR_TIMING_ARGS HOLD_MARGIN_PS \
-  ROUTE_MAX_OVERFLOW DETAILED_ROUTE_END_ITER
+  ROUTE_MAX_OVERFLOW DETAILED_ROUTE_END_ITER ECO_HOLD_MARGIN_PS
 ci:
 	env $(addprefix -u ,$(FLOW_EXPORTS)) NUM_CORES=$(NUM_CORES) bash scripts/ci.sh
 
@@ -167,7 +173,10 @@ ROUTE_INPUTS = $(BUILD)/6_cts.odb $(REPAIR_INPUTS) $(PLATFORM_DIR)/rcx_patterns.
   flow/$(LEVEL)/settings.mk
 ROUTE_VARS = VT_FLAVOURS MACROS DONT_USE_CELLS MAX_ROUTING_LAYER REPAIR_TIMING_ARGS HOLD_MARGIN_PS
 STDCELL_GDS := $(foreach vt,$(VT_FLAVOURS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call vt_tag,$(vt))_220121a.gds)
-FINAL_INPUTS = $(BUILD)/7_route.odb $(REPAIR_INPUTS) $(TECH_LEF) $(STDCELL_LEFS) $(MACRO_LEFS) \
+ECO_INPUTS = $(BUILD)/7_route.odb $(BUILD)/7_route.spef $(REPAIR_INPUTS) $(PLATFORM_DIR)/rcx_patterns.rules \
+  flow/eco.tcl flow/$(LEVEL)/settings.mk
+ECO_VARS = VT_FLAVOURS MACROS DONT_USE_CELLS MAX_ROUTING_LAYER REPAIR_TIMING_ARGS ECO_HOLD_MARGIN_PS
+FINAL_INPUTS = $(BUILD)/7_eco.odb $(REPAIR_INPUTS) $(TECH_LEF) $(STDCELL_LEFS) $(MACRO_LEFS) \
   $(BLOCK_LEFS) $(BLOCK_GDS) $(STDCELL_GDS) $(PLATFORM_DIR)/KLayout/asap7.lyt $(PLATFORM_DIR)/rcx_patterns.rules \
   flow/final.tcl flow/stream.py
 FINAL_VARS = VT_FLAVOURS MACROS TAP_CELL
@@ -186,6 +195,8 @@ $(STAMPS)/cts: $(CTS_INPUTS) FORCE
 	$(call write_stamp,$(CTS_INPUTS),$(CTS_VARS))
 $(STAMPS)/route: $(ROUTE_INPUTS) FORCE
 	$(call write_stamp,$(ROUTE_INPUTS),$(ROUTE_VARS))
+$(STAMPS)/eco: $(ECO_INPUTS) FORCE
+	$(call write_stamp,$(ECO_INPUTS),$(ECO_VARS))
 $(STAMPS)/final: $(FINAL_INPUTS) FORCE
 	$(call write_stamp,$(FINAL_INPUTS),$(FINAL_VARS))
 
@@ -232,6 +243,12 @@ $(BUILD)/6_cts.odb: $(STAMPS)/cts
 
 $(BUILD)/7_route.odb: $(STAMPS)/route
 	$(call timed,route) $(OPENROAD) -log $(BUILD)/logs/7_route.log flow/route.tcl
+
+# The extracted parasitics come with the routed database.
+$(BUILD)/7_route.spef: $(BUILD)/7_route.odb
+
+$(BUILD)/7_eco.odb: $(STAMPS)/eco
+	$(call timed,eco) $(OPENROAD) -log $(BUILD)/logs/7_eco.log flow/eco.tcl
 
 $(BUILD)/final.odb: $(STAMPS)/final
 	$(call timed,final) $(OPENROAD) -log $(BUILD)/logs/8_final.log flow/final.tcl

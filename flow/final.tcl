@@ -3,7 +3,7 @@
 source [file dirname [info script]]/corners.tcl
 
 # Read routing and constraints
-read_db $build/7_route.odb
+read_db $build/7_eco.odb
 set ::clock_tree_built 1
 source [file dirname [info script]]/timing.tcl
 unset_case_analysis [get_ports scan_en]
