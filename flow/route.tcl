@@ -30,10 +30,12 @@ set_global_routing_layer_adjustment $above_layer 1.0
 # iterations (settings.mk); by default neither is allowed.
 set max_overflow [expr {[info exists ::env(ROUTE_MAX_OVERFLOW)] ? $::env(ROUTE_MAX_OVERFLOW) : 0}]
 set end_iteration [expr {[info exists ::env(DETAILED_ROUTE_END_ITER)] ? $::env(DETAILED_ROUTE_END_ITER) : ""}]
+set iterations [expr {[info exists ::env(GLOBAL_ROUTE_ITERATIONS)] ? $::env(GLOBAL_ROUTE_ITERATIONS) : 50}]
+set repair [expr {[info exists ::env(ROUTE_REPAIR)] ? $::env(ROUTE_REPAIR) : 1}]
 
 # Route globally and return the overflow
 proc route_globally {} {
-  tee -variable route_log {global_route -allow_congestion -congestion_iterations 50 \
+  tee -variable route_log {global_route -allow_congestion -congestion_iterations $::iterations \
     -congestion_report_file $::reports/route_congestion.rpt -verbose}
   set overflow ""
   foreach line [split $route_log \n] {
@@ -56,23 +58,28 @@ foreach corner {slow fast} {
     hold [format %.1f [sta::worst_slack -corner $corner -min]] ps before repair"
 }
 
-# Repair slew and load on routed wires
-# The scan output buffers sit at their ports, far from the chains' last flops, and only the routed
-# wires show their input slew. Routed wires read a little worse again once extracted: on run P8
-# one such input read 326 ps against the 320 ps limit, so the repair keeps 10% in hand.
-repair_design -slew_margin 10
+# Repair on global routes
+# A level that skips this leaves timing to the ECO stage on extracted wires, which saves a second
+# global route.
+if {$repair} {
+  # Repair slew and load on routed wires
+  # The scan output buffers sit at their ports, far from the chains' last flops, and only the routed
+  # wires show their input slew. Routed wires read a little worse again once extracted: on run P8
+  # one such input read 326 ps against the 320 ps limit, so the repair keeps 10% in hand.
+  repair_design -slew_margin 10
 
-# Repair setup and hold on routed wires at both corners
-# A bound on setup repair must not cut hold repair short, so hold has a call of its own.
-repair_timing -setup {*}$::env(REPAIR_TIMING_ARGS)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS)
-detailed_placement
-optimize_mirroring
-check_placement -verbose
-global_connect
+  # Repair setup and hold on routed wires at both corners
+  # A bound on setup repair must not cut hold repair short, so hold has a call of its own.
+  repair_timing -setup {*}$::env(REPAIR_TIMING_ARGS)
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS)
+  detailed_placement
+  optimize_mirroring
+  check_placement -verbose
+  global_connect
 
-# Route globally again
-set overflow [route_globally]
+  # Route globally again
+  set overflow [route_globally]
+}
 
 # Report timing at global route
 estimate_parasitics -global_routing
@@ -93,7 +100,7 @@ report_paths global_route
 
 # Stop on congestion or a setup miss
 # Detailed routing takes most of the run and does not mend either.
-if {$overflow > $max_overflow || $wns < -30} {
+if {$overflow > $max_overflow || ($repair && $wns < -30)} {
   write_db $build/7_global_route.odb
   fail "global route left $overflow overflow and [format %.1f $wns] ps of setup slack"
 }

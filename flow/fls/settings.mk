@@ -45,6 +45,13 @@ MAX_ROUTING_LAYER := M7
 ROUTE_MAX_OVERFLOW := 2000
 DETAILED_ROUTE_END_ITER := 20
 
+# Global route once
+# Each of the global router's extra iterations took one to two minutes at the top, so it gets 20
+# of them, and the top routes globally once, with no repair before detailed routing. Its tree
+# stage left setup and hold met on estimated wires, and the ECO stage repairs on extracted ones.
+GLOBAL_ROUTE_ITERATIONS := 20
+ROUTE_REPAIR := 0
+
 # Scan
 # The clock controller's flops build the slot clocks and stay out of the chains. Chains 64 to 79
 # shift four to a slot. The link status flops shift in slot 0 on a branch of their own, so they
