@@ -35,8 +35,9 @@ set repair [expr {[info exists ::env(ROUTE_REPAIR)] ? $::env(ROUTE_REPAIR) : 1}]
 
 # Route globally and return the overflow
 proc route_globally {} {
-  tee -variable route_log {global_route -allow_congestion -congestion_iterations $::iterations \
-    -congestion_report_file $::reports/route_congestion.rpt -verbose}
+  set command [list global_route -allow_congestion -congestion_iterations $::iterations \
+    -congestion_report_file $::reports/route_congestion.rpt -verbose]
+  tee -variable route_log $command
   set overflow ""
   foreach line [split $route_log \n] {
     if {[regexp {^Total\s.*\s([0-9]+)\s*$} $line -> total]} {
