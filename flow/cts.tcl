@@ -83,6 +83,27 @@ foreach {iterm clock_net} $macro_pins {
   incr index
 }
 
+# Buffer long macro branches
+# A macro far from its leaf's buffer put a long wire on that leaf, which broke the clock slew limit
+# at the leaf's flops and gave the partition its worst supply drop at the leaf buffer (run P9). A
+# buffer halfway along drives the macro's part of the wire.
+set branch_limit [expr {25.0 * [$block getDbUnitsPerMicron]}]
+foreach {iterm clock_net} $macro_pins {
+  set net [$iterm getNet]
+  lassign [[[$net getFirstOutput] getInst] getLocation] driver_x driver_y
+  lassign [$iterm getAvgXY] found x y
+  if {abs($driver_x - $x) + abs($driver_y - $y) < $branch_limit} {
+    continue
+  }
+  set inst [$iterm getInst]
+  set pin [get_pins -of_objects [get_cells [$inst getName]] -filter "lib_pin_name==[[$iterm getMTerm] getName]"]
+  set dbu [$block getDbUnitsPerMicron]
+  insert_buffer -buffer_cell BUFx4f_ASAP7_75t_$::env(PRIMARY_TAG) -net [$net getName] -load_pins $pin \
+    -location [list [expr {($driver_x + $x) / 2.0 / $dbu}] [expr {($driver_y + $y) / 2.0 / $dbu}]]
+  puts "cts: [$inst getName] clock pin buffered halfway along\
+    [format %.1f [expr {(abs($driver_x - $x) + abs($driver_y - $y)) / double($dbu)}]] um from its leaf buffer"
+}
+
 # Return the mean slow arrival at pins, in ps
 proc mean_arrival {pins} {
   set sum 0.0
