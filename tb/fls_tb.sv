@@ -718,16 +718,13 @@ module fls_tb;
     full_rate_check("d1", rate);
     drain();
     open_row_mix();
+    open_row_halves();
   endtask
 
   // Half the requests name the four groups of one row and half name other
   // rows, so a lane's two oldest entries go together or apart.
-  task automatic open_row_mix();
-    int groups [$];
+  function automatic void hot_row_pool(int groups [$]);
     int hot_row;
-    int outputs;
-    $display("d1: every link multicast in every cycle, one open row mixed with other rows");
-    groups = group_pool;
     hot_row = groups[0] >> 4;
     group_pool.delete();
     foreach (groups[index]) begin
@@ -736,6 +733,14 @@ module fls_tb;
       group_pool.push_back(groups[index]);
       group_pool.push_back({hot_row[7:0], 2'(index), 2'(groups[0])});
     end
+  endfunction
+
+  task automatic open_row_mix();
+    int groups [$];
+    int outputs;
+    $display("d1: every link multicast in every cycle, one open row mixed with other rows");
+    groups = group_pool;
+    hot_row_pool(groups);
     outputs = model.multicast_total;
     multicast_links = '1;
     offer_period = 1;
@@ -745,6 +750,40 @@ module fls_tb;
     drain();
     $display("d1: %0d multicast outputs from %0d groups, every header accounted for", model.multicast_total - outputs,
              group_pool.size());
+    group_pool = groups;
+  endtask
+
+  // Run the mixed traffic from partitions 0 and 1 alone, then from partitions
+  // 2 and 3 alone, each after a core reset and with the same random draws.
+  // With hits in one half only, the halves do not take turns, and both must
+  // be served alike.
+  task automatic open_row_halves();
+    int groups [$];
+    int outputs [2];
+    groups = group_pool;
+    hot_row_pool(groups);
+    for (int half = 0; half < 2; half++) begin
+      $display("d1: links %0d to %0d multicast in every cycle, one open row mixed with other rows", 32 * half,
+               32 * half + 31);
+      core_reset(4);
+      while (!cfg_ready)
+        tick();
+      wait_links();
+      void'($urandom(seed + 101));
+      multicast_links = half ? 64'hffff_ffff_0000_0000 : 64'h0000_0000_ffff_ffff;
+      offer_period = 1;
+      deq_permille = 500;
+      traffic_on(multicast_links);
+      tick(40);
+      outputs[half] = model.multicast_total;
+      tick(300);
+      outputs[half] = model.multicast_total - outputs[half];
+      drain();
+    end
+    $display("d1: %0d multicast outputs for partitions 0 and 1, %0d for partitions 2 and 3, in 300 cycles",
+             outputs[0], outputs[1]);
+    if (50 * outputs[0] > 51 * outputs[1] || 50 * outputs[1] > 51 * outputs[0])
+      bench_error("the two halves of the request lanes were served differently");
     group_pool = groups;
   endtask
 
@@ -873,6 +912,109 @@ module fls_tb;
     tick(40);
     pick_gaps("d5 bank rotation", 300, 64);
     drain();
+    same_row_pairs();
+    rotation_share();
+  endtask
+
+  // Only one bank of each partition has requests, and all sixteen links keep
+  // it fed, so at least two requests wait at every read. Picks of one
+  // partition then leave in queue order, and a read that serves one request
+  // alone must be followed by a request for the other row.
+  task automatic same_row_pairs();
+    int row_link [2];
+    bit single [4];
+    int last_row [4];
+    int singles;
+    int rows [2];
+    int count;
+    $display("d5: every link offers in every cycle to two rows of one bank, each bank in turn");
+    for (int bank = 0; bank < 8; bank++) begin
+      write_reach(8 * (130 + 2 * bank) + bank, 64'd1 << (8 * bank + 1));
+      write_reach(8 * (131 + 2 * bank) + bank, 64'd1 << (8 * bank + 6));
+    end
+    cfg_wait();
+    for (int bank = 0; bank < 8; bank++) begin
+      row_link[0] = 8 * bank + 1;
+      row_link[1] = 8 * bank + 6;
+      alternate_pool.delete();
+      alternate_pool.push_back(8 * (130 + 2 * bank) + bank);
+      alternate_pool.push_back(8 * (131 + 2 * bank) + bank);
+      alternate_links = '1;
+      offer_period = 1;
+      traffic_on('1);
+      tick(12);
+
+      // follow the reads of every partition
+      foreach (single[partition])
+        single[partition] = 1'b0;
+      singles = 0;
+      repeat (80) begin
+        tick();
+        for (int partition = 0; partition < 4; partition++) begin
+          count = 0;
+          for (int lane = 2 * partition; lane < 2 * partition + 2; lane++)
+            if (pick_valid[lane]) begin
+              rows[count] = (pick_link[6 * lane +: 6] == row_link[0]) ? 0 : 1;
+              count++;
+            end
+          if (count == 0)
+            continue;
+          if (count == 2 && rows[0] != rows[1])
+            bench_error($sformatf("d5 bank %0d: partition %0d read two rows in one cycle", bank, partition));
+          if (single[partition] && last_row[partition] == rows[0])
+            bench_error($sformatf("d5 bank %0d: partition %0d served two requests for one row in two reads", bank,
+                                  partition));
+          single[partition] = count == 1;
+          last_row[partition] = rows[count - 1];
+          singles += count == 1;
+        end
+      end
+      $display("d5 bank %0d: %0d reads served one request", bank, singles);
+      drain();
+    end
+  endtask
+
+  // Fourteen links of each partition send to one row, which pairs on every
+  // read, and two links send to other rows of the next bank. The hot bank
+  // takes both lanes whenever it goes first, so only the rotation of the bank
+  // choice reads the other bank. Rotation reads it at least every other
+  // cycle, and the bound allows half of that.
+  task automatic rotation_share();
+    int other_bank;
+    int share [4];
+    int source;
+    $display("d5: fourteen links of each partition on one destination, two on other rows of the next bank");
+    for (int bank = 0; bank < 8; bank++) begin
+      other_bank = (bank + 1) % 8;
+      for (int link = 0; link < 64; link++) begin
+        if (link % 16 < 14)
+          fixed_dest[link] = 8 * (150 + bank) + bank;
+        else
+          fixed_dest[link] = 8 * (160 + 2 * (link / 16) + link % 2) + other_bank;
+        write_reach(fixed_dest[link], 64'd1 << ((5 * link + 2) % 64));
+      end
+      cfg_wait();
+      offer_period = 1;
+      traffic_on('1);
+      tick(30);
+      foreach (share[partition])
+        share[partition] = 0;
+      repeat (200) begin
+        tick();
+        for (int lane = 0; lane < 8; lane++) begin
+          source = pick_src[6 * lane +: 6];
+          if (pick_valid[lane] && source % 16 >= 14)
+            share[source / 16]++;
+        end
+      end
+      $display("d5 hot bank %0d: picks of the two other links by partition %0d %0d %0d %0d in 200 cycles", bank,
+               share[0], share[1], share[2], share[3]);
+      foreach (share[partition])
+        if (share[partition] < 50)
+          bench_error($sformatf("d5 hot bank %0d: bank %0d of partition %0d gave %0d picks in 200 cycles", bank,
+                                other_bank, partition, share[partition]));
+      drain();
+    end
   endtask
 
   // Every link keeps a header offered, so the round robin over each
@@ -967,6 +1109,22 @@ module fls_tb;
       tick(100);
     end
     drain();
+
+    // A read of the opposite bank's row pair takes both lanes, so the
+    // queue of the bank under test stays full while it waits a cycle.
+    $display("d6: three links in four on two rows of one bank, one on a single row of the opposite bank");
+    for (int bank = 0; bank < 8; bank++) begin
+      alternate_pool.delete();
+      alternate_pool.push_back(bank);
+      alternate_pool.push_back(8 * (21 + 2 * bank) + bank);
+      for (int link = 3; link < 64; link += 4)
+        fixed_dest[link] = (bank + 4) % 8;
+      alternate_links = '1;
+      offer_period = 1;
+      traffic_on('1);
+      tick(100);
+      drain();
+    end
   endtask
 
   function automatic void rewrite_row(bit [11:0] group);
@@ -1203,6 +1361,7 @@ module fls_tb;
     wait_links();
     tick(100);
     drain();
+    status_capture();
     run_test_mode();
     $display("resets: %0d headers dropped by the core resets", model.reset_dropped);
   endtask
@@ -1260,6 +1419,144 @@ module fls_tb;
       end
   endfunction
 
+  task automatic enter_test_mode();
+    functional = 1'b0;
+    clk_run = 1'b0;
+    ls_enable = 1'b0;
+    #10;
+    test_mode = 1'b1;
+    #2;
+    clk_run = 1'b1;
+    ls_enable = 1'b1;
+  endtask
+
+  // Leave test mode and reset both domains. The state that test mode left
+  // behind is undefined, so outputs are judged from the cycle the reset clears them.
+  task automatic leave_test_mode();
+    @(negedge clk);
+    clk_run = 1'b0;
+    ls_enable = 1'b0;
+    #10;
+    test_mode = 1'b0;
+    #2;
+    rst_n = 1'b0;
+    ls_rst_n = 1'b0;
+    first_cycle_headers = -1;
+    first_cycle_words = -1;
+    first_ready_cycle = -1;
+    reset_from = cycle;
+    reset_to = NEVER;
+    outputs_from = cycle + 4;
+    model.core_reset_assert(cycle);
+    model.ls_reset_assert(cycle);
+    functional = 1'b1;
+    clk_run = 1'b1;
+    ls_enable = 1'b1;
+    tick(10);
+    rst_n = 1'b1;
+    ls_rst_n = 1'b1;
+    reset_to = cycle;
+    model.core_reset_release(cycle);
+    model.ls_reset_release(cycle);
+  endtask
+
+  // Give one capture window with the test clock stopped and collect the new
+  // picks. An output holds its value between capture pulses, so a pick counts
+  // once.
+  task automatic capture_window(ref int drops [4][$], ref int links [4][$], ref bit [13:0] last [8]);
+    scan_en = 1'b1;
+    #48;
+    @(negedge clk);
+    scan_en = 1'b0;
+    repeat (50) begin
+      @(negedge clk);
+      for (int lane = 0; lane < 8; lane++)
+        if (pick_valid[lane] && {pick_src[6 * lane +: 6], pick_tag[8 * lane +: 8]} != last[lane]) begin
+          last[lane] = {pick_src[6 * lane +: 6], pick_tag[8 * lane +: 8]};
+          drops[lane / 2].push_back(pick_drop[lane]);
+          links[lane / 2].push_back(pick_link[6 * lane +: 6]);
+        end
+    end
+    #20;
+  endtask
+
+  // Every partition holds a backlog on one bank, with a row and a one-link
+  // bitmap per header, and serves one header per capture pulse. Link 22 goes
+  // down after the first window. Its status reaches the picks only through
+  // capture pulses of ls_clk, and those that follow must be drops.
+  task automatic status_capture();
+    int watched;
+    int drops [4][$];
+    int links [4][$];
+    int first_checked [4];
+    int checked [4];
+    int windows;
+    bit [13:0] last [8];
+    watched = 22;
+    $display("resets: test mode, link status taken by the capture pulses of ls_clk");
+    for (int row = 180; row < 228; row++)
+      write_reach(8 * row + 5, 64'd1 << watched);
+    cfg_wait();
+
+    // fill every intake FIFO, then freeze
+    for (int link = 0; link < 64; link++)
+      for (int entry = 0; entry < 3; entry++)
+        send(link, 8 * (180 + 3 * (link % 16) + entry) + 5, 0);
+    tick();
+    while (any_offer() || hdr_valid != '0)
+      tick();
+    enter_test_mode();
+
+    // windows with the link up
+    foreach (last[lane])
+      last[lane] = '1;
+    windows = 0;
+    do begin
+      capture_window(drops, links, last);
+      windows++;
+    end while ((drops[0].size() < 2 || drops[1].size() < 2 || drops[2].size() < 2 || drops[3].size() < 2) &&
+               windows < 12);
+    foreach (drops[partition]) begin
+      if (drops[partition].size() < 2)
+        bench_error($sformatf("partition %0d gave %0d picks in %0d capture windows", partition,
+                              drops[partition].size(), windows));
+      foreach (drops[partition][index])
+        if (drops[partition][index] || links[partition][index] != watched)
+          bench_error($sformatf("partition %0d: pick drop %0d link %0d with the link up", partition,
+                                drops[partition][index], links[partition][index]));
+    end
+
+    // Ten picks after the window that takes the change may still carry the
+    // old status, because the picks that are still in the pipeline and the
+    // synchronizers account for nine capture pulses.
+    ls_up[watched] = 1'b0;
+    capture_window(drops, links, last);
+    foreach (first_checked[partition])
+      first_checked[partition] = drops[partition].size() + 10;
+    windows = 0;
+    do begin
+      capture_window(drops, links, last);
+      windows++;
+      foreach (checked[partition])
+        checked[partition] = drops[partition].size() - first_checked[partition];
+    end while ((checked[0] < 3 || checked[1] < 3 || checked[2] < 3 || checked[3] < 3) && windows < 20);
+    ls_up[watched] = 1'b1;
+    $display("resets: %0d %0d %0d %0d picks checked after %0d more capture windows", checked[0], checked[1], checked[2],
+             checked[3], windows);
+    foreach (checked[partition]) begin
+      if (checked[partition] < 3)
+        bench_error($sformatf("partition %0d ran out of picks in test mode", partition));
+      for (int index = first_checked[partition]; index < drops[partition].size(); index++)
+        if (!drops[partition][index])
+          bench_error($sformatf("partition %0d picked link %0d after the capture pulses took it down", partition,
+                                links[partition][index]));
+    end
+
+    leave_test_mode();
+    tick(5);
+    wait_links();
+  endtask
+
   // Scan clocking as the tester applies it. Shifting moves scan data in the
   // netlist but the functional state in RTL, so only the capture, which the
   // bench reaches without a shift, is counted through the pick pipeline.
@@ -1309,14 +1606,7 @@ module fls_tb;
       bench_error("the stream ran ahead of the freeze");
 
     // stop every clock, then enter test mode
-    functional = 1'b0;
-    clk_run = 1'b0;
-    ls_enable = 1'b0;
-    #10;
-    test_mode = 1'b1;
-    #2;
-    clk_run = 1'b1;
-    ls_enable = 1'b1;
+    enter_test_mode();
 
     // arm both capture controllers, then capture without a shift
     scan_en = 1'b1;
@@ -1395,33 +1685,7 @@ module fls_tb;
     if (late_changes > 0)
       bench_error($sformatf("outputs changed %0d times outside the capture window", late_changes));
 
-    // Leave test mode and reset both domains. The state that the shift left
-    // behind is undefined, so outputs are judged from the cycle the reset clears them.
-    @(negedge clk);
-    clk_run = 1'b0;
-    ls_enable = 1'b0;
-    #10;
-    test_mode = 1'b0;
-    #2;
-    rst_n = 1'b0;
-    ls_rst_n = 1'b0;
-    first_cycle_headers = -1;
-    first_cycle_words = -1;
-    first_ready_cycle = -1;
-    reset_from = cycle;
-    reset_to = NEVER;
-    outputs_from = cycle + 4;
-    model.core_reset_assert(cycle);
-    model.ls_reset_assert(cycle);
-    functional = 1'b1;
-    clk_run = 1'b1;
-    ls_enable = 1'b1;
-    tick(10);
-    rst_n = 1'b1;
-    ls_rst_n = 1'b1;
-    reset_to = cycle;
-    model.core_reset_release(cycle);
-    model.ls_reset_release(cycle);
+    leave_test_mode();
 
     // Capture pulses wrote the macros with shifted data, so write the tables again.
     tick(5);
@@ -1687,6 +1951,43 @@ module fls_tb;
     drain();
     for (int macro = 0; macro < 4; macro++)
       macro_rotation(macro);
+    rotation_after_idle();
+  endtask
+
+  // A lone new request for a macro, then after an idle gap two at once from
+  // lanes 0 and 6, each for a row not open. Rotation over the lanes must
+  // serve the lane that did not have the last turn first.
+  task automatic rotation_after_idle();
+    bit [255:0] row_data;
+    int lone [2] = '{0, 48};
+    int order [$];
+    int expected;
+    $display("mc_load: new requests of lanes 0 and 6 after an idle gap, each macro");
+    for (int macro = 0; macro < 4; macro++)
+      for (int row = 240; row < 246; row++) begin
+        for (int column = 0; column < 4; column++)
+          row_data[64 * column +: 64] = sparse_bitmap();
+        write_row(macro, row, row_data);
+      end
+    cfg_wait();
+    for (int macro = 0; macro < 4; macro++)
+      for (int round = 0; round < 2; round++) begin
+        send(lone[round], {8'(240 + 3 * round), 2'd0, macro[1:0]}, 1);
+        tick(30);
+        send(0, {8'(241 + 3 * round), 2'd0, macro[1:0]}, 1);
+        send(48, {8'(242 + 3 * round), 2'd0, macro[1:0]}, 1);
+        order.delete();
+        repeat (30) begin
+          tick();
+          if (mc_valid[macro])
+            order.push_back(mc_src[6 * macro +: 6]);
+        end
+        expected = lone[1 - round];
+        if (order.size() != 2 || order[0] != expected)
+          bench_error($sformatf("macro %0d served links %p after a lone request from link %0d", macro, order,
+                                lone[round]));
+      end
+    drain();
   endtask
 
   // Every link keeps a multicast header offered for one macro, on rows that
