@@ -184,6 +184,14 @@ the scheduler sees it coming. The write has priority on its bank in its
 cycle, and a header whose bypass it blocks goes into the slot reserved for
 it. Queue overflow is therefore impossible, and the RTL asserts it.
 
+Round robin gives every link a turn but no bound on its wait. In a bench
+probe with every link offering in every cycle, 13 links of each partition
+sending to one row and table writes going to that bank, the arbiter's
+rotation fell into a 9-cycle pattern with the bank's free-slot count, and
+links 6 to 11 of every partition went 260 to 290 cycles without a pick. The
+requirements allow unbounded waits under load, so the bench does not check
+for this, but you should not rely on a per-link wait bound.
+
 Unicast headers of one link to one destination leave in order. All other
 orders are free.
 
