@@ -88,6 +88,7 @@ foreach {iterm clock_net} $macro_pins {
 # at the leaf's flops and gave the partition its worst supply drop at the leaf buffer (run P9). A
 # buffer halfway along drives the macro's part of the wire.
 set branch_limit [expr {25.0 * [$block getDbUnitsPerMicron]}]
+estimate_parasitics -placement
 foreach {iterm clock_net} $macro_pins {
   set net [$iterm getNet]
   lassign [[[$net getFirstOutput] getInst] getLocation] driver_x driver_y
