@@ -21,6 +21,20 @@ foreach corner {slow fast} {
     hold [format %.1f [sta::worst_slack -corner $corner -min]] ps before the ECO"
 }
 
+# Skip the repair where the level asks
+# The detailed router reroutes the whole layout after any change, which at the top takes longer
+# than a first pass can spend.
+if {[info exists ::env(ECO_REPAIR)] && !$::env(ECO_REPAIR)} {
+  write_db $build/7_eco.odb
+  file copy -force $build/7_route.spef $build/7_eco.spef
+  set file [open $reports/eco_stat.txt w]
+  puts $file "skipped 1"
+  write_slacks $file
+  close $file
+  puts "eco: skipped, [exec cat $reports/eco_stat.txt]"
+  exit
+}
+
 # Note every cell's master and place
 set cells_before [dict create]
 foreach inst [$block getInsts] {

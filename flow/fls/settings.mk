@@ -52,6 +52,11 @@ DETAILED_ROUTE_END_ITER := 20
 GLOBAL_ROUTE_ITERATIONS := 20
 ROUTE_REPAIR := 0
 
+# No timing ECO at the top yet
+# The detailed router reroutes the whole layout after an ECO, which took as long as the first
+# detailed route on the partition, so the top's first pass keeps its routed timing as it is.
+ECO_REPAIR := 0
+
 # Scan
 # The clock controller's flops build the slot clocks and stay out of the chains. Chains 64 to 79
 # shift four to a slot. The link status flops shift in slot 0 on a branch of their own, so they
