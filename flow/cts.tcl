@@ -87,22 +87,29 @@ foreach {iterm clock_net} $macro_pins {
 # A macro far from its leaf's buffer put a long wire on that leaf, which broke the clock slew limit
 # at the leaf's flops and gave the partition its worst supply drop at the leaf buffer (run P9). A
 # buffer halfway along drives the macro's part of the wire.
-set branch_limit [expr {25.0 * [$block getDbUnitsPerMicron]}]
-estimate_parasitics -placement
+set dbu [$block getDbUnitsPerMicron]
+set branch_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_$::env(PRIMARY_TAG)]
+set index 0
 foreach {iterm clock_net} $macro_pins {
   set net [$iterm getNet]
   lassign [[[$net getFirstOutput] getInst] getLocation] driver_x driver_y
   lassign [$iterm getAvgXY] found x y
-  if {abs($driver_x - $x) + abs($driver_y - $y) < $branch_limit} {
+  set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+  if {$distance < 25 * $dbu} {
     continue
   }
-  set inst [$iterm getInst]
-  set pin [get_pins -of_objects [get_cells [$inst getName]] -filter "lib_pin_name==[[$iterm getMTerm] getName]"]
-  set dbu [$block getDbUnitsPerMicron]
-  insert_buffer -buffer_cell BUFx4f_ASAP7_75t_$::env(PRIMARY_TAG) -net [$net getName] -load_pins $pin \
-    -location [list [expr {($driver_x + $x) / 2.0 / $dbu}] [expr {($driver_y + $y) / 2.0 / $dbu}]]
-  puts "cts: [$inst getName] clock pin buffered halfway along\
-    [format %.1f [expr {(abs($driver_x - $x) + abs($driver_y - $y)) / double($dbu)}]] um from its leaf buffer"
+  set buffer [odb::dbInst_create $block $branch_master macro_clock_buffer_$index]
+  set branch [odb::dbNet_create $block macro_clock_net_$index]
+  $branch setSigType CLOCK
+  $iterm disconnect
+  $iterm connect $branch
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $branch
+  $buffer setLocation [expr {($driver_x + $x) / 2}] [expr {($driver_y + $y) / 2}]
+  $buffer setPlacementStatus PLACED
+  puts "cts: [[$iterm getInst] getName] clock pin buffered halfway along\
+    [format %.1f [expr {double($distance) / $dbu}]] um from its leaf buffer"
+  incr index
 }
 
 # Return the mean slow arrival at pins, in ps
