@@ -88,10 +88,13 @@ export REPAIR_TIMING_ARGS
 HOLD_MARGIN_PS ?= 12
 export HOLD_MARGIN_PS
 
-# Hold margin of the timing ECO on the routed layout, in ps
-# Sign-off read the partition's hold about 3 ps worse than the flow's extracted figure (run P8).
+# Timing ECO on the routed layout
+# The ECO stage repairs only with ECO_REPAIR=1, because the detailed router then reroutes the whole
+# layout: on run P9 its first iteration alone took 25 minutes and left 10,221 violations. Sign-off
+# read the partition's hold about 3 ps worse than the flow's extracted figure (run P8), hence the
+# margin.
 ECO_HOLD_MARGIN_PS ?= 8
-ECO_REPAIR ?= 1
+ECO_REPAIR ?= 0
 export ECO_HOLD_MARGIN_PS ECO_REPAIR
 
 # A first pass may start detailed routing with some global overflow and bound its iterations.

@@ -53,8 +53,6 @@ GLOBAL_ROUTE_ITERATIONS := 20
 ROUTE_REPAIR := 0
 
 # No timing ECO at the top yet
-# The detailed router reroutes the whole layout after an ECO, which took as long as the first
-# detailed route on the partition, so the top's first pass keeps its routed timing as it is.
 ECO_REPAIR := 0
 
 # Scan
