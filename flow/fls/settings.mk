@@ -46,10 +46,13 @@ ROUTE_MAX_OVERFLOW := 2000
 DETAILED_ROUTE_END_ITER := 20
 
 # Global route once
-# Each of the global router's extra iterations took one to two minutes at the top, so it gets 20
-# of them, and the top routes globally once, with no repair before detailed routing. Its tree
-# stage left setup and hold met on estimated wires, and the ECO stage repairs on extracted ones.
-GLOBAL_ROUTE_ITERATIONS := 20
+# Each of the global router's extra iterations took one to two minutes at the top, and after each
+# round with overflow left it takes the non-default rule off a clock net and starts the round
+# again. Rounds of 20 had not ended after 50 minutes. Rounds of 5 ended after four such restarts
+# with 999 overflows in 11 minutes, which detailed routing can take. The top routes globally once,
+# with no repair before detailed routing, since its tree stage left setup and hold met on
+# estimated wires.
+GLOBAL_ROUTE_ITERATIONS := 5
 ROUTE_REPAIR := 0
 
 # No timing ECO at the top yet
