@@ -98,8 +98,9 @@ script and the top's sign-off and IR runs have not run yet.
        for 320 level registers and the last clock buffers.
      - minor
      - A gap of about 10 um between each macro column and its partition,
-       which makes the vertical arm 96 um wide. As placed, the arm is
-       96.12 um and each gap 9.81 um, with a 10 um channel between the
+       which made the vertical arm 96 um wide. The top's global route
+       then overflowed along the columns, so the arm is now 119.88 um as
+       placed, with gaps of 16.69 um and a 20 um channel between the
        columns.
      - Floorplan check script, top placement picture
      - placement only
@@ -168,7 +169,7 @@ script and the top's sign-off and IR runs have not run yet.
      - None for the vertical arm, because the macros are 33.25 um wide in
        every legal orientation. The horizontal arm is a 12 um routing
        channel, and the vertical arm is the top's placement region,
-       96.12 um wide as placed.
+       119.88 um wide as placed.
      - Floorplan check script (channel widths), pending row with the
        measured width
      - open: the top's global route overflows, mostly over the

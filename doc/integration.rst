@@ -2,7 +2,7 @@
 Quthing-FLS in chip integration
 ===============================
 
-Quthing-FLS is delivered as one hard block, ``fls``, of 374 x 289.84 um with
+Quthing-FLS is delivered as one hard block, ``fls``, of 398 x 289.84 um with
 four hardened partitions ``fls_part`` inside it. It routes signals on M1 to
 M7 and uses M8 and M9 for power, so chip routing must not cross it. Headers
 enter on the north edge and link status on the west edge. Dequeue strobes,

@@ -588,7 +588,7 @@ multicast macros in a central cross.
      - 133.92 x 133.92
      - 8 banks and about 24,000 cells at 53% utilization
    * - Vertical arm
-     - 96.12 wide
+     - 119.88 wide
      - 4 multicast macros in two columns, counters, multicast scheduler,
        level output registers, pick output registers
    * - Horizontal arm
@@ -599,18 +599,25 @@ multicast macros in a central cross.
      - 4.32 to 6.88
      - Port buffers and the clock entry
    * - Die
-     - 374 x 289.84
+     - 398 x 289.84
      -
 
-The die is set to two partitions, a 96 um vertical arm and two 5 um margins
-wide (374 um), and two partitions, a 12 um horizontal arm and two margins high
+The die is set to two partitions, a 120 um vertical arm and two 5 um margins
+wide (398 um), and two partitions, a 12 um horizontal arm and two margins high
 (289.84 um). The floorplan script then moves every partition to the nearest
 origin on the row grid that keeps its pins on their tracks, and it moves the
 northern pair down rather than widen the horizontal arm. The partitions end up
-at x = 5.184 and 235.224 um and y = 4.32 and 149.04 um. The vertical arm is
-then 96.12 um wide and the horizontal arm 10.8 um high, and the margins are
-5.184 um west, 4.856 um east, 4.32 um south and 6.88 um north. The outline is
-confirmed at RTL freeze from the routed cell area of the trial run.
+at x = 5.184 and 258.984 um and y = 4.32 and 149.04 um. The vertical arm is
+then 119.88 um wide and the horizontal arm 10.8 um high, and the margins are
+5.184 um west, 5.096 um east, 4.32 um south and 6.88 um north. The macro
+columns stand 20 um apart and 16.69 um from their partitions.
+
+The plan's first estimate of the vertical arm was 96 um with a 10 um channel
+between the macro columns. With that arm the top's global route overflowed
+most along the macro columns and in the channel, where the partitions' inner
+pins and the macros' pins meet, although standard cells covered only about a
+quarter of the arms' free area (run T5). The arm was widened for that
+routing demand, and the horizontal arm stays under the 12 um limit.
 
 Partitions
 ----------
@@ -797,9 +804,9 @@ owns M8 and M9 for power.
 The block sits under one bump array of 50 um pitch over the die, in which VDD
 and VSS bumps alternate in a checkerboard. Each rail's bumps are therefore
 70.7 um apart along the diagonal, and inside the array no point is more than
-50 um from a bump of either rail. The 374 x 289.84 um die holds 8 columns by
+50 um from a bump of either rail. The 398 x 289.84 um die holds 8 columns by
 6 rows, 48 bumps, 24 for each rail. The array is centred on the die, so the
-bumps sit at x = 12 + 50i and y = 19.92 + 50j um, with VDD where i + j is
+bumps sit at x = 24 + 50i and y = 19.92 + 50j um, with VDD where i + j is
 even. M8 and M9 carry only power, with VDD and VSS straps of 1.6 um
 alternating at 6.25 um, an eighth of the bump pitch. Each bump pad is assumed
 to be 16 um square and lands on the two M9 straps of its own rail that run

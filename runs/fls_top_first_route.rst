@@ -1,0 +1,78 @@
+=============================
+Top global route and GDS, T6
+=============================
+
+Run T5's global route at the top overflowed 149,811 times and did not
+converge. T6 found the cause, changed the floorplan and the routing stage,
+and took the top through detailed routing to GDS on the views of the routed
+partition of run P8.
+
+Global route over the partitions
+================================
+
+Global routes of T5's tree database without extra iterations, each a probe
+outside the flow on six or two threads, gave these totals::
+
+    Layers and setting                            M7 resources  Overflow
+    M2 to M7, as in the flow                       898,192       213,269
+    M2 to M7, placement blockages removed          898,192       213,269
+    M2 to M7, M7 supply straps removed             979,340       210,850
+    M2 to M8, M8 at 25% adjustment                 1,623,754      21,578
+    M2 to M8, M8 at no capacity                    1,623,754      35,915
+
+With M7 as the top of its range, the router gave M7 no capacity over any
+partition: 9,520 gcells there had a vertical capacity of 0. The partition's
+abstract obstructs M1 to M6, and the router takes a layer that is the top of
+its range and lies over an obstructed layer of a block as unusable, since a
+wire there could not change direction. The plan runs the southern
+partitions' headers over the northern ones on M7, so those nets and every
+other crossing had to squeeze through the arms. The supply straps and the
+placement blockages made no difference.
+
+The routing stage now puts the layer above the top one into the global
+router's range at no capacity. M8 then carries no guide, M7 keeps its tracks
+over the partitions, and the range goes back to M2 to M7 for the detailed
+router. The top's signal routing still ends at M7, as the specification
+requires.
+
+Floorplan
+=========
+
+The remaining overflow on T5's database lay along the macro columns and in
+the 10 um channel between them, where the partitions' 533 inner pins each
+and the macros' pins meet. Standard cells cover only about a quarter of the
+free area of the arms, so the cause is the routing demand there and not the
+cell count. The vertical arm grew from 96 to 120 um (die 398 x 289.84 um)
+and the channel between the macro columns from 10 to 20 um, which leaves
+16.7 um between each column and its partitions. The horizontal arm stays at
+10.8 um, under the 12 um limit.
+
+Run
+===
+
+T6 ran at 1ddf9dd from synthesis to the tree, and its routing stage at
+a later commit of the same flow (see the runs table), with
+``GLOBAL_ROUTE_ITERATIONS=5 ROUTE_REPAIR=0`` given to make. Synthesis gave
+40,674 cells and 5,969 flops; placement reached +1.9 ps at the slow corner
+with 9.2% SLVT cells. Scan gave 16 chains of 361 to 380 flops.
+
+The tree put the partitions' clock pins at 438.6 to 469.3 ps and their flops
+near 643 to 673 ps, and two or three delay stages a slot took the top's flops
+from about 590 ps to 641 to 675 ps. Every flop was reached between 149.5 and
+728.5 ps, against the specification's 595 ps. Setup repair after the tree
+went from -163.9 ps to +3.3 ps and hold repair, now in a call of its own,
+from -109.4 ps to +8.3 ps at the fast corner with 5,054 hold buffers (5.6% of
+the cell area). The tree stage took 34 minutes.
+
+On the tree's database the global router's first pass left 22,403
+overflows, against 213,269 for T5 with the old layer range. Its extra
+iterations are slow at the top, one to two minutes each, and after each
+round that leaves overflow it takes the non-default rule off a clock net and
+starts the round again::
+
+    [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_1_1_0_u_clocks.gen_slot\[0\].u_root_mux.y
+
+Rounds of 20 had not ended after 50 minutes. A probe with rounds of 5 ended
+after four restarts in 11 minutes with 999 overflows, most of them along the
+macro columns' inner edges and on six header nets over the northern
+partitions.
