@@ -102,6 +102,26 @@ macros.
      - 0
      - 0
      - 8,347
+   * - P9
+     - fls_part
+     - 2eedd62 flow, c7141d9 routing, 10% slew margin
+     - GDS
+     - +2.4
+     - 0
+     - +19.4 slow, +0.4 fast
+     - 0
+     - 0
+     - 8,350
+   * - P10
+     - fls_part
+     - 39d5103, macro clock branches buffered
+     - GDS, SIGNOFF PASS
+     - +9.2
+     - 0
+     - +18.6 slow, +0.7 fast
+     - 0
+     - 0
+     - 8,350
    * - T1
      - fls
      - RTL during the size cut, after 1fa04eb
