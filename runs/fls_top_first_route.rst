@@ -50,9 +50,10 @@ and the channel between the macro columns from 10 to 20 um, which leaves
 Run
 ===
 
-T6 ran at 1ddf9dd from synthesis to the tree, and its routing stage at
-a later commit of the same flow (see the runs table), with
-``GLOBAL_ROUTE_ITERATIONS=5 ROUTE_REPAIR=0`` given to make. Synthesis gave
+T6 ran at b3573fe from synthesis to the tree, and its routing stage at
+0cecdbb with the top's settings of b3573fe and
+``GLOBAL_ROUTE_ITERATIONS=5 ROUTE_REPAIR=0`` given to make, which are the
+values that the top's settings hold now. Synthesis gave
 40,674 cells and 5,969 flops; placement reached +1.9 ps at the slow corner
 with 9.2% SLVT cells. Scan gave 16 chains of 361 to 380 flops.
 
@@ -76,3 +77,30 @@ Rounds of 20 had not ended after 50 minutes. A probe with rounds of 5 ended
 after four restarts in 11 minutes with 999 overflows, most of them along the
 macro columns' inner edges and on six header nets over the northern
 partitions.
+
+The flow's own global route with rounds of 5 ended with 766 overflows, 490
+of them on M3, and went on to detailed routing under the top's first-pass
+allowance of 2,000::
+
+    Layer   Resource  Demand  Usage   Max H / Max V / Total Overflow
+    M3      1148412   353488  30.78%  0 / 3 / 490
+    M6      726897    163010  22.43%  3 / 0 / 138
+    Total   5885790   1514003 25.72%  7 / 6 / 766
+
+Timing on the global routes was far from the tree stage's figures, because
+the top has no repair between the tree and detailed routing::
+
+    route: overflow 766, slow worst setup -195.1 ps, hold -51.2 ps before repair
+    route: overflow 766, fast worst setup 206.4 ps, hold -89.4 ps before repair
+
+The worst setup paths run from the multicast ports' ``bitmap_inverted_q`` to
+the link load counters, and from ``cfg_data`` and the partitions' pick
+outputs to the centre registers, about -50 ps each.
+
+.. image:: ../doc/images/fls_tree.png
+   :width: 600
+
+The picture shows T6's tree database without its power grid
+(``scripts/layout_picture.tcl``): the four partitions in the corners, the
+macro columns in the vertical arm, and the top's cells in the arms, densest
+at the south end of the vertical arm and in the channel between the columns.

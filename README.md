@@ -9,24 +9,24 @@ load counters, the multicast table, configuration and link status. The block
 runs at 900 MHz in the ASAP7 kit with 36 SRAM macros and shifts its scan chains
 in four staggered slots of the test clock.
 
-![Routed lookup partition, run P8](doc/images/fls_part_routed.png)
+![Routed lookup partition, run P10](doc/images/fls_part_routed.png)
 
-The design is **not signed off**. The partition is routed to GDS (run P8,
-pictured) and its full sign-off run ends SIGNOFF OPEN, with one slew miss
-listed. The top has its scan chains and clock tree on the routed
-partition's views (run T5), but its global route does not converge, so the
-top has no GDS and no full sign-off run yet.
+The partition is signed off: `signoff run signoff/fls_part.toml` on the
+layout of run P10 ends SIGNOFF PASS with 28 checks passed. The block as a
+whole is **not signed off**. The top (run T6) was taken through global and
+detailed routing on the views of the earlier partition run P8, with the
+results and open items below.
 
 ## Targets and results
 
-Every row names the run that gave its figure. Run P8 (partition) ran with the
-flow of fcfeb19 and the RTL before 10b38b1, which changes only
-simulation-only assertion code; run T5 (top) ran at 1981cf4. The bench
-figures come from CI at 1981cf4. "Bench" is
-`signoff run --only lock,design,bench,mutants,coverage`; "signoff" is the
-full `signoff run` of the level on the named run's layout; "checks" is
-`make checks`, the project's own scripts. The `runs/` folder holds a record
-for each run.
+Every row names the run that gave its figure. Run P10 (partition) ran at
+39d5103 from the scan database of run P9 (2eedd62), with the RTL frozen at
+10b38b1. Run T6 (top) ran at b3573fe to the clock tree and at 0cecdbb for
+routing, on P8's partition views. The bench figures come from CI at 55f7bde.
+"Bench" is `signoff run --only lock,design,bench,mutants,coverage`;
+"signoff" is the full `signoff run` of the level on the named run's layout;
+"checks" is `make checks`, the project's own scripts. The `runs/` folder
+holds a record for each run.
 
 | target | specification | measured | source |
 |---|---|---|---|
@@ -34,26 +34,28 @@ for each run.
 | header to pick, no conflict | at most 9 cycles | 8 | bench, latency run |
 | pick to every selector's levels | at most 7 cycles | 5 | bench, loop run |
 | coverage, both levels | 90% of lines and branches | 100% and 100% | bench |
-| mutants caught, partition | 85% of 30, 70% of 20 | 28 of 30, 19 of 20 | bench |
-| mutants caught, top | 85% of 30, 70% of 20 | 27 of 30, 17 of 20 | bench |
-| partition cells (synthesized) | about 24,000 (size check 72,000) | 24,105 (22,371 logic), 3,101 flops | signoff, P8 |
-| top's own logic cells | about 16,000 (size check 48,000) | 40,666 (37,801 without buffers and ties), 5,969 flops | `make LEVEL=fls synth`, T5 |
-| partition setup and hold, every mode, both corners | met | setup +12.0 ps, hold +3.9 ps | signoff, P8 |
-| partition slew | 320 ps at the slow corner | 1 pin at 326 ps (open) | signoff, P8 |
-| partition DRC, LVS, IR (functional) | clean, within 0.8% | pass | signoff, P8 |
-| partition utilization | 53% | 52.6% | checks, P8 |
-| SLVT share | at most 32% | 16.9% partition, 9.2% top | checks, P8; placement, T5 |
-| hold buffers | under 10% of cell area | 6.7% partition (3,151); top 3.9% after the tree, with hold not yet met | checks, P8; tree stage, T5 |
-| partition insertion delay | 255 ps budget | 191 to 230 ps, skew 38.8 ps | checks, P8 |
-| insertion delay across the hierarchy | at most 595 ps, skew 100 ps | 77 to 672 ps at the top's flops after the tree, estimated wires (open) | tree stage, T5 |
-| scan chains | at most 400 flops | 16 of 193 or 194 in a partition; top 361 to 380 | scan stage, P8 and T5 |
+| mutants caught, partition | 85% of 30, 70% of 20 | 30 of 30, 19 of 20 | bench |
+| mutants caught, top | 85% of 30, 70% of 20 | 29 of 30, 19 of 20 | bench |
+| partition cells (synthesized) | about 24,000 (size check 72,000) | 23,876 in sign-off, 3,101 flops | signoff, P10 |
+| top's own logic cells | about 16,000 (size check 48,000) | 40,674, 5,969 flops | `make LEVEL=fls synth`, T6 |
+| partition setup and hold, every mode, both corners | met | setup +2.2 ps, hold +2.8 ps | signoff, P10 |
+| partition slew, capacitance, clock slew | Liberty and SDC limits | pass, clock slew 45.6 ps (limit 60) | signoff, P10 |
+| partition DRC, LVS, IR (functional) | clean, within 0.8% | pass, 0.434% VDD, 0.495% VSS | signoff, P10 |
+| partition power | | 41.69 mW | signoff, P10 |
+| partition utilization | 53% | 52.8% | checks, P10 |
+| SLVT share | at most 32% | 18.0% partition, 9.2% top | checks, P10; placement, T6 |
+| hold buffers | under 10% of cell area | 7.1% partition (3,343); top 5.6% after the tree | checks, P10; tree stage, T6 |
+| partition insertion delay | 255 ps budget | 193.6 to 229.0 ps, skew 35.3 ps | checks, P10 |
+| insertion delay across the hierarchy | at most 595 ps, skew 100 ps | 149.5 to 728.5 ps at the top's flops after the tree, estimated wires (open) | tree stage, T6 |
+| scan chains | at most 400 flops | 16 of 193 or 194 in a partition; top 361 to 380 | scan stage, P10 and T6 |
 | slot share of scan flops | at most 35% a test_clk edge | 25.2% (4,619 of 18,349 scan flops), every edge one slot | `scripts/scan_shift_sim.sh` on the tree's netlist, T5 |
-| capture pulses (review D2) | capture_count + 1 | exact for counts 0 to 3 on every scan flop | checks, P8 |
-| shift IR drop, partition | within its 0.8% share (1.0% at 1.25x) | 0.112% VDD, 0.123% VSS at 1.25x | checks, P8 |
+| capture pulses (review D2) | capture_count + 1 | exact for counts 0 to 3 on every scan flop | checks, P10 |
+| shift IR drop, partition | within its 0.8% share (1.0% at 1.25x) | 0.078% VDD, 0.085% VSS at 1.25x | checks, P10 |
 | shift IR drop, top | within its 1.6% share (2.0% at 1.25x) | 0.486% VDD, 0.680% VSS at 1.25x on the tree's database with estimated wires | `scripts/shift_ir.sh`, T5 |
-| top setup and hold, routed | met | setup -28.7 ps, hold -110.4 ps after the tree, estimated wires; not routed (open) | tree stage, T5 |
-| channel width between partitions | at most 12 um | 10.80 um horizontal arm; vertical arm 96.12 um (open) | checks |
-| router violations | none | 0 partition, not routed top | P8, T5 |
+| top setup and hold | met | TOP_TIMING | TOP_TIMING_SOURCE |
+| channel width between partitions | at most 12 um | 10.80 um horizontal arm; vertical arm 119.88 um (open) | floorplan, T6 |
+| top global route overflow | none | 766 | route stage, T6 |
+| router violations | none | 0 partition; TOP_DRC | P10, T6 |
 
 ## Using the repository
 
@@ -76,7 +78,7 @@ Other targets, each for `LEVEL=fls_part` (the default) or `LEVEL=fls`:
 
 | target | does |
 |---|---|
-| `synth` `floorplan` `pdn` `place` `scan` `cts` `route` `final` | one flow stage, saved as a database under `build/LEVEL/` |
+| `synth` `floorplan` `pdn` `place` `scan` `cts` `route` `eco` `final` | one flow stage, saved as a database under `build/LEVEL/` |
 | `abstract` | LEF and slow, typical and fast Liberty views of the routed level, one corner a session |
 | `handoff` | GDS, LEF, Liberty, netlist, SPEF, an SDC per mode and the scan chain description in `build/LEVEL/handoff/` |
 | `checks` | the project's own checks on the final layout (below) |
@@ -84,7 +86,11 @@ Other targets, each for `LEVEL=fls_part` (the default) or `LEVEL=fls`:
 
 Every stage reruns only when the content of its inputs changes. The top
 needs the partition's final layout and views, so build the partition first
-(`make final abstract`, then `make LEVEL=fls final`).
+(`make final abstract`, then `make LEVEL=fls final`). The `eco` stage
+repairs slew, setup and hold on the extracted routed layout when run with
+`ECO_REPAIR=1`, and otherwise passes the routed database through. Its
+detailed route reroutes the whole layout (25 minutes for the partition's
+first iteration on run P9), so both levels leave it off for now.
 
 The project's own checks cover what `signoff` does not measure. Each is shown
 failing on a bad input kept in `tests/cases/`.
@@ -115,36 +121,34 @@ failing on a bad input kept in `tests/cases/`.
 
 RTL freeze: the RTL is frozen at commit 10b38b1. From there on the RTL
 changes only for a reason from a report, a review or a failing test, named
-in the commit.
+in the commit. The figures above come from the runs named in each row; the
+documents describe the repository at its latest commit.
 
 Closed: the specification, interface and design review; the reference model
 and a bench of twelve runs that meets the throughput, latency and level-loop
 targets with 100% line and branch coverage at both levels; the RTL of both
 levels at full size, frozen; constraints for three modes at both levels; the
-partition from synthesis to GDS with a full sign-off run that ends SIGNOFF
-OPEN (run P8); the top through scan and its clock tree (run T5); the scan
-chain description; the project's own checks, each shown failing on a bad
-input; `make handoff`, `make checks` and `make signoff`.
+partition from synthesis to GDS and its hand-off views, with a full sign-off
+run that ends SIGNOFF PASS (run P10); the top through routing (run T6); the
+scan chain description; the project's own checks, each shown failing on a
+bad input; `make handoff`, `make checks` and `make signoff`.
 
-Open, each with its figure in `signoff/pending`: the partition's one slew
-miss (326 ps at a scan output buffer against 320 ps), the vertical arm's
-width, the top's size against the plan's estimate, and the surviving
-mutants of both levels.
+TOP_STATUS
 
-The top's own open items stand in `signoff/pending` too, with figures from the
-tree stage of run T5: its global route overflows (149,811 resources, mostly
-over the partitions and in the arms), so it has no detailed route, GDS or
-full sign-off run in any mode; insertion delay reaches 672 ps against 595 ps,
-because the trunk from the south-west corner and the lines to the partition
-pins cost about 1 ps a micron; and setup (-28.7 ps) and hold (-110.4 ps) are
-not met after the tree. Flat timing across the hierarchy and the top's shift
-IR drop on extracted wires wait for the routed top.
+Open, each with its figure in `signoff/pending`: the vertical arm's width
+(119.88 um against 12 um, review D14), the top's size against the plan's
+estimate, the insertion delay across the hierarchy, and three surviving
+mutants that are judged equivalent without a formal proof.
 
-The partition's layout (P8) was built before the last RTL commit, which
-changes only assertion code that synthesis leaves out, and before the flow
-edits of 1981cf4, so `make` rebuilds it from synthesis on. Yosys gave
-the top between 40,644 and 40,804 cells in repeated runs of the same RTL
-and synthesis script, so a rebuild of the top does not repeat T5 exactly.
+Weaknesses found on the way and not covered by a check: the intake arbiter
+gives no per-link wait bound, and a bench probe saw links wait 260 to 290
+cycles under a hot row with table writes (specification, Bank scheduling).
+The top run T6 used the views of partition run P8, not those of the signed
+off P10, so the top must be rebuilt on P10's views. `runs/signoff.csv` still
+holds P8's sign-off figures, which P10's meet within the record check's 2%.
+Yosys gave the top between 40,644 and 40,804 cells in repeated runs of the
+same RTL and synthesis script, so a rebuild of the top does not repeat T6
+exactly.
 
 Where `signoff` itself could not serve the design, a row would start with
 `tool:`; there is none.
