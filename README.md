@@ -52,10 +52,10 @@ holds a record for each run.
 | capture pulses (review D2) | capture_count + 1 | exact for counts 0 to 3 on every scan flop | checks, P10 |
 | shift IR drop, partition | within its 0.8% share (1.0% at 1.25x) | 0.078% VDD, 0.085% VSS at 1.25x | checks, P10 |
 | shift IR drop, top | within its 1.6% share (2.0% at 1.25x) | 0.486% VDD, 0.680% VSS at 1.25x on the tree's database with estimated wires | `scripts/shift_ir.sh`, T5 |
-| top setup and hold | met | TOP_TIMING | TOP_TIMING_SOURCE |
+| top setup and hold | met | +3.3 ps and +8.3 ps after the tree on estimated wires; -195.1 ps and -89.4 ps on global routes (open) | tree and route stages, T6 |
 | channel width between partitions | at most 12 um | 10.80 um horizontal arm; vertical arm 119.88 um (open) | floorplan, T6 |
 | top global route overflow | none | 766 | route stage, T6 |
-| router violations | none | 0 partition; TOP_DRC | P10, T6 |
+| router violations | none | 0 partition; top not finished (open) | P10, T6 |
 
 ## Using the repository
 
@@ -133,7 +133,14 @@ run that ends SIGNOFF PASS (run P10); the top through routing (run T6); the
 scan chain description; the project's own checks, each shown failing on a
 bad input; `make handoff`, `make checks` and `make signoff`.
 
-TOP_STATUS
+The top (run T6) reached global routing with 766 overflows after the router
+was given M7 over the partitions (it saw none there before, which left run
+T5 at 149,811) and the vertical arm grew to 120 um. Its detailed route had
+not finished when these figures were taken, so the top has no GDS, no
+extracted timing and no full sign-off run yet, and flat timing across the
+hierarchy and the top's shift IR drop on extracted wires wait for it. The
+top's timing on global routes misses by 195 ps of setup and 89 ps of hold,
+because nothing repairs it between the tree and detailed routing.
 
 Open, each with its figure in `signoff/pending`: the vertical arm's width
 (119.88 um against 12 um, review D14), the top's size against the plan's
