@@ -104,3 +104,19 @@ The picture shows T6's tree database without its power grid
 (``scripts/layout_picture.tcl``): the four partitions in the corners, the
 macro columns in the vertical arm, and the top's cells in the arms, densest
 at the south end of the vertical arm and in the channel between the columns.
+
+Detailed routing
+================
+
+The detailed router's first iteration took 71 minutes on six threads beside
+the partition's runs and ended with 29,016 violations, growing from 4,804 at
+20% to 22,251 at 90% as it reached the centre of the cross::
+
+    [INFO DRT-0199]   Number of violations = 29016.
+
+Its later iterations were still running at the end of the session, so T6 has
+no routed database, GDS, extracted timing or sign-off run. The top needs its
+routing demand in the centre cut before the next pass, by repair after
+global routing (which T6 skipped to save a second global route), by spreading
+the scheduler and counter logic along the arm, or by moving the level and
+pick registers nearer their partitions' pins.

@@ -172,11 +172,23 @@ macros.
      - 149,811
      - -
      - -
+   * - T6
+     - fls
+     - b3573fe, 0cecdbb routing, P8's views
+     - detailed route (iteration 0 done)
+     - -195.1
+     - -
+     - -89.4 fast
+     - 766
+     - 29,016 after iteration 0
+     - 16,141
 
 The records in this folder are titled by their runs: partition placement
 (P1 to P5), partition trial route (P6), partition route with both corners
-(P7), partition route with the banks on register leaves (P8), top placement
-(T1 to T4) and the top's clock tree and global route (T5). T5's timing is
-after the tree with estimated wires, and its overflow is that of a separate
-global route of the tree's database. ``signoff.csv`` holds the figures of the
-partition's full sign-off run on P8.
+(P7), partition route with the banks on register leaves (P8), the slew margin
+and ECO trial (P9), the buffered macro clock branches (P10), top placement
+(T1 to T4), the top's clock tree and global route (T5) and the top's global
+route over the partitions (T6). T5's timing is after the tree with estimated
+wires, and its overflow is that of a separate global route of the tree's
+database. T6's timing is on its global routes. ``signoff.csv`` holds the
+figures of the partition's full sign-off run on P10.
