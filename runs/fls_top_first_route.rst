@@ -108,7 +108,7 @@ at the south end of the vertical arm and in the channel between the columns.
 Detailed routing
 ================
 
-The detailed router's first iteration took 71 minutes on six threads beside
+The detailed router's first iteration took 68 minutes on six threads beside
 the partition's runs and ended with 29,016 violations, growing from 4,804 at
 20% to 22,251 at 90% as it reached the centre of the cross::
 
