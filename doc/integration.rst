@@ -11,8 +11,9 @@ outputs and the test ports are on the south edge, and ``clk``, ``test_clk``
 and ``rst_n`` sit at the south-west corner. Ports, formats and timing at the
 ports are given in the Quthing-FLS interface specification.
 
-The design is not signed off yet. The testbench passes in the top's sign-off
-bench, but the layout is not finished, and every physical figure in this
+The design is not signed off yet. The lookup partition is signed off on its
+own (run P10), and its hand-off views are built from that layout. The top's
+layout is not finished, so every physical figure of the whole block in this
 document is planned or estimated.
 
 
