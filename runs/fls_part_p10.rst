@@ -75,5 +75,6 @@ at 1.25 times the shift workload.
 
 The route stage took 61 minutes on six threads beside other runs, the rest
 about 10 minutes. The ECO stage passed the routed database through
-(``ECO_REPAIR`` off). The sign-off figures in ``signoff.csv`` are still
-P8's; P10's lie within the record check's 2%.
+(``ECO_REPAIR`` off). A second sign-off run with ``--record`` wrote P10's
+figures into ``signoff.csv`` and ended SIGNOFF PASS with 27 checks passed and
+the record check not applicable.

@@ -48,7 +48,7 @@ holds a record for each run.
 | partition insertion delay | 255 ps budget | 193.6 to 229.0 ps, skew 35.3 ps | checks, P10 |
 | insertion delay across the hierarchy | at most 595 ps, skew 100 ps | 149.5 to 728.5 ps at the top's flops after the tree, estimated wires (open) | tree stage, T6 |
 | scan chains | at most 400 flops | 16 of 193 or 194 in a partition; top 361 to 380 | scan stage, P10 and T6 |
-| slot share of scan flops | at most 35% a test_clk edge | 25.2% (4,619 of 18,349 scan flops), every edge one slot | `scripts/scan_shift_sim.sh` on the tree's netlist, T5 |
+| slot share of scan flops | at most 35% a test_clk edge | 25.17% (4,619 of 18,349 scan flops), every edge one slot | `scripts/scan_shift_sim.sh` on the tree's netlist, T6 with P8 |
 | capture pulses (review D2) | capture_count + 1 | exact for counts 0 to 3 on every scan flop | checks, P10 |
 | shift IR drop, partition | within its 0.8% share (1.0% at 1.25x) | 0.078% VDD, 0.085% VSS at 1.25x | checks, P10 |
 | shift IR drop, top | within its 1.6% share (2.0% at 1.25x) | 0.486% VDD, 0.680% VSS at 1.25x on the tree's database with estimated wires | `scripts/shift_ir.sh`, T5 |
@@ -151,8 +151,8 @@ Weaknesses found on the way and not covered by a check: the intake arbiter
 gives no per-link wait bound, and a bench probe saw links wait 260 to 290
 cycles under a hot row with table writes (specification, Bank scheduling).
 The top run T6 used the views of partition run P8, not those of the signed
-off P10, so the top must be rebuilt on P10's views. `runs/signoff.csv` still
-holds P8's sign-off figures, which P10's meet within the record check's 2%.
+off P10, so the top must be rebuilt on P10's views. `runs/signoff.csv` holds
+P10's sign-off figures, written by `signoff run --record`.
 Yosys gave the top between 40,644 and 40,804 cells in repeated runs of the
 same RTL and synthesis script, so a rebuild of the top does not repeat T6
 exactly.
