@@ -120,3 +120,10 @@ routing demand in the centre cut before the next pass, by repair after
 global routing (which T6 skipped to save a second global route), by spreading
 the scheduler and counter logic along the arm, or by moving the level and
 pick registers nearer their partitions' pins.
+
+On the tree's database, with the partitions' P8 netlists, the scan shift
+simulation flushed and captured all 80 chains exactly, with 4 and 1 capture
+pulses for capture counts 3 and 0, and its worst ``test_clk`` edge clocked
+4,619 of 18,349 scan flops (25.17%). An early sign-off run on the tree's
+database (``signoff run signoff/fls.toml --early build/fls/6_cts.odb``)
+passed lock, placement, exceptions, constrained and sdc.
