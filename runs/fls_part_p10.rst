@@ -2,8 +2,9 @@
 Partition macro clock branches, P10
 =====================================
 
-P10 took run P9's scan database through a new clock tree to GDS with the
-flow of 39d5103. P9's sign-off had failed on a clock slew of 61.5 ps at TT
+P10 took run P9's scan database through a new clock tree and routing at
+8b3575d, and through the ECO, final and view stages at f8338e7, whose flow
+differs only in the ECO stage's default. P9's sign-off had failed on a clock slew of 61.5 ps at TT
 (limit 60 ps) and a VSS drop of 0.853% (limit 0.8%), both on register leaves
 that also drove a bank macro's clock pin 31 to 63 um away.
 

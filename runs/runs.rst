@@ -114,7 +114,7 @@ macros.
      - 8,350
    * - P10
      - fls_part
-     - 39d5103, macro clock branches buffered
+     - 8b3575d and f8338e7, macro clock branches buffered
      - GDS, SIGNOFF PASS
      - +9.2
      - 0

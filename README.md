@@ -13,15 +13,15 @@ in four staggered slots of the test clock.
 
 The partition is signed off: `signoff run signoff/fls_part.toml` on the
 layout of run P10 ends SIGNOFF PASS with 28 checks passed. The block as a
-whole is **not signed off**. The top (run T6) was taken through global and
-detailed routing on the views of the earlier partition run P8, with the
-results and open items below.
+whole is **not signed off**. The top (run T6), built on the views of the
+earlier partition run P8, reached global routing, and its detailed route had
+not finished, with the results and open items below.
 
 ## Targets and results
 
-Every row names the run that gave its figure. Run P10 (partition) ran at
-39d5103 from the scan database of run P9 (2eedd62), with the RTL frozen at
-10b38b1. Run T6 (top) ran at b3573fe to the clock tree and at 0cecdbb for
+Every row names the run that gave its figure. Run P10 (partition) ran from
+the scan database of run P9 (2eedd62) at 8b3575d through routing and at
+f8338e7 from the ECO stage on, with the RTL frozen at 10b38b1. Run T6 (top) ran at b3573fe to the clock tree and at 0cecdbb for
 routing, on P8's partition views. The bench figures come from CI at 55f7bde.
 "Bench" is `signoff run --only lock,design,bench,mutants,coverage`;
 "signoff" is the full `signoff run` of the level on the named run's layout;
