@@ -36,7 +36,7 @@ holds a record for each run.
 | coverage, both levels | 90% of lines and branches | 100% and 100% | bench |
 | mutants caught, partition | 85% of 30, 70% of 20 | 30 of 30, 19 of 20 | bench |
 | mutants caught, top | 85% of 30, 70% of 20 | 29 of 30, 19 of 20 | bench |
-| partition cells (synthesized) | about 24,000 (size check 72,000) | 23,876 in sign-off, 3,101 flops | signoff, P10 |
+| partition cells (synthesized) | about 24,000 (size check 72,000) | 23,876 (22,253 counted by the size check), 3,101 flops | signoff, P10 |
 | top's own logic cells | about 16,000 (size check 48,000) | 40,674, 5,969 flops | `make LEVEL=fls synth`, T6 |
 | partition setup and hold, every mode, both corners | met | setup +2.2 ps, hold +2.8 ps | signoff, P10 |
 | partition slew, capacitance, clock slew | Liberty and SDC limits | pass, clock slew 45.6 ps (limit 60) | signoff, P10 |
