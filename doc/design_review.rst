@@ -11,9 +11,10 @@ project's own check scripts.
 The status gives what has run. Every testbench run named below passes on the
 frozen RTL (commit 10b38b1) in the top's sign-off bench, which reports 8
 headers a cycle, an uncontended latency of 8 cycles and a level loop of 5
-cycles. The partition is routed and judged by a full sign-off run (run P8).
-The top has its clock tree but is not routed (run T5), so the flat timing
-script and the top's sign-off and IR runs have not run yet.
+cycles. The partition is routed and signed off by a full sign-off run (run
+P10). The top reached global routing but its detailed route has not finished
+(run T6), so the flat timing script and the top's sign-off and IR runs have
+not run yet.
 
 .. list-table:: Plan review
    :header-rows: 1
@@ -49,8 +50,8 @@ script and the top's sign-off and IR runs have not run yet.
        that gives a set number of pulses after ``scan_en`` has settled.
      - Shift simulation with a capture (exact pulse count, no short pulse),
        sign-off timing in ``capture``
-     - pass: shift simulation on the partition (P8) and the top (T5), exact
-       pulse counts for capture counts 0 to 3
+     - pass: shift simulation on the partition (P10) and the top's tree
+       netlist (T6), exact pulse counts for capture counts 0 to 3
    * - D3
      - Every header of a multicast burst names one broadcast group. All
        requests land on one macro, which is read once a cycle, and the block
@@ -112,8 +113,8 @@ script and the top's sign-off and IR runs have not run yet.
      - 280 ps to the partition clock pin and 255 ps inside, 562 ps after
        derate.
      - Flat timing script, insertion delay and skew at the slow corner
-     - fail: 77 to 672 ps at the top's flops after the tree (T5,
-       estimated wires); the partition alone 191 to 230 ps (P8)
+     - fail: 149.5 to 728.5 ps at the top's flops after the tree (T6,
+       estimated wires); the partition alone 193.6 to 229.0 ps (P10)
    * - D9
      - From the centre register to the counter in one cycle, the decode,
        12-input count, 10-bit add, saturation, shift and clamp take about
@@ -172,8 +173,9 @@ script and the top's sign-off and IR runs have not run yet.
        119.88 um wide as placed.
      - Floorplan check script (channel widths), pending row with the
        measured width
-     - open: the top's global route overflows, mostly over the
-       partitions and in the arms (T5)
+     - open: 119.88 um, widened from 96.12 um after the top's global
+       route overflowed along the macro columns (T5); 766 overflows left
+       at T6
    * - D15
      - The plan called 48,000 cells the ceiling, but the size check allows
        1.5 times ``cells``. A trial at 1.7 times the estimate would pass and
@@ -218,8 +220,8 @@ The plan was reviewed again after these fixes.
        Shifting resumes on the first edge after a capture, so the tester
        waits at least 5 ns after raising ``scan_en``.
      - Sign-off timing in ``capture``, shift simulation
-     - partition: sign-off timing passes in ``capture`` (P8), shift
-       simulation passes (P8, T5); top: not yet routed
+     - partition: sign-off timing passes in ``capture`` (P10), shift
+       simulation passes (P10, T6); top: not yet routed
    * - S3
      - Four multicast headers a cycle with uniformly random groups. Random
        requests often meet on one macro, and a single-port macro sustains
@@ -239,7 +241,7 @@ The plan was reviewed again after these fixes.
        and VSS alternating in a checkerboard, each rail's bumps 70.7 um
        apart diagonally.
      - Power grid and static IR drop of the functional and shift workloads
-     - partition: functional and shift IR pass (P8); top: shift IR
+     - partition: functional and shift IR pass (P10); top: shift IR
        passes on the tree's database with estimated wires (T5)
 
 The first review did not put numbers on hold between slots at the fast
