@@ -242,7 +242,7 @@ The plan was reviewed again after these fixes.
        apart diagonally.
      - Power grid and static IR drop of the functional and shift workloads
      - partition: functional and shift IR pass (P10); top: shift IR
-       passes on the tree's database with estimated wires (T5)
+       passes on the tree's database with estimated wires (T6)
 
 The first review did not put numbers on hold between slots at the fast
 corner, on whether the timer drops the scan flop's conditional data checks

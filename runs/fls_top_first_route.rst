@@ -126,4 +126,7 @@ simulation flushed and captured all 80 chains exactly, with 4 and 1 capture
 pulses for capture counts 3 and 0, and its worst ``test_clk`` edge clocked
 4,619 of 18,349 scan flops (25.17%). An early sign-off run on the tree's
 database (``signoff run signoff/fls.toml --early build/fls/6_cts.odb``)
-passed lock, placement, exceptions, constrained and sdc.
+passed lock, placement, exceptions, constrained and sdc. The shift IR
+script on the same database, with wires estimated from placement, the
+shift simulation's activity and P8's own partition figures, gave 0.380% on
+VDD and 0.566% on VSS at 1.25 times the shift workload, against 2.0%.

@@ -51,7 +51,7 @@ holds a record for each run.
 | slot share of scan flops | at most 35% a test_clk edge | 25.17% (4,619 of 18,349 scan flops), every edge one slot | `scripts/scan_shift_sim.sh` on the tree's netlist, T6 with P8 |
 | capture pulses (review D2) | capture_count + 1 | exact for counts 0 to 3 on every scan flop | checks, P10 |
 | shift IR drop, partition | within its 0.8% share (1.0% at 1.25x) | 0.078% VDD, 0.085% VSS at 1.25x | checks, P10 |
-| shift IR drop, top | within its 1.6% share (2.0% at 1.25x) | 0.486% VDD, 0.680% VSS at 1.25x on the tree's database with estimated wires | `scripts/shift_ir.sh`, T5 |
+| shift IR drop, top | within its 1.6% share (2.0% at 1.25x) | 0.380% VDD, 0.566% VSS at 1.25x on the tree's database with estimated wires and P8's partition figures | `scripts/shift_ir.sh`, T6 |
 | top setup and hold | met | +3.3 ps and +8.3 ps after the tree on estimated wires; -195.1 ps and -89.4 ps on global routes (open) | tree and route stages, T6 |
 | channel width between partitions | at most 12 um | 10.80 um horizontal arm; vertical arm 119.88 um (open) | floorplan, T6 |
 | top global route overflow | none | 766 | route stage, T6 |
