@@ -119,6 +119,9 @@ failing on a bad input kept in `tests/cases/`.
 
 ## Status
 
+CI (`.ci/run`) passed in a fresh clone with an empty HOME at cca56e0, with
+10 steps passed in 11 min 33 s; the commits after it change documents only.
+
 RTL freeze: the RTL is frozen at commit 10b38b1. From there on the RTL
 changes only for a reason from a report, a review or a failing test, named
 in the commit. The figures above come from the runs named in each row; the
