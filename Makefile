@@ -141,6 +141,8 @@ ci:
 # Content stamps
 # A stamp holds the checksums of a stage's inputs and the values of its settings. It is rewritten
 # only when that text changes, so a stage reruns on a change of content and never on a date alone.
+# A stage lists the settings that it reads by name rather than the level's settings file, so that a
+# change to one setting reruns only the stages that read it.
 define write_stamp
 	@mkdir -p $(dir $@) $(BUILD)/logs $(BUILD)/reports
 	@{ md5sum $(1); printf '%s\n' $(foreach var,$(2),'$(var)=$($(var))'); } > $@.new
@@ -151,20 +153,19 @@ endef
 SDC_INPUTS = $(SDC_FILE) $(wildcard $(dir $(SDC_FILE))$(DESIGN_TOP).sdc)
 KIT_LIBS = $(STDCELL_LIBS) $(MACRO_LIBS)
 KIT_VIEWS = $(TECH_LEF) $(STDCELL_LEFS) $(MACRO_LEFS) $(KIT_LIBS)
-SYNTH_INPUTS = $(DESIGN_FILES) $(KIT_LIBS) flow/synth.tcl flow/abc.script flow/$(LEVEL)/settings.mk
+SYNTH_INPUTS = $(DESIGN_FILES) $(KIT_LIBS) flow/synth.tcl flow/abc.script
 SYNTH_VARS = SYNTH_PARAMS DESIGN_TOP DESIGN_FILES DESIGN_INCLUDES VT_FLAVOURS DONT_USE_CELLS SYNTH_BLACKBOXES \
   SYNTH_KEEP_REGISTERS CLOCK_PERIOD_PS MACROS
 FLOORPLAN_INPUTS = $(BUILD)/1_synth.v $(SDC_INPUTS) $(KIT_VIEWS) $(BLOCK_LEFS) $(BLOCK_LIBS) \
   $(PLATFORM_DIR)/openRoad/make_tracks.tcl $(PLATFORM_DIR)/setRC.tcl flow/load.tcl flow/checks.tcl \
-  flow/timing.tcl flow/floorplan.tcl flow/$(LEVEL)/floorplan.tcl flow/$(LEVEL)/pins.tcl \
-  flow/$(LEVEL)/settings.mk
+  flow/timing.tcl flow/floorplan.tcl flow/$(LEVEL)/floorplan.tcl flow/$(LEVEL)/pins.tcl
 FLOORPLAN_VARS = VT_FLAVOURS MACROS DIE_WIDTH DIE_HEIGHT CORE_MARGIN MACRO_HALO TAP_CELL \
   TAP_DISTANCE
 PDN_INPUTS = $(BUILD)/2_floorplan.odb $(BLOCK_LIBS) flow/load.tcl flow/checks.tcl flow/pdn.tcl \
   flow/$(LEVEL)/pdn.tcl
 PDN_VARS = VT_FLAVOURS MACROS MACRO_HALO
 PLACE_INPUTS = $(BUILD)/3_pdn.odb $(SDC_INPUTS) $(KIT_LIBS) $(BLOCK_LIBS) $(PLATFORM_DIR)/setRC.tcl \
-  flow/load.tcl flow/checks.tcl flow/timing.tcl flow/place.tcl flow/$(LEVEL)/settings.mk
+  flow/load.tcl flow/checks.tcl flow/timing.tcl flow/place.tcl
 PLACE_VARS = VT_FLAVOURS MACROS PLACE_DENSITY
 
 SCAN_INPUTS = $(BUILD)/4_place.odb $(SDC_INPUTS) $(KIT_LIBS) $(PLATFORM_DIR)/setRC.tcl flow/load.tcl flow/clock.tcl \
@@ -175,12 +176,12 @@ REPAIR_INPUTS = $(SDC_INPUTS) $(KIT_LIBS) $(FAST_STDCELL_LIBS) $(BLOCK_LIBS) $(F
   $(PLATFORM_DIR)/setRC.tcl flow/corners.tcl flow/checks.tcl flow/timing.tcl
 CTS_INPUTS = $(BUILD)/5_scan.odb $(REPAIR_INPUTS) $(BLOCK_CLOCK) flow/clock.tcl flow/cts.tcl
 CTS_VARS = VT_FLAVOURS MACROS DONT_USE_CELLS REPAIR_TIMING_ARGS HOLD_MARGIN_PS
-ROUTE_INPUTS = $(BUILD)/6_cts.odb $(REPAIR_INPUTS) $(PLATFORM_DIR)/rcx_patterns.rules flow/route.tcl \
-  flow/$(LEVEL)/settings.mk
-ROUTE_VARS = VT_FLAVOURS MACROS DONT_USE_CELLS MAX_ROUTING_LAYER REPAIR_TIMING_ARGS HOLD_MARGIN_PS
+ROUTE_INPUTS = $(BUILD)/6_cts.odb $(REPAIR_INPUTS) $(PLATFORM_DIR)/rcx_patterns.rules flow/route.tcl
+ROUTE_VARS = VT_FLAVOURS MACROS DONT_USE_CELLS MAX_ROUTING_LAYER REPAIR_TIMING_ARGS HOLD_MARGIN_PS \
+  ROUTE_MAX_OVERFLOW DETAILED_ROUTE_END_ITER GLOBAL_ROUTE_ITERATIONS ROUTE_REPAIR
 STDCELL_GDS := $(foreach vt,$(VT_FLAVOURS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call vt_tag,$(vt))_220121a.gds)
 ECO_INPUTS = $(BUILD)/7_route.odb $(BUILD)/7_route.spef $(REPAIR_INPUTS) $(PLATFORM_DIR)/rcx_patterns.rules \
-  flow/eco.tcl flow/$(LEVEL)/settings.mk
+  flow/eco.tcl
 ECO_VARS = VT_FLAVOURS MACROS DONT_USE_CELLS MAX_ROUTING_LAYER REPAIR_TIMING_ARGS ECO_HOLD_MARGIN_PS ECO_REPAIR
 FINAL_INPUTS = $(BUILD)/7_eco.odb $(REPAIR_INPUTS) $(TECH_LEF) $(STDCELL_LEFS) $(MACRO_LEFS) \
   $(BLOCK_LEFS) $(BLOCK_GDS) $(STDCELL_GDS) $(PLATFORM_DIR)/KLayout/asap7.lyt $(PLATFORM_DIR)/rcx_patterns.rules \

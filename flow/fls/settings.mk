@@ -45,15 +45,15 @@ MAX_ROUTING_LAYER := M7
 ROUTE_MAX_OVERFLOW := 2000
 DETAILED_ROUTE_END_ITER := 20
 
-# Global route once
+# Global route in rounds of five
 # Each of the global router's extra iterations took one to two minutes at the top, and after each
 # round with overflow left it takes the non-default rule off a clock net and starts the round
 # again. Rounds of 20 had not ended after 50 minutes. Rounds of 5 ended after four such restarts
-# with 999 overflows in 11 minutes, which detailed routing can take. The top routes globally once,
-# with no repair before detailed routing, since its tree stage left setup and hold met on
-# estimated wires.
+# with 999 overflows in 11 minutes, which detailed routing can take (run T6).
+# Run T6 skipped repair on global routes and read -195.1 ps of setup and -89.4 ps of hold there,
+# so the top repairs on global routes like the partition and routes globally a second time.
 GLOBAL_ROUTE_ITERATIONS := 5
-ROUTE_REPAIR := 0
+ROUTE_REPAIR := 1
 
 # No timing ECO at the top yet
 ECO_REPAIR := 0
