@@ -97,16 +97,18 @@ ECO_HOLD_MARGIN_PS ?= 8
 ECO_REPAIR ?= 0
 export ECO_HOLD_MARGIN_PS ECO_REPAIR
 
-# A first pass may start detailed routing with some global overflow and bound its iterations.
-# The level's settings give both; a level that sets neither allows no overflow and no bound.
+# A first pass may start detailed routing with some global overflow and some setup miss on global
+# routes, and bound the detailed router's iterations. The level's settings give them; a level that
+# sets none allows no overflow, a setup miss of 30 ps and no bound.
 ROUTE_MAX_OVERFLOW ?= 0
+ROUTE_MAX_SETUP_MISS_PS ?= 30
 DETAILED_ROUTE_END_ITER ?=
 GLOBAL_ROUTE_ITERATIONS ?= 50
 ROUTE_REPAIR ?= 1
-export ROUTE_MAX_OVERFLOW DETAILED_ROUTE_END_ITER GLOBAL_ROUTE_ITERATIONS ROUTE_REPAIR
+export ROUTE_MAX_OVERFLOW ROUTE_MAX_SETUP_MISS_PS DETAILED_ROUTE_END_ITER GLOBAL_ROUTE_ITERATIONS ROUTE_REPAIR
 timed = /usr/bin/time -f "$(1) %e s" -a -o $(BUILD)/reports/runtime.txt
 
-.PHONY: all synth floorplan pdn place scan cts route eco final abstract handoff checks signoff bumps ci ci-flow \
+.PHONY: all synth floorplan pdn place scan cts groute route eco final abstract handoff checks signoff bumps ci ci-flow \
   clean FORCE
 all: place
 
@@ -116,6 +118,7 @@ pdn: $(BUILD)/3_pdn.odb
 place: $(BUILD)/4_place.odb
 scan: $(BUILD)/5_scan.odb $(BUILD)/scan_chains.txt
 cts: $(BUILD)/6_cts.odb
+groute: $(BUILD)/7_global_route.odb
 route: $(BUILD)/7_route.odb
 eco: $(BUILD)/7_eco.odb
 final: $(BUILD)/final.odb $(BUILD)/final.gds $(BUILD)/final.v $(BUILD)/final.def
@@ -134,7 +137,8 @@ FLOW_EXPORTS := LEVEL PLATFORM_DIR TECH_LEF SITE BUILD DESIGN_TOP DESIGN_FILES D
   SYNTH_PARAMS MACROS SYNTH_BLACKBOXES SYNTH_KEEP_REGISTERS CLOCK_PERIOD_PS SDC_FILE DIE_WIDTH \
   DIE_HEIGHT CORE_MARGIN MACRO_HALO TAP_CELL TAP_DISTANCE PLACE_DENSITY VT_FLAVOURS \
   SCAN_EXCLUDE SCAN_FIRST_CHAIN SCAN_CHAIN_GROUPS REPAIR_TIMING_ARGS HOLD_MARGIN_PS \
-  ROUTE_MAX_OVERFLOW DETAILED_ROUTE_END_ITER ECO_HOLD_MARGIN_PS GLOBAL_ROUTE_ITERATIONS ROUTE_REPAIR ECO_REPAIR
+  ROUTE_MAX_OVERFLOW ROUTE_MAX_SETUP_MISS_PS DETAILED_ROUTE_END_ITER ECO_HOLD_MARGIN_PS GLOBAL_ROUTE_ITERATIONS \
+  ROUTE_REPAIR ECO_REPAIR
 ci:
 	env $(addprefix -u ,$(FLOW_EXPORTS)) NUM_CORES=$(NUM_CORES) bash scripts/ci.sh
 
@@ -176,9 +180,11 @@ REPAIR_INPUTS = $(SDC_INPUTS) $(KIT_LIBS) $(FAST_STDCELL_LIBS) $(BLOCK_LIBS) $(F
   $(PLATFORM_DIR)/setRC.tcl flow/corners.tcl flow/checks.tcl flow/timing.tcl
 CTS_INPUTS = $(BUILD)/5_scan.odb $(REPAIR_INPUTS) $(BLOCK_CLOCK) flow/clock.tcl flow/cts.tcl
 CTS_VARS = VT_FLAVOURS MACROS DONT_USE_CELLS REPAIR_TIMING_ARGS HOLD_MARGIN_PS
-ROUTE_INPUTS = $(BUILD)/6_cts.odb $(REPAIR_INPUTS) $(PLATFORM_DIR)/rcx_patterns.rules flow/route.tcl
-ROUTE_VARS = VT_FLAVOURS MACROS DONT_USE_CELLS MAX_ROUTING_LAYER REPAIR_TIMING_ARGS HOLD_MARGIN_PS \
-  ROUTE_MAX_OVERFLOW DETAILED_ROUTE_END_ITER GLOBAL_ROUTE_ITERATIONS ROUTE_REPAIR
+GROUTE_INPUTS = $(BUILD)/6_cts.odb $(REPAIR_INPUTS) flow/global_route.tcl
+GROUTE_VARS = VT_FLAVOURS MACROS DONT_USE_CELLS MAX_ROUTING_LAYER REPAIR_TIMING_ARGS HOLD_MARGIN_PS \
+  ROUTE_MAX_OVERFLOW ROUTE_MAX_SETUP_MISS_PS GLOBAL_ROUTE_ITERATIONS ROUTE_REPAIR
+ROUTE_INPUTS = $(BUILD)/7_global_route.odb $(REPAIR_INPUTS) $(PLATFORM_DIR)/rcx_patterns.rules flow/route.tcl
+ROUTE_VARS = VT_FLAVOURS MACROS DONT_USE_CELLS MAX_ROUTING_LAYER DETAILED_ROUTE_END_ITER
 STDCELL_GDS := $(foreach vt,$(VT_FLAVOURS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call vt_tag,$(vt))_220121a.gds)
 ECO_INPUTS = $(BUILD)/7_route.odb $(BUILD)/7_route.spef $(REPAIR_INPUTS) $(PLATFORM_DIR)/rcx_patterns.rules \
   flow/eco.tcl
@@ -200,6 +206,8 @@ $(STAMPS)/scan: $(SCAN_INPUTS) FORCE
 	$(call write_stamp,$(SCAN_INPUTS),$(SCAN_VARS))
 $(STAMPS)/cts: $(CTS_INPUTS) FORCE
 	$(call write_stamp,$(CTS_INPUTS),$(CTS_VARS))
+$(STAMPS)/groute: $(GROUTE_INPUTS) FORCE
+	$(call write_stamp,$(GROUTE_INPUTS),$(GROUTE_VARS))
 $(STAMPS)/route: $(ROUTE_INPUTS) FORCE
 	$(call write_stamp,$(ROUTE_INPUTS),$(ROUTE_VARS))
 $(STAMPS)/eco: $(ECO_INPUTS) FORCE
@@ -247,6 +255,9 @@ $(BUILD)/scan_chains.txt: $(BUILD)/5_scan.odb
 
 $(BUILD)/6_cts.odb: $(STAMPS)/cts
 	$(call timed,cts) $(OPENROAD) -log $(BUILD)/logs/6_cts.log flow/cts.tcl
+
+$(BUILD)/7_global_route.odb: $(STAMPS)/groute
+	$(call timed,groute) $(OPENROAD) -log $(BUILD)/logs/7_global_route.log flow/global_route.tcl
 
 $(BUILD)/7_route.odb: $(STAMPS)/route
 	$(call timed,route) $(OPENROAD) -log $(BUILD)/logs/7_route.log flow/route.tcl

@@ -1,115 +1,31 @@
-# Routing
+# Detailed routing
 
 source [file dirname [info script]]/corners.tcl
 
-# Read clock tree and constraints
-read_db $build/6_cts.odb
+# Read global routes and constraints
+read_db $build/7_global_route.odb
 set ::clock_tree_built 1
 source [file dirname [info script]]/timing.tcl
 unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 set reports $build/reports
-
-# Set routing layers
-# M1 holds only the cells' pins. The clock keeps to M4 and up, near the M5 that its estimate uses.
-# The global router takes a layer that is the top of its range and lies over a block that obstructs
-# the layer below as unusable, so at the top it saw no M7 over the partitions, where the plan runs
-# the southern partitions' headers, and overflowed 149,811 times (run T5). The layer above the top
-# one therefore joins the global router's range with no capacity. It gets no guides, and the range
-# is set back to the level's layers for the detailed router.
 set top_layer $::env(MAX_ROUTING_LAYER)
-set tech [ord::get_db_tech]
-set above_layer [[$tech findRoutingLayer [expr {[[$tech findLayer $top_layer] getRoutingLevel] + 1}]] getName]
-set_routing_layers -signal M2-$above_layer -clock M4-$top_layer
-set_global_routing_layer_adjustment M2-$top_layer 0.25
-set_global_routing_layer_adjustment $above_layer 1.0
 
-# Limits of a first pass
-# A level may go on to detailed routing with some global overflow and bound the detailed router's
-# iterations (settings.mk); by default neither is allowed.
-set max_overflow [expr {[info exists ::env(ROUTE_MAX_OVERFLOW)] ? $::env(ROUTE_MAX_OVERFLOW) : 0}]
+# Limit of a first pass
+# A level may bound the detailed router's iterations (settings.mk); by default it has no bound.
 set end_iteration [expr {[info exists ::env(DETAILED_ROUTE_END_ITER)] ? $::env(DETAILED_ROUTE_END_ITER) : ""}]
-set iterations [expr {[info exists ::env(GLOBAL_ROUTE_ITERATIONS)] ? $::env(GLOBAL_ROUTE_ITERATIONS) : 50}]
-set repair [expr {[info exists ::env(ROUTE_REPAIR)] ? $::env(ROUTE_REPAIR) : 1}]
 
-# Route globally and return the overflow
-proc route_globally {} {
-  set command [list global_route -allow_congestion -congestion_iterations $::iterations \
-    -congestion_report_file $::reports/route_congestion.rpt -verbose]
-  tee -variable route_log $command
-  set overflow ""
-  foreach line [split $route_log \n] {
-    if {[regexp {^Total\s.*\s([0-9]+)\s*$} $line -> total]} {
-      set overflow $total
-    }
-  }
-  if {$overflow eq ""} {
-    fail "no overflow total in the global router's report"
-  }
-  return $overflow
-}
-
-# Route globally
-set overflow [route_globally]
-estimate_parasitics -global_routing
-foreach corner {slow fast} {
-  puts "route: overflow $overflow, $corner worst setup\
-    [format %.1f [sta::worst_slack -corner $corner -max]] ps,\
-    hold [format %.1f [sta::worst_slack -corner $corner -min]] ps before repair"
-}
-
-# Repair on global routes
-# A level that skips this leaves timing to the ECO stage on extracted wires, which saves a second
-# global route.
-if {$repair} {
-  # Repair slew and load on routed wires
-  # The scan output buffers sit at their ports, far from the chains' last flops, and only the routed
-  # wires show their input slew. Routed wires read a little worse again once extracted: on run P8
-  # one such input read 326 ps against the 320 ps limit, so the repair keeps 10% in hand.
-  repair_design -slew_margin 10
-
-  # Repair setup and hold on routed wires at both corners
-  # A bound on setup repair must not cut hold repair short, so hold has a call of its own.
-  repair_timing -setup {*}$::env(REPAIR_TIMING_ARGS)
-  repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS)
-  detailed_placement
-  optimize_mirroring
-  check_placement -verbose
-  global_connect
-
-  # Route globally again
-  set overflow [route_globally]
-}
-
-# Report timing at global route
-estimate_parasitics -global_routing
-set wns [sta::worst_slack -max]
-set file [open $reports/route_stat.txt w]
-puts $file "overflow $overflow"
-foreach corner {slow fast} {
-  puts $file "global_${corner}_wns_ps [format %.1f [sta::worst_slack -corner $corner -max]]"
-  puts $file "global_${corner}_tns_ps [format %.1f [sta::total_negative_slack -corner $corner -max]]"
-  puts $file "global_${corner}_hold_wns_ps [format %.1f [sta::worst_slack -corner $corner -min]]"
-  puts $file "global_${corner}_hold_tns_ps\
-    [format %.1f [sta::total_negative_slack -corner $corner -min]]"
-}
-write_hold_buffers $file
-close $file
-puts "route: [exec cat $reports/route_stat.txt]"
-report_paths global_route
-
-# Stop on congestion or a setup miss
-# Detailed routing takes most of the run and does not mend either.
-if {$overflow > $max_overflow || ($repair && $wns < -30)} {
-  write_db $build/7_global_route.odb
-  fail "global route left $overflow overflow and [format %.1f $wns] ps of setup slack"
-}
+# Carry the global route's figures over
+file copy -force $reports/global_route_stat.txt $reports/route_stat.txt
+set overflow [lindex [exec grep {^overflow } $reports/route_stat.txt] 1]
 
 # Route in detail
 if {$overflow > 0} {
-  puts "route: warning: detailed routing starts with $overflow global overflow (at most $max_overflow allowed)"
+  puts "route: warning: detailed routing starts with $overflow global overflow"
 }
+# The global router's range ended a layer higher (global_route.tcl); the detailed router keeps to
+# the level's layers.
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 detailed_route -output_drc $reports/route_drc.rpt -drc_report_iter_step 5 -verbose 1 \
   {*}[expr {$end_iteration eq "" ? "" : "-droute_end_iter $end_iteration"}]
