@@ -37,6 +37,19 @@ clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_$::env(PRIMARY_TAG) \
   -buf_list BUFx12f_ASAP7_75t_$::env(PRIMARY_TAG) -sink_clustering_enable
 set_propagated_clock [all_clocks]
 
+# Repeat long clock wires
+# The tree builder branches at the centres of a slot's bounding box, which at the top lie in the
+# middle of the cross, and left single nets from a branch buffer to leaf buffers up to 160 um away,
+# whose inputs read up to 531 ps of slew at the slow corner after the tree (run T7). The clock
+# inputs and the root muxes' test clock and select inputs came from the south-west corner unbuffered
+# (up to 718 ps). A level that gives a repeater distance gets a buffer about every such distance
+# on those wires, before the macros and blocks are hung on the tree.
+if {[info exists ::env(CLOCK_REPEATER_UM)] && $::env(CLOCK_REPEATER_UM) ne ""} {
+  repeat_clock_wires $::env(CLOCK_REPEATER_UM) BUFx12f_ASAP7_75t_$::env(PRIMARY_TAG) \
+    $::env(CLOCK_REPEATER_PATTERN)
+  detailed_placement
+}
+
 # Find the leaves of the register tree
 set leaves {}
 foreach pin [all_registers -clock_pins -edge_triggered] {

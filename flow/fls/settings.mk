@@ -61,6 +61,12 @@ ROUTE_REPAIR := 1
 # No timing ECO at the top yet
 ECO_REPAIR := 0
 
+# Clock repeaters
+# The tree's long branches across the cross and the clock controller's wires from the south-west
+# corner get a buffer about every 40 um (cts.tcl).
+CLOCK_REPEATER_UM := 40
+CLOCK_REPEATER_PATTERN := u_clocks.*
+
 # Scan
 # The clock controller's flops build the slot clocks and stay out of the chains. Chains 64 to 79
 # shift four to a slot. The link status flops shift in slot 0 on a branch of their own, so they
