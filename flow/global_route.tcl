@@ -99,12 +99,14 @@ close $file
 puts "route: [exec cat $reports/global_route_stat.txt]"
 report_paths global_route
 
+# Stop on congestion or a setup miss
+# Detailed routing takes most of the run and does not mend either. The database is kept under
+# another name for a look, since make deletes a failed stage's output.
+if {$overflow > $max_overflow || ($repair && $wns < -$max_setup_miss)} {
+  write_db $build/7_global_route_failed.odb
+  fail "global route left $overflow overflow and [format %.1f $wns] ps of setup slack"
+}
+
 # Save
 # The database keeps the global routes for the detailed routing stage.
 write_db $build/7_global_route.odb
-
-# Stop on congestion or a setup miss
-# Detailed routing takes most of the run and does not mend either.
-if {$overflow > $max_overflow || ($repair && $wns < -$max_setup_miss)} {
-  fail "global route left $overflow overflow and [format %.1f $wns] ps of setup slack"
-}
