@@ -41,22 +41,25 @@ MAX_ROUTING_LAYER := M7
 
 # First pass
 # The top goes on to detailed routing with up to 2,000 global overflows and up to 60 ps of setup
-# miss on global routes, and the detailed router stops after 20 iterations, so that a dirty first
-# pass still reaches a layout and a sign-off run. Bounded repair on global routes took run T7 from
-# -231.7 to -48.6 ps.
+# miss on global routes, and the detailed router stops after its fifth iteration after the first,
+# so that a dirty first pass reaches a layout and a sign-off run within a working day. Bounded
+# repair on global routes took run T7 from -231.7 to -48.6 ps. The router's first iteration at
+# the top takes about half an hour on 14 threads (run T8).
 ROUTE_MAX_OVERFLOW := 2000
 ROUTE_MAX_SETUP_MISS_PS := 60
-DETAILED_ROUTE_END_ITER := 20
+DETAILED_ROUTE_END_ITER := 5
 
 # Global route in rounds of five
 # Each of the global router's extra iterations took one to two minutes at the top, and after each
 # round with overflow left it takes the non-default rule off a clock net and starts the round
 # again. Rounds of 20 had not ended after 50 minutes. Rounds of 5 ended after four such restarts
 # with 999 overflows in 11 minutes, which detailed routing can take (run T6).
-# Run T6 skipped repair on global routes and read -195.1 ps of setup and -89.4 ps of hold there,
-# so the top repairs on global routes like the partition and routes globally a second time.
+# Repair on global routes and the second global route took run T7 over an hour (hold repair alone
+# about half an hour, single-threaded), so the first pass routes globally once and leaves timing
+# open: run T8 read -148.9 ps of setup and -41.4 ps of hold on its global routes. Timing repair on
+# the routed top (ECO_REPAIR) has not been run yet.
 GLOBAL_ROUTE_ITERATIONS := 5
-ROUTE_REPAIR := 1
+ROUTE_REPAIR := 0
 
 # No timing ECO at the top yet
 ECO_REPAIR := 0

@@ -78,13 +78,15 @@ Other targets, each for `LEVEL=fls_part` (the default) or `LEVEL=fls`:
 
 | target | does |
 |---|---|
-| `synth` `floorplan` `pdn` `place` `scan` `cts` `route` `eco` `final` | one flow stage, saved as a database under `build/LEVEL/` |
+| `synth` `floorplan` `pdn` `place` `scan` `cts` `groute` `route` `eco` `final` | one flow stage, saved as a database under `build/LEVEL/` (`groute` is global routing with repair, `route` detailed routing) |
 | `abstract` | LEF and slow, typical and fast Liberty views of the routed level, one corner a session |
 | `handoff` | GDS, LEF, Liberty, netlist, SPEF, an SDC per mode and the scan chain description in `build/LEVEL/handoff/` |
 | `checks` | the project's own checks on the final layout (below) |
 | `signoff` | rebuilds both levels from a clean checkout, runs `signoff` at each level and the own checks |
 
-Every stage reruns only when the content of its inputs changes. The top
+Every stage reruns only when the content of its inputs or of the settings it
+reads changes. A stage's scripts must not be edited while it runs: OpenSTA
+reads a script one command at a time, so an edit stops the stage (run T7). The top
 needs the partition's final layout and views, so build the partition first
 (`make final abstract`, then `make LEVEL=fls final`). The `eco` stage
 repairs slew, setup and hold on the extracted routed layout when run with
