@@ -12,9 +12,9 @@ The status gives what has run. Every testbench run named below passes on the
 frozen RTL (commit 10b38b1) in the top's sign-off bench, which reports 8
 headers a cycle, an uncontended latency of 8 cycles and a level loop of 5
 cycles. The partition is routed and signed off by a full sign-off run (run
-P10). The top reached global routing but its detailed route has not finished
-(run T6), so the flat timing script and the top's sign-off and IR runs have
-not run yet.
+P10). The top reached GDS with timing missed (run T8); the flat timing
+script, the top's full sign-off run and its IR runs on extracted wires have
+not run on it yet.
 
 .. list-table:: Plan review
    :header-rows: 1
@@ -113,8 +113,8 @@ not run yet.
      - 280 ps to the partition clock pin and 255 ps inside, 562 ps after
        derate.
      - Flat timing script, insertion delay and skew at the slow corner
-     - fail: 149.5 to 728.5 ps at the top's flops after the tree (T6,
-       estimated wires); the partition alone 193.6 to 229.0 ps (P10)
+     - fail: 171.5 to 834.5 ps at the top's flops on the extracted final
+       layout (T8); the partition alone 193.6 to 229.0 ps (P10)
    * - D9
      - From the centre register to the counter in one cycle, the decode,
        12-input count, 10-bit add, saturation, shift and clamp take about
@@ -174,8 +174,8 @@ not run yet.
      - Floorplan check script (channel widths), pending row with the
        measured width
      - open: 119.88 um, widened from 96.12 um after the top's global
-       route overflowed along the macro columns (T5); 766 overflows left
-       at T6
+       route overflowed along the macro columns (T5); 1,212 overflows
+       left at T8
    * - D15
      - The plan called 48,000 cells the ceiling, but the size check allows
        1.5 times ``cells``. A trial at 1.7 times the estimate would pass and
@@ -221,7 +221,8 @@ The plan was reviewed again after these fixes.
        waits at least 5 ns after raising ``scan_en``.
      - Sign-off timing in ``capture``, shift simulation
      - partition: sign-off timing passes in ``capture`` (P10), shift
-       simulation passes (P10, T6); top: not yet routed
+       simulation passes (P10, T6); top: routed (T8), sign-off timing
+       not yet run
    * - S3
      - Four multicast headers a cycle with uniformly random groups. Random
        requests often meet on one macro, and a single-port macro sustains

@@ -182,13 +182,36 @@ macros.
      - 766
      - 29,016 after iteration 0
      - 16,141
+   * - T7
+     - fls
+     - 6a53b21, P10's views
+     - global route (stopped, STA-0341)
+     - -48.6
+     - -
+     - +12.0 fast
+     - 778
+     - -
+     - 16,141
+   * - T8
+     - fls
+     - T7's placement, b174e8c tree and routing, no repair on global routes
+     - GDS
+     - -200.5
+     - -37,732
+     - -46.3 fast
+     - 1,212
+     - 98 after iteration 5
+     - 16,141
 
 The records in this folder are titled by their runs: partition placement
 (P1 to P5), partition trial route (P6), partition route with both corners
 (P7), partition route with the banks on register leaves (P8), the slew margin
 and ECO trial (P9), the buffered macro clock branches (P10), top placement
-(T1 to T4), the top's clock tree and global route (T5) and the top's global
-route over the partitions (T6). T5's timing is after the tree with estimated
-wires, and its overflow is that of a separate global route of the tree's
-database. T6's timing is on its global routes. ``signoff.csv`` holds the
-figures of the partition's full sign-off run on P10.
+(T1 to T4), the top's clock tree and global route (T5), the top's global
+route over the partitions (T6), and the top on P10's views with repair on
+global routes and repeated clock wires (T7 and T8). T5's timing is after the
+tree with estimated wires, and its overflow is that of a separate global
+route of the tree's database. T6's timing is on its global routes, T7's after
+repair on its first global route (its hold at the fast corner), and T8's
+on its extracted final layout. ``signoff.csv`` holds the figures of the partition's full
+sign-off run on P10.

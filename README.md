@@ -11,18 +11,22 @@ in four staggered slots of the test clock.
 
 ![Routed lookup partition, run P10](doc/images/fls_part_routed.png)
 
+![Routed top, run T8, without its power grid; the partitions are drawn as their abstracts](doc/images/fls_routed.png)
+
 The partition is signed off: `signoff run signoff/fls_part.toml` on the
 layout of run P10 ends SIGNOFF PASS with 28 checks passed. The block as a
-whole is **not signed off**. The top (run T6), built on the views of the
-earlier partition run P8, reached global routing, and its detailed route had
-not finished, with the results and open items below.
+whole is **not signed off**. The top (run T8), built on P10's views,
+reached GDS with 98 router violations left and timing missed, with the results and open items below.
 
 ## Targets and results
 
 Every row names the run that gave its figure. Run P10 (partition) ran from
 the scan database of run P9 (2eedd62) at 8b3575d through routing and at
-f8338e7 from the ECO stage on, with the RTL frozen at 10b38b1. Run T6 (top) ran at b3573fe to the clock tree and at 0cecdbb for
-routing, on P8's partition views. The bench figures come from CI at 55f7bde.
+f8338e7 from the ECO stage on, with the RTL frozen at 10b38b1. Run T7 (top)
+ran at 6a53b21 from synthesis to the tree, on P10's views; run T8 took T7's
+placement through the tree stage and routing at b174e8c, with
+`ROUTE_REPAIR=0 DETAILED_ROUTE_END_ITER=5`, the settings that 137d6c8
+commits. Run T6 ran at b3573fe and 0cecdbb on P8's views. The bench figures come from CI at 55f7bde.
 "Bench" is `signoff run --only lock,design,bench,mutants,coverage`;
 "signoff" is the full `signoff run` of the level on the named run's layout;
 "checks" is `make checks`, the project's own scripts. The `runs/` folder
@@ -37,25 +41,27 @@ holds a record for each run.
 | mutants caught, partition | 85% of 30, 70% of 20 | 30 of 30, 19 of 20 | bench |
 | mutants caught, top | 85% of 30, 70% of 20 | 29 of 30, 19 of 20 | bench |
 | partition cells (synthesized) | about 24,000 (size check 72,000) | 23,876 (22,253 counted by the size check), 3,101 flops | signoff, P10 |
-| top's own logic cells | about 16,000 (size check 48,000) | 40,674, 5,969 flops | `make LEVEL=fls synth`, T6 |
+| top's own logic cells | about 16,000 (size check 48,000) | 40,674, 5,969 flops | `make LEVEL=fls synth`, T7 |
 | partition setup and hold, every mode, both corners | met | setup +2.2 ps, hold +2.8 ps | signoff, P10 |
 | partition slew, capacitance, clock slew | Liberty and SDC limits | pass, clock slew 45.6 ps (limit 60) | signoff, P10 |
 | partition DRC, LVS, IR (functional) | clean, within 0.8% | pass, 0.434% VDD, 0.495% VSS | signoff, P10 |
 | partition power | | 41.69 mW | signoff, P10 |
 | partition utilization | 53% | 52.8% | checks, P10 |
-| SLVT share | at most 32% | 18.0% partition, 9.2% top | checks, P10; placement, T6 |
-| hold buffers | under 10% of cell area | 7.1% partition (3,343); top 5.6% after the tree | checks, P10; tree stage, T6 |
+| SLVT share | at most 32% | 18.0% partition, 9.2% top | checks, P10; placement, T7 |
+| hold buffers | under 10% of cell area | 7.1% partition (3,343); top 6.0% (5,461) after the tree | checks, P10; tree stage, T8 |
 | partition insertion delay | 255 ps budget | 193.6 to 229.0 ps, skew 35.3 ps | checks, P10 |
-| insertion delay across the hierarchy | at most 595 ps, skew 100 ps | 149.5 to 728.5 ps at the top's flops after the tree, estimated wires (open) | tree stage, T6 |
-| scan chains | at most 400 flops | 16 of 193 or 194 in a partition; top 361 to 380 | scan stage, P10 and T6 |
+| insertion delay across the hierarchy | at most 595 ps, skew 100 ps | 171.5 to 834.5 ps at the top's flops, extracted (open) | final stage, T8 |
+| scan chains | at most 400 flops | 16 of 193 or 194 in a partition; top 361 to 380 | scan stage, P10 and T8 |
 | slot share of scan flops | at most 35% a test_clk edge | 25.17% (4,619 of 18,349 scan flops), every edge one slot | `scripts/scan_shift_sim.sh` on the tree's netlist, T6 with P8 |
 | capture pulses (review D2) | capture_count + 1 | exact for counts 0 to 3 on every scan flop | checks, P10 |
 | shift IR drop, partition | within its 0.8% share (1.0% at 1.25x) | 0.078% VDD, 0.085% VSS at 1.25x | checks, P10 |
 | shift IR drop, top | within its 1.6% share (2.0% at 1.25x) | 0.380% VDD, 0.566% VSS at 1.25x on the tree's database with estimated wires and P8's partition figures | `scripts/shift_ir.sh`, T6 |
-| top setup and hold | met | +3.3 ps and +8.3 ps after the tree on estimated wires; -195.1 ps and -89.4 ps on global routes (open) | tree and route stages, T6 |
-| channel width between partitions | at most 12 um | 10.80 um horizontal arm; vertical arm 119.88 um (open) | floorplan, T6 |
-| top global route overflow | none | 766 | route stage, T6 |
-| router violations | none | 0 partition; top not finished (open) | P10, T6 |
+| top setup and hold | met | setup -200.5 ps, hold -46.3 ps at the fast corner, on the extracted final layout (open) | final stage, T8 |
+| channel width between partitions | at most 12 um | 10.80 um horizontal arm; vertical arm 119.88 um (open) | floorplan, T8 |
+| top global route overflow | none | 1,212 (open) | global routing stage, T8 |
+| top GDS | | 193 MB with the four partitions' layouts, SRAMs as black boxes | final stage, T8 |
+| router violations | none | 0 partition; top 98 after the router's iteration 5 (open) | P10, T8 |
+| top pins over the slew limit after the tree | none | 2, data nets of the clock controller (340 ps against 320); 59 in T7, up to 718 ps | tree stage, T8 and T7 |
 
 ## Using the repository
 
@@ -121,8 +127,9 @@ failing on a bad input kept in `tests/cases/`.
 
 ## Status
 
-CI (`.ci/run`) passed in a fresh clone with an empty HOME at cca56e0, with
-10 steps passed in 11 min 33 s; the commits after it change documents only.
+CI (`.ci/run`) passed in a fresh clone with an empty HOME at 137d6c8, with
+10 steps passed in 11 min 56 s on one core; the commits after it change
+documents only.
 
 RTL freeze: the RTL is frozen at commit 10b38b1. From there on the RTL
 changes only for a reason from a report, a review or a failing test, named
@@ -134,33 +141,46 @@ and a bench of twelve runs that meets the throughput, latency and level-loop
 targets with 100% line and branch coverage at both levels; the RTL of both
 levels at full size, frozen; constraints for three modes at both levels; the
 partition from synthesis to GDS and its hand-off views, with a full sign-off
-run that ends SIGNOFF PASS (run P10); the top through routing (run T6); the
-scan chain description; the project's own checks, each shown failing on a
-bad input; `make handoff`, `make checks` and `make signoff`.
+run that ends SIGNOFF PASS (run P10); the scan chain description; the
+project's own checks, each shown failing on a bad input; `make handoff`,
+`make checks` and `make signoff`.
 
-The top (run T6) reached global routing with 766 overflows after the router
-was given M7 over the partitions (it saw none there before, which left run
-T5 at 149,811) and the vertical arm grew to 120 um. Its detailed route had
-not finished when these figures were taken, so the top has no GDS, no
-extracted timing and no full sign-off run yet, and flat timing across the
-hierarchy and the top's shift IR drop on extracted wires wait for it. The
-top's timing on global routes misses by 195 ps of setup and 89 ps of hold,
-because nothing repairs it between the tree and detailed routing.
+The top was rebuilt on P10's views. Run T7 repaired on global routes (setup
+-231.7 to -48.6 ps, 1,823 more hold buffers) and stopped after its second
+global route, because its routing script was edited while it ran. Its tree
+had 59 pins over the slew limit, up to 718 ps, from long unbuffered clock
+wires across the cross, and it clocked multicast macro 0 150 ps after its
+slot's flops, which cost most of its 7,525 hold buffers. The tree stage now
+repeats long clock wires about every 40 um (run T8: 2 slew misses, both on
+data nets, and 5,461 hold buffers). T8 routed globally once without repair
+(1,212 overflows, -148.9 ps setup and -41.4 ps hold on global routes) and
+reached GDS after six detailed routing iterations (28,963 violations after
+the first, 98 after the sixth). On the extracted layout it misses setup by
+200.5 ps and hold by 46.3 ps, since nothing repaired it after the tree.
+A partial sign-off run on T8's GDS (`--only`, no sign-off) passed placement,
+grid, macros, parasitics and corners and failed slack and electrical (487
+pins over the slew limit, worst at the scan enable's leaf buffers); routing
+and clocks had not finished when it was stopped, and drc, lvs, power, ir and
+the logic checks have not run on the top.
 
-Open, each with its figure in `signoff/pending`: the vertical arm's width
-(119.88 um against 12 um, review D14), the top's size against the plan's
-estimate, the insertion delay across the hierarchy, and three surviving
-mutants that are judged equivalent without a formal proof.
+Open, each with its figure in `signoff/pending`: a full sign-off run of the
+top, with the top's own checks on its final layout (flat timing, layout,
+shift IR on extracted wires, shift simulation of the routed netlist); the
+top's timing, global overflow and router violations; the vertical arm's
+width (119.88 um against 12 um, review D14); the top's size against the
+plan's estimate; the insertion delay across the hierarchy; and three
+surviving mutants that are judged equivalent without a formal proof.
 
 Weaknesses found on the way and not covered by a check: the intake arbiter
 gives no per-link wait bound, and a bench probe saw links wait 260 to 290
 cycles under a hot row with table writes (specification, Bank scheduling).
-The top run T6 used the views of partition run P8, not those of the signed
-off P10, so the top must be rebuilt on P10's views. `runs/signoff.csv` holds
-P10's sign-off figures, written by `signoff run --record`.
-Yosys gave the top between 40,644 and 40,804 cells in repeated runs of the
-same RTL and synthesis script, so a rebuild of the top does not repeat T6
-exactly.
+The slot share and the top's shift IR figures above come from T6's tree
+database with P8's partition netlists, not from T8. `runs/signoff.csv`
+holds P10's sign-off figures, written by `signoff run --record`. Yosys gave
+the top between 40,644 and 40,804 cells in repeated runs of the same RTL and
+synthesis script (40,674 in T6 and T7), so a rebuild of the top may not
+repeat T8 exactly. T8's scan and tree stages ran on two threads, its
+routing and final stages on fourteen.
 
 Where `signoff` itself could not serve the design, a row would start with
 `tool:`; there is none.
