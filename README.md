@@ -127,8 +127,8 @@ failing on a bad input kept in `tests/cases/`.
 
 ## Status
 
-CI (`.ci/run`) passed in a fresh clone with an empty HOME at 137d6c8, with
-10 steps passed in 11 min 56 s on one core; the commits after it change
+CI (`.ci/run`) passed in a fresh clone with an empty HOME at 5b64059, with
+10 steps passed in 9 min 47 s on eight cores; the commits after it change
 documents only.
 
 RTL freeze: the RTL is frozen at commit 10b38b1. From there on the RTL
