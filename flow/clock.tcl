@@ -90,7 +90,7 @@ proc clock_network_nets {} {
   return [dict values $seen]
 }
 
-# Tell whether a point in dbu lies on a block or a macro, halo included
+# Tell whether a point in dbu lies on a hardened block, halo included
 proc on_block {x y} {
   foreach box $::block_boxes {
     lassign $box x0 y0 x1 y1
@@ -101,34 +101,89 @@ proc on_block {x y} {
   return 0
 }
 
-# Return points every step along an L-shaped path, the last one at the end
-proc path_points {x0 y0 x1 y1 count horizontal_first} {
-  set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+# Return points every step along a path of corners, the last one at the end
+proc path_points {corners count} {
+  set length 0.0
+  foreach {x0 y0} [lrange $corners 0 end-2] {x1 y1} [lrange $corners 2 end] {
+    if {$x1 ne ""} {
+      set length [expr {$length + abs($x1 - $x0) + abs($y1 - $y0)}]
+    }
+  }
   set points {}
   for {set k 1} {$k <= $count} {incr k} {
-    set d [expr {double($length) * $k / $count}]
-    if {$horizontal_first} {
-      set first [expr {abs($x1 - $x0)}]
-      if {$d <= $first} {
-        set x [expr {$x0 + ($x1 > $x0 ? 1 : -1) * $d}]
-        set y $y0
-      } else {
-        set x $x1
-        set y [expr {$y0 + ($y1 > $y0 ? 1 : -1) * ($d - $first)}]
+    set d [expr {$length * $k / $count}]
+    foreach {x0 y0} [lrange $corners 0 end-2] {x1 y1} [lrange $corners 2 end] {
+      if {$x1 eq ""} {
+        break
       }
-    } else {
-      set first [expr {abs($y1 - $y0)}]
-      if {$d <= $first} {
-        set x $x0
-        set y [expr {$y0 + ($y1 > $y0 ? 1 : -1) * $d}]
-      } else {
-        set x [expr {$x0 + ($x1 > $x0 ? 1 : -1) * ($d - $first)}]
-        set y $y1
+      set segment [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+      if {$d <= $segment || $k == $count} {
+        set d [expr {min($d, $segment)}]
+        set x [expr {$x0 + ($x1 > $x0 ? 1 : ($x1 < $x0 ? -1 : 0)) * $d}]
+        set y [expr {$y0 + ($y1 > $y0 ? 1 : ($y1 < $y0 ? -1 : 0)) * $d}]
+        break
       }
+      set d [expr {$d - $segment}]
     }
     lappend points [expr {round($x)}] [expr {round($y)}]
   }
   return $points
+}
+
+# Return the length of a path of corners that runs over a block, in dbu
+# The path is sampled every micron.
+proc blocked_length {corners step} {
+  set blocked 0
+  foreach {x0 y0} [lrange $corners 0 end-2] {x1 y1} [lrange $corners 2 end] {
+    if {$x1 eq ""} {
+      break
+    }
+    set segment [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    for {set d 0} {$d < $segment} {incr d $step} {
+      set x [expr {$x0 + ($x1 > $x0 ? 1 : ($x1 < $x0 ? -1 : 0)) * $d}]
+      set y [expr {$y0 + ($y1 > $y0 ? 1 : ($y1 < $y0 ? -1 : 0)) * $d}]
+      incr blocked [expr {[on_block $x $y] * $step}]
+    }
+  }
+  return $blocked
+}
+
+# Return the path of corners from a driver to an end that runs least over blocks
+# The candidates are the two L-shaped paths and the Z-shaped paths whose middle leg runs along a
+# block's edge, just outside its halo, which are the channels between blocks and the core margins.
+# A horizontal wire can't cross a partition: the partition takes M1 to M6 and the top's M7 runs
+# vertically. The router then left 59 shorts on M6 over partition 2 (run T8).
+proc channel_path {driver_x driver_y end_x end_y} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set gap [expr {round(0.54 * $dbu)}]
+  set candidates [list \
+    [list $driver_x $driver_y $end_x $driver_y $end_x $end_y] \
+    [list $driver_x $driver_y $driver_x $end_y $end_x $end_y]]
+  foreach box $::block_boxes {
+    lassign $box x0 y0 x1 y1
+    foreach x [list [expr {$x0 - $gap}] [expr {$x1 + $gap}]] {
+      lappend candidates [list $driver_x $driver_y $x $driver_y $x $end_y $end_x $end_y]
+    }
+    foreach y [list [expr {$y0 - $gap}] [expr {$y1 + $gap}]] {
+      lappend candidates [list $driver_x $driver_y $driver_x $y $end_x $y $end_x $end_y]
+    }
+  }
+  set best {}
+  foreach corners $candidates {
+    set length 0
+    foreach {x0 y0} [lrange $corners 0 end-2] {x1 y1} [lrange $corners 2 end] {
+      if {$x1 ne ""} {
+        incr length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+      }
+    }
+    set blocked [blocked_length $corners $dbu]
+    if {$best eq "" || $blocked < $best_blocked || ($blocked == $best_blocked && $length < $best_length)} {
+      set best $corners
+      set best_blocked $blocked
+      set best_length $length
+    }
+  }
+  return [list $best $best_length $best_blocked]
 }
 
 # Repeat long clock wires
@@ -136,8 +191,7 @@ proc path_points {x0 y0 x1 y1 count horizontal_first} {
 # clock controller's, whose root muxes take the test clock and their selects over long wires.
 # Every load of such a net that lies more than the given distance from its driver goes, with the
 # loads near it, behind a line of buffers that runs along the arms to them, one buffer for each
-# such distance, the last one among the loads. Of the two L-shaped paths the line takes the one
-# with fewer buffers on a block or macro.
+# such distance, the last one among the loads, along the channels between blocks.
 proc repeat_clock_wires {distance_um buffer_cell extra_pattern} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -146,7 +200,7 @@ proc repeat_clock_wires {distance_um buffer_cell extra_pattern} {
   set ::block_boxes {}
   set halo [expr {round(1.08 * $dbu)}]
   foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
+    if {[[$inst getMaster] isBlock] && [[$inst getMaster] getName] ni $::env(MACROS)} {
       set box [$inst getBBox]
       lappend ::block_boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
         [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
@@ -221,20 +275,11 @@ proc repeat_clock_wires {distance_um buffer_cell extra_pattern} {
       }
       set end_x [expr {round($sum_x / [llength $group])}]
       set end_y [expr {round($sum_y / [llength $group])}]
-      set length [expr {abs($end_x - $driver_x) + abs($end_y - $driver_y)}]
+      lassign [channel_path $driver_x $driver_y $end_x $end_y] corners length blocked
       set count [expr {max(1, int(ceil(double($length) / $distance)))}]
-      set best {}
-      set best_blocked -1
-      foreach order {1 0} {
-        set points [path_points $driver_x $driver_y $end_x $end_y $count $order]
-        set blocked 0
-        foreach {x y} $points {
-          incr blocked [on_block $x $y]
-        }
-        if {$best_blocked < 0 || $blocked < $best_blocked} {
-          set best $points
-          set best_blocked $blocked
-        }
+      set best [path_points $corners $count]
+      if {$blocked > 0} {
+        puts "cts: a line of [$net getName] runs [format %.1f [expr {double($blocked) / $dbu}]] um over a block"
       }
       # Build the line
       set input $net

@@ -153,10 +153,11 @@ proc insert_stage {net loads name x y} {
 }
 
 # Clock each hardened block ahead of the top's flops
-# A block's flops lie its own insertion delay behind its clock pin. Each block pin gets a buffer
-# from the root of its slot, and the top's flops of that slot are delayed by a string of buffers
-# at each of the slot's tree roots until their mean arrival matches the block's flops. The tree
-# builder may clone a root mux, so a slot can have more than one tree root.
+# A block's flops lie its own insertion delay behind its clock pin. Each block pin gets a line of
+# buffers from the root of its slot. Then every block's line and every slot's tree roots are
+# delayed by strings of buffers until the block's flops and the mean of the slot's top flops match
+# the latest block's flops. The tree builder may clone a root mux, so a slot can have more than
+# one tree root.
 if {[llength $block_pins] > 0} {
   set file [open $::env(BLOCK_CLOCK)]
   if {![regexp -line {^arrival_mean_ps (\S+)} [read $file] -> inside]} {
@@ -197,6 +198,7 @@ if {[llength $block_pins] > 0} {
   set_propagated_clock [all_clocks]
   set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_$::env(PRIMARY_TAG)]
   set block_index 0
+  set block_lines {}
   foreach {iterm root} $block_pins {
     set name [$iterm getInst]
     set name [$name getName]
@@ -232,6 +234,7 @@ if {[llength $block_pins] > 0} {
     set length [expr {(abs($x - $root_x) + abs($y - $root_y)) / double([$block getDbUnitsPerMicron])}]
     set count [expr {max(1, int(ceil($length / 60.0)))}]
     set net $root
+    set line_input ""
     for {set step 1} {$step <= $count} {incr step} {
       set buffer [odb::dbInst_create $block $master clkbuf_block_${block_index}_$step]
       set output [odb::dbNet_create $block clknet_block_${block_index}_$step]
@@ -241,18 +244,51 @@ if {[llength $block_pins] > 0} {
       $buffer setPlacementStatus PLACED
       [$buffer findITerm A] connect $net
       [$buffer findITerm Y] connect $output
+      if {$line_input eq ""} {
+        set line_input [$buffer findITerm A]
+      }
       set net $output
     }
     $iterm connect $net
-    estimate_parasitics -placement
+    lappend block_lines [list $name $group $iterm $line_input $roots $root_loads $sinks $root_x $root_y]
+    incr block_index
+  }
+
+  # Find the latest block
+  # Every slot's flops, the top's and the block's, are brought to the latest block's flops, so
+  # that paths between slots see no more skew than paths inside one.
+  estimate_parasitics -placement
+  set target 0.0
+  foreach line $block_lines {
+    lassign $line name group iterm
     set pin_arrival [get_property [iterm_pin $iterm] arrival_max_rise]
-    set target [expr {$pin_arrival + $inside}]
-    set arrival [mean_arrival $sinks]
     puts "cts: $name clock pin at [format %.1f $pin_arrival] ps, its flops near\
-      [format %.1f $target] ps, [llength $sinks] top flops of $group on [llength $roots] roots at\
-      [format %.1f $arrival] ps"
+      [format %.1f [expr {$pin_arrival + $inside}]] ps"
+    set target [expr {max($target, $pin_arrival + $inside)}]
+  }
+  puts "cts: every slot's flops go to [format %.1f $target] ps"
+
+  set block_index 0
+  foreach line $block_lines {
+    lassign $line name group iterm line_input roots root_loads sinks root_x root_y
+
+    # Delay the block's line
+    set stage 0
+    set pin_arrival [get_property [iterm_pin $iterm] arrival_max_rise]
+    while {$pin_arrival + $inside < $target - 8.0} {
+      if {$stage == 24} {
+        fail "$name: 24 delay stages leave its clock pin at [format %.1f $pin_arrival] ps"
+      }
+      insert_stage [$line_input getNet] [list $line_input] clkdelay_block_${block_index}_$stage \
+        $root_x $root_y
+      incr stage
+      estimate_parasitics -placement
+      set pin_arrival [get_property [iterm_pin $iterm] arrival_max_rise]
+    }
+    puts "cts: $stage delay stages put $name's clock pin at [format %.1f $pin_arrival] ps"
 
     # Delay the top's flops of this slot
+    set arrival [mean_arrival $sinks]
     set stage 0
     while {$arrival < $target - 8.0} {
       if {$stage == 24} {
@@ -271,6 +307,66 @@ if {[llength $block_pins] > 0} {
     puts "cts: $stage delay stages put the top's flops of $group at [format %.1f $arrival] ps"
     incr block_index
   }
+
+  # Delay early leaves
+  # Repeaters on the long branches put some leaves well behind the rest of their slot, so the
+  # slot's mean can meet the target while leaves near its root are clocked up to 175 ps early,
+  # which set the worst setup path of run T8. Each leaf more than 20 ps ahead of the target gets
+  # a buffer at its driver per round until it is not.
+  # A net that also feeds a tree buffer or a clock gate is no leaf, since a buffer there would
+  # delay the branches behind it as well.
+  set leaf_pins [dict create]
+  set slot_groups {}
+  foreach line $block_lines {
+    lappend slot_groups [lindex $line 1]
+  }
+  dict for {group pins} $slot_sinks {
+    if {$group ni $slot_groups} {
+      continue
+    }
+    foreach pin $pins {
+      dict lappend leaf_pins [[sta::sta_to_db_pin $pin] getNet] $pin
+    }
+  }
+  dict for {net pins} $leaf_pins {
+    foreach load [$net getITerms] {
+      set inst [$load getInst]
+      if {[$load isInputSignal] && ![[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock] &&
+          ![string match macro_clock_buffer_* [$inst getName]]} {
+        dict unset leaf_pins $net
+        break
+      }
+    }
+  }
+  set padded 0
+  for {set round 0} {$round < 12} {incr round} {
+    set early {}
+    dict for {net pins} $leaf_pins {
+      if {[mean_arrival $pins] < $target - 20.0} {
+        lappend early $net
+      }
+    }
+    puts "cts: round $round, [llength $early] of [dict size $leaf_pins] leaves more than 20 ps early"
+    if {[llength $early] == 0} {
+      break
+    }
+    foreach net $early {
+      set loads {}
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal]} {
+          lappend loads $load
+        }
+      }
+      lassign [[[$net getFirstOutput] getInst] getLocation] driver_x driver_y
+      set output [insert_stage $net $loads clkdelay_leaf_$padded $driver_x $driver_y]
+      set pins [dict get $leaf_pins $net]
+      dict unset leaf_pins $net
+      dict set leaf_pins $output $pins
+      incr padded
+    }
+    estimate_parasitics -placement
+  }
+  puts "cts: $padded leaf delay buffers"
   detailed_placement
 }
 
