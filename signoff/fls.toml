@@ -40,6 +40,20 @@ gds = "build/fls_part/final.gds"
 lib = { slow = "build/fls_part/fls_part_slow.lib", typical = "build/fls_part/fls_part_typ.lib", fast = "build/fls_part/fls_part_fast.lib" }
 
 # crossings
+# The chains' ends come first, so that the link status flop that ends chain 67 is taken here and
+# not as a synchronizer's source.
+[[crossing]]
+scheme = "other"
+from = ["*"]
+to = ["scan_out"]
+reason = "scan path: each scan output carries the last flop of its chain, and the tester reads it only while shifting on test_clk, against which the SDC times it in every mode"
+
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_part*.scan_in"]
+reason = "scan path: a partition's scan input feeds only the scan input of its chain's first flop, which scan_en holds off outside shift mode (the partition's Liberty view hides that mux)"
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_link_status.ls_up_q", "u_link_status.sample"]
