@@ -314,7 +314,7 @@ if {[llength $block_pins] > 0} {
   # which set the worst setup path of run T8. Each leaf more than 20 ps ahead of the target gets
   # a buffer at its driver per round until it is not.
   # A net that also feeds a tree buffer or a clock gate is no leaf, since a buffer there would
-  # delay the branches behind it as well.
+  # delay the branches behind it as well. The tree builder's dummy loads (clkload) count as leaves.
   set leaf_pins [dict create]
   set slot_groups {}
   foreach line $block_lines {
@@ -332,7 +332,7 @@ if {[llength $block_pins] > 0} {
     foreach load [$net getITerms] {
       set inst [$load getInst]
       if {[$load isInputSignal] && ![[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock] &&
-          ![string match macro_clock_buffer_* [$inst getName]]} {
+          ![string match macro_clock_buffer_* [$inst getName]] && ![string match clkload* [$inst getName]]} {
         dict unset leaf_pins $net
         break
       }
