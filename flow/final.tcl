@@ -30,14 +30,19 @@ write_def $build/final.def
 write_verilog -remove_cells [concat $fillers $::env(TAP_CELL)] $build/final.v
 
 # Stream to GDS
+# Every path is absolute, since the DEF reader looks for relative LEF paths in the DEF's folder and
+# makes an empty dummy of a macro that it does not find, which puts mirrored copies one width to
+# the left (run T8's partitions 1 and 3).
 set gds_files {}
 foreach lef $::env(STDCELL_LEFS) {
   lappend gds_files [regsub {/lef/(.*)_1x_(.*)\.lef$} $lef {/gds/\1_\2.gds}]
 }
 lappend gds_files {*}$::env(BLOCK_GDS)
+set gds_files [lmap file $gds_files {file normalize $file}]
+set lef_files [lmap file [concat $::env(TECH_LEF) $::env(STDCELL_LEFS) $::env(MACRO_LEFS) \
+  $::env(BLOCK_LEFS)] {file normalize $file}]
 exec klayout -zz -rd tech_file=$platform/KLayout/asap7.lyt -rd def_file=$build/final.def \
-  -rd lef_files=[join [concat $::env(TECH_LEF) $::env(STDCELL_LEFS) $::env(MACRO_LEFS) \
-  $::env(BLOCK_LEFS)] " "] -rd gds_files=[join $gds_files " "] -rd black_boxes=$::env(MACROS) \
+  -rd lef_files=[join $lef_files " "] -rd gds_files=[join $gds_files " "] -rd black_boxes=$::env(MACROS) \
   -rd top_cell=$::env(DESIGN_TOP) -rd out_file=$build/final.gds \
   -r [file dirname [info script]]/stream.py >@ stdout 2>@ stderr
 

@@ -1,13 +1,21 @@
 # Stream a routed block to GDS
 
+import os
 import re
 import sys
 
 import pya
 
-# Read the routed block with the platform's layer map
+# Check the input paths
 # The LEF files are named in full, because the technology file's paths count from the DEF's
-# folder and a DEF read from elsewhere would lose its vias with only a warning.
+# folder and a DEF read from elsewhere would lose its vias with only a warning. A LEF that the
+# DEF reader does not find leaves its macro an empty dummy, again with only a warning.
+for path in lef_files.split() + gds_files.split():
+    if not os.path.isabs(path) or not os.path.isfile(path):
+        print(f"stream: error: {path} is not an absolute path to a file")
+        sys.exit(1)
+
+# Read the routed block with the platform's layer map
 technology = pya.Technology()
 technology.load(tech_file)
 options = technology.load_layout_options
