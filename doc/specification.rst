@@ -399,10 +399,21 @@ The flow builds the tree in three steps. The macro and partition clock pins
 are taken off their nets, and the tree builder buffers the rest. Each
 multicast or bank macro is then hung on the nearest register leaf of its own
 slot, so it is clocked with the flops. Each partition clock pin gets a line of
-buffers, about one every 60 um, from the busiest tree root of its slot, and a
-string of buffers is put between each slot root and its tree until the top's
-flops of that slot arrive, on average, as late as the partition's flops (its
-pin arrival plus the mean insertion delay inside the routed partition).
+buffers, about one every 60 um, from the busiest tree root of its slot. The
+latest partition's flops (its pin arrival plus the mean insertion delay inside
+the routed partition) set the target for the whole block. Strings of buffers
+are put in front of the other partitions' lines, and between each slot root
+and its tree, until every partition's flops and, on average, every slot's top
+flops arrive at that target, so that paths between slots see no more skew
+than paths inside one. Last, a leaf of the top's tree that arrives more than
+20 ps before the target gets a buffer at its driver, one per round, until none
+does.
+
+Long clock wires are repeated about every 40 um. Of the L-shaped paths and
+the Z-shaped paths whose middle leg follows a partition's edge, a repeater
+line takes the one that runs least over a partition. A partition takes M1 to
+M6 and the top's M7 runs vertically, so a horizontal wire has no layer over a
+partition.
 
 The placer keeps the clock controller, and with it the slot roots, beside
 the clock ports in the south-west corner, so each slot's tree carries the
