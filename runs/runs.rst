@@ -202,16 +202,28 @@ macros.
      - 1,212
      - 98 after iteration 5
      - 16,141
+   * - T9
+     - fls
+     - T7's placement, 20ba85a scan, tree and global routing with repair
+     - global route (not routed in detail)
+     - -61.3
+     - -3,836
+     - -6.1 fast
+     - 920
+     - -
+     - 16,141
 
 The records in this folder are titled by their runs: partition placement
 (P1 to P5), partition trial route (P6), partition route with both corners
 (P7), partition route with the banks on register leaves (P8), the slew margin
 and ECO trial (P9), the buffered macro clock branches (P10), top placement
 (T1 to T4), the top's clock tree and global route (T5), the top's global
-route over the partitions (T6), and the top on P10's views with repair on
-global routes and repeated clock wires (T7 and T8). T5's timing is after the
-tree with estimated wires, and its overflow is that of a separate global
-route of the tree's database. T6's timing is on its global routes, T7's after
-repair on its first global route (its hold at the fast corner), and T8's
-on its extracted final layout. ``signoff.csv`` holds the figures of the partition's full
-sign-off run on P10.
+route over the partitions (T6), the top on P10's views with repair on global
+routes and repeated clock wires (T7 and T8), and T8's full sign-off with the
+tree timed to the latest partition (T9, with the tree trials T10 and T11).
+T5's timing is after the tree with estimated wires, and its overflow is that
+of a separate global route of the tree's database. T6's timing is on its
+global routes, T7's after repair on its first global route (its hold at the
+fast corner), T8's on its extracted final layout and T9's on its global
+routes after repair. ``signoff.csv`` holds the figures of the partition's
+full sign-off run on P10.

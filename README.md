@@ -15,8 +15,11 @@ in four staggered slots of the test clock.
 
 The partition is signed off: `signoff run signoff/fls_part.toml` on the
 layout of run P10 ends SIGNOFF PASS with 28 checks passed. The block as a
-whole is **not signed off**. The top (run T8), built on P10's views,
-reached GDS with 98 router violations left and timing missed, with the results and open items below.
+whole is **not signed off**. The top reached GDS in run T8, on P10's views.
+Its full sign-off run passed 22 checks and failed eight (slack, electrical,
+clocks, IR drop, routing, DRC, LVS and record), each now in
+`signoff/pending` with its figure. Run T9 rebuilt the top's tree and
+repaired timing on global routes, and was not routed in detail.
 
 ## Targets and results
 
@@ -26,7 +29,11 @@ f8338e7 from the ECO stage on, with the RTL frozen at 10b38b1. Run T7 (top)
 ran at 6a53b21 from synthesis to the tree, on P10's views; run T8 took T7's
 placement through the tree stage and routing at b174e8c, with
 `ROUTE_REPAIR=0 DETAILED_ROUTE_END_ITER=5`, the settings that 137d6c8
-commits. Run T6 ran at b3573fe and 0cecdbb on P8's views. The bench figures come from CI at 55f7bde.
+commits. T8's full sign-off run read its GDS as streamed again at 2c094be,
+with the sign-off configuration of 73ccc04; its slack figures in shift mode
+come from `--only slack` with the shift constraints of dcf5694. Run T9 took
+T7's placement through scan, the tree and global routing at 20ba85a. Run T6
+ran at b3573fe and 0cecdbb on P8's views. The bench figures come from CI at 55f7bde.
 "Bench" is `signoff run --only lock,design,bench,mutants,coverage`;
 "signoff" is the full `signoff run` of the level on the named run's layout;
 "checks" is `make checks`, the project's own scripts. The `runs/` folder
@@ -48,20 +55,23 @@ holds a record for each run.
 | partition power | | 41.69 mW | signoff, P10 |
 | partition utilization | 53% | 52.8% | checks, P10 |
 | SLVT share | at most 32% | 18.0% partition, 9.2% top | checks, P10; placement, T7 |
-| hold buffers | under 10% of cell area | 7.1% partition (3,343); top 6.0% (5,461) after the tree | checks, P10; tree stage, T8 |
+| hold buffers | under 10% of cell area | 7.1% partition (3,343); top 6.0% (5,461) on T8's final layout, 7.3% (6,808) after T9's global routing | checks, P10 and T8; global routing stage, T9 |
 | partition insertion delay | 255 ps budget | 193.6 to 229.0 ps, skew 35.3 ps | checks, P10 |
-| insertion delay across the hierarchy | at most 595 ps, skew 100 ps | 171.5 to 834.5 ps at the top's flops, extracted (open) | final stage, T8 |
+| insertion delay across the hierarchy | at most 595 ps, skew 100 ps | 411.1 to 834.5 ps at the top's clk flops, skew 423.4 ps, extracted (open) | checks, T8 |
 | scan chains | at most 400 flops | 16 of 193 or 194 in a partition; top 361 to 380 | scan stage, P10 and T8 |
-| slot share of scan flops | at most 35% a test_clk edge | 25.17% (4,619 of 18,349 scan flops), every edge one slot | `scripts/scan_shift_sim.sh` on the tree's netlist, T6 with P8 |
+| slot share of scan flops | at most 35% a test_clk edge | 25.17% (4,619 of 18,349 scan flops), every edge one slot | checks on the routed netlists, T8 with P10 |
 | capture pulses (review D2) | capture_count + 1 | exact for counts 0 to 3 on every scan flop | checks, P10 |
 | shift IR drop, partition | within its 0.8% share (1.0% at 1.25x) | 0.078% VDD, 0.085% VSS at 1.25x | checks, P10 |
-| shift IR drop, top | within its 1.6% share (2.0% at 1.25x) | 0.380% VDD, 0.566% VSS at 1.25x on the tree's database with estimated wires and P8's partition figures | `scripts/shift_ir.sh`, T6 |
-| top setup and hold | met | setup -200.5 ps, hold -46.3 ps at the fast corner, on the extracted final layout (open) | final stage, T8 |
+| shift IR drop, top | within its 1.6% share (2.0% at 1.25x) | 0.380% VDD, 0.630% VSS at 1.25x, extracted | checks, T8 |
+| top setup and hold | met | setup -200.5 ps (func), hold -46.3 ps (func, fast), -97.1 ps (capture, fast), -192.5 ps (shift, scan inputs) on the extracted layout (open); -61.3 ps and -6.1 ps on global routes after repair | signoff, T8; global routing stage, T9 |
+| top flat timing across both levels | met | fails setup and hold in every mode, worst -219.9 ps setup (capture) | checks, T8 |
+| top port registers' clock skew | within 55.6 ps of the mean (125 ps in shift) | 155.0 ps (func), 189.6 ps (shift) (open) | signoff, T8 |
 | channel width between partitions | at most 12 um | 10.80 um horizontal arm; vertical arm 119.88 um (open) | floorplan, T8 |
-| top global route overflow | none | 1,212 (open) | global routing stage, T8 |
+| top global route overflow | none | 920 after repair (open); 1,212 in T8 | global routing stage, T9 and T8 |
 | top GDS | | 193 MB with the four partitions' layouts, SRAMs as black boxes | final stage, T8 |
-| router violations | none | 0 partition; top 98 after the router's iteration 5 (open) | P10, T8 |
-| top pins over the slew limit after the tree | none | 2, data nets of the clock controller (340 ps against 320); 59 in T7, up to 718 ps | tree stage, T8 and T7 |
+| router violations | none | 0 partition; top 98 after the router's iteration 5, read by sign-off as 129 rule violations and 3 shorted groups (open) | P10; signoff, T8 |
+| top IR drop (functional) | within 1.6% | 2.10% VDD, 2.82% VSS (open) | signoff, T8 |
+| top pins over the slew limit | none | 487 at SS on T8's extracted layout, which nothing repaired after the tree (open); T9's repair on global routes mended 122 | signoff, T8; global routing stage, T9 |
 
 ## Using the repository
 
@@ -127,8 +137,8 @@ failing on a bad input kept in `tests/cases/`.
 
 ## Status
 
-CI (`.ci/run`) passed in a fresh clone with an empty HOME at 5b64059, with
-10 steps passed in 9 min 47 s on eight cores; the commits after it change
+CI (`.ci/run`) passed in a fresh clone with an empty HOME at dcf5694, with
+10 steps passed in 10 min 54 s on four cores; the commits after it change
 documents only.
 
 RTL freeze: the RTL is frozen at commit 10b38b1. From there on the RTL
@@ -143,44 +153,44 @@ levels at full size, frozen; constraints for three modes at both levels; the
 partition from synthesis to GDS and its hand-off views, with a full sign-off
 run that ends SIGNOFF PASS (run P10); the scan chain description; the
 project's own checks, each shown failing on a bad input; `make handoff`,
-`make checks` and `make signoff`.
+`make checks` and `make signoff`; the top to GDS (run T8), with a full
+sign-off run and the top's own checks on its final layout.
 
-The top was rebuilt on P10's views. Run T7 repaired on global routes (setup
--231.7 to -48.6 ps, 1,823 more hold buffers) and stopped after its second
-global route, because its routing script was edited while it ran. Its tree
-had 59 pins over the slew limit, up to 718 ps, from long unbuffered clock
-wires across the cross, and it clocked multicast macro 0 150 ps after its
-slot's flops, which cost most of its 7,525 hold buffers. The tree stage now
-repeats long clock wires about every 40 um (run T8: 2 slew misses, both on
-data nets, and 5,461 hold buffers). T8 routed globally once without repair
-(1,212 overflows, -148.9 ps setup and -41.4 ps hold on global routes) and
-reached GDS after six detailed routing iterations (28,963 violations after
-the first, 98 after the sixth). On the extracted layout it misses setup by
-200.5 ps and hold by 46.3 ps, since nothing repaired it after the tree.
-A partial sign-off run on T8's GDS (`--only`, no sign-off) passed placement,
-grid, macros, parasitics and corners and failed slack and electrical (487
-pins over the slew limit, worst at the scan enable's leaf buffers); routing
-and clocks had not finished when it was stopped, and drc, lvs, power, ir and
-the logic checks have not run on the top.
+T8's full sign-off run found two faults of the flow, both mended: the GDS
+stream placed the two mirrored partitions one width to the west, because the
+partition's LEF was passed by a relative path, and 220 scan-path crossings
+had no entry. On T8 the scan shift simulation of the routed netlists, the
+shift IR drop on extracted wires and the four-state reset check pass; the
+layout check and flat timing fail on insertion, skew and timing. The shift
+constraints now bound the capture count into the capture controllers and
+leave the link status synchronizers' functional inputs untimed while
+shifting (shift setup passes on T8).
 
-Open, each with its figure in `signoff/pending`: a full sign-off run of the
-top, with the top's own checks on its final layout (flat timing, layout,
-shift IR on extracted wires, shift simulation of the routed netlist); the
-top's timing, global overflow and router violations; the vertical arm's
-width (119.88 um against 12 um, review D14); the top's size against the
-plan's estimate; the insertion delay across the hierarchy; and three
-surviving mutants that are judged equivalent without a formal proof.
+Run T9 times every slot of the top to the latest partition, delays early
+leaves and repairs on global routes: 920 overflows, -61.3 ps of setup and
+-6.1 ps of hold on global routes, and slew repaired. It was not routed in
+detail, since neither overflow nor setup was near closure. Its tree put the
+latest flops at 880.7 ps, because repeaters every 40 um cost about 20 ps a
+stage; a tree trial with a repeater every 100 um (T11) reached the
+partitions' pins 58 to 99 ps earlier.
+
+Open, each with its figure in `signoff/pending`: the top's timing, slew,
+port-register skew, IR drop, router violations (and the DRC and LVS markers
+they cause) and global overflow; insertion delay and skew across the
+hierarchy; the vertical arm's width (119.88 um against 12 um, review D14);
+the top's size against the plan's estimate; recorded sign-off figures of the
+top; and three surviving mutants that are judged equivalent without a formal
+proof.
 
 Weaknesses found on the way and not covered by a check: the intake arbiter
 gives no per-link wait bound, and a bench probe saw links wait 260 to 290
 cycles under a hot row with table writes (specification, Bank scheduling).
-The slot share and the top's shift IR figures above come from T6's tree
-database with P8's partition netlists, not from T8. `runs/signoff.csv`
-holds P10's sign-off figures, written by `signoff run --record`. Yosys gave
-the top between 40,644 and 40,804 cells in repeated runs of the same RTL and
-synthesis script (40,674 in T6 and T7), so a rebuild of the top may not
-repeat T8 exactly. T8's scan and tree stages ran on two threads, its
-routing and final stages on fourteen.
+`runs/signoff.csv` holds P10's sign-off figures, written by `signoff run
+--record`. Yosys gave the top between 40,644 and 40,804 cells in repeated
+runs of the same RTL and synthesis script (40,674 in T6 and T7), so a
+rebuild of the top may not repeat T8 exactly. T8's scan and tree stages ran
+on two threads, its routing and final stages on fourteen; T9's tree on four
+and its global routing on eight.
 
 Where `signoff` itself could not serve the design, a row would start with
 `tool:`; there is none.
