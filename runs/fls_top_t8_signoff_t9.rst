@@ -116,11 +116,20 @@ The port registers are what the clock check holds to 5% of the period around
 the mean arrival. The latest are the backpressure flops at the die's edges,
 at the ends of the longest repeated branches. The IR drop's VSS peak is a
 stretch of one cell row, at y 147.96 um just below multicast macro 0, where
-every cell from x 165 to 170 um, fillers included, reads about 19.6 mV, so
-the row's rail is fed from far away. The VDD peak is partition 2's supply,
-which the analysis reports at one node at the partition's centre
-(``u_part2,VDD,M1,72.1440,71.0970,0.685319`` in its voltage file). Neither
-was looked into further in this run.
+every cell from x 165 to 170 um, fillers included, reads about 19.6 mV. The
+power grid of the floorplan shows why: that VSS rail lies on the edge of the
+macro's halo (the macro starts at y 149.04 um), and it has no via stack to
+the M5 straps that cross it, where the rails below it have one at every
+strap::
+
+    VSS M3 168.735 146.863 168.825 146.897     rail at 146.88, via stack
+    VSS M3 168.735 147.403 168.825 147.437     rail at 147.42, via stack
+    VSS M2   1.080 147.951 396.900 147.969     rail at 147.96, no stack
+
+So the row below each macro is fed along its rail from beyond the macro's
+ends. The VDD peak is partition 2's supply, which the analysis reports at
+one node at the partition's centre (``u_part2,VDD,M1,72.1440,71.0970,0.685319``
+in its voltage file), and was not looked into further.
 
 The top's own checks
 ====================
