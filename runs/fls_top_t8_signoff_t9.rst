@@ -251,3 +251,49 @@ A tree-builder trial, T10, ran T9's tree stage on T9's scan database with
 the tree builder's call by hand, a change that is not committed. It repeated 115 wires with 325 buffers (T9: 119 and 341) and
 put the partitions' pins at 469.3 to 532.4 ps (T9: 436.4 to 515.5 ps), no
 better, and was stopped before repair.
+
+T11: a repeater every 100 um
+============================
+
+T11 ran T9's tree stage on T9's scan database with ``CLOCK_REPEATER_UM=100``
+on make's command line, and went on to global routing with repair, on four
+and eight threads. Fewer repeaters made the whole tree earlier, so the target
+of the latest partition fell by about 96 ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure after the tree
+     - T9 (40 um)
+     - T11 (100 um)
+   * - repeated wires, repeaters
+     - 119, 341
+     - 35, 78
+   * - partitions' clock pins before delaying
+     - 436.4 to 515.5 ps
+     - 373.5 to 419.7 ps
+   * - target (latest partition's flops)
+     - 724.0 ps
+     - 628.2 ps
+   * - leaves delayed, buffers
+     - 146, 167
+     - 139, 144
+   * - setup and hold before repair, slow corner
+     - -148.1 ps, -189.3 ps
+     - -90.9 ps, -140.4 ps
+   * - setup and fast hold after the tree's repair
+     - -16.4 ps, +8.6 ps
+     - -1.9 ps, +6.2 ps
+   * - hold buffers
+     - 6,048 (6.6%)
+     - 5,712 (6.3%)
+   * - flop clock arrival, slow corner
+     - 180.2 to 880.7 ps, mean 744.0
+     - 160.5 to 752.0 ps, mean 638.1
+   * - pins over the slew limit
+     - 2 (data nets of the clock controller, 340 ps)
+     - the same 2
+
+On global routes T11 started with 796 overflows, -175.0 ps of setup and
+-73.1 ps of hold at the fast corner, and setup repair reached -33.0 ps with
+59 endpoints left (T9: -34.1 ps, 186 endpoints).

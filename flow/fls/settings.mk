@@ -65,8 +65,11 @@ ECO_REPAIR := 0
 
 # Clock repeaters
 # The tree's long branches across the cross and the clock controller's wires from the south-west
-# corner get a buffer about every 40 um (cts.tcl).
-CLOCK_REPEATER_UM := 40
+# corner get a buffer about every 100 um (cts.tcl). At 40 um each stage cost about 20 ps where the
+# wire it replaced cost a few, and the latest flops came at 880.7 ps (run T9); at 100 um the
+# repeaters fell from 341 to 78, the latest flops came at 752.0 ps, and the tree's slew stayed
+# within the limit (run T11).
+CLOCK_REPEATER_UM := 100
 CLOCK_REPEATER_PATTERN := u_clocks.*
 
 # Scan
