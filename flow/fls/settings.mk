@@ -67,8 +67,8 @@ ECO_REPAIR := 0
 # The tree's long branches across the cross and the clock controller's wires from the south-west
 # corner get a buffer about every 100 um (cts.tcl). At 40 um each stage cost about 20 ps where the
 # wire it replaced cost a few, and the latest flops came at 880.7 ps (run T9); at 100 um the
-# repeaters fell from 341 to 78, the latest flops came at 752.0 ps, and the tree's slew stayed
-# within the limit (run T11).
+# repeaters fell from 341 to 78 and the latest flops came at 752.0 ps, with the same two data
+# nets of the clock controller over the slew limit as before (run T11).
 CLOCK_REPEATER_UM := 100
 CLOCK_REPEATER_PATTERN := u_clocks.*
 

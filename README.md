@@ -57,7 +57,7 @@ holds a record for each run.
 | SLVT share | at most 32% | 18.0% partition, 9.2% top | checks, P10; placement, T7 |
 | hold buffers | under 10% of cell area | 7.1% partition (3,343); top 6.0% (5,461) on T8's final layout, 7.3% (6,808) after T9's global routing | checks, P10 and T8; global routing stage, T9 |
 | partition insertion delay | 255 ps budget | 193.6 to 229.0 ps, skew 35.3 ps | checks, P10 |
-| insertion delay across the hierarchy | at most 595 ps, skew 100 ps | 411.1 to 834.5 ps at the top's clk flops, skew 423.4 ps, extracted (open) | checks, T8 |
+| insertion delay across the hierarchy | at most 595 ps, skew 100 ps | 411.1 to 834.5 ps at the top's clk flops, skew 423.4 ps, extracted (open); latest flop 752.0 ps after T11's tree on estimated wires | checks, T8; tree stage, T11 |
 | scan chains | at most 400 flops | 16 of 193 or 194 in a partition; top 361 to 380 | scan stage, P10 and T8 |
 | slot share of scan flops | at most 35% a test_clk edge | 25.17% (4,619 of 18,349 scan flops), every edge one slot | checks on the routed netlists, T8 with P10 |
 | capture pulses (review D2) | capture_count + 1 | exact for counts 0 to 3 on every scan flop | checks, P10 |
@@ -168,11 +168,10 @@ shifting (shift setup passes on T8).
 
 Run T9 times every slot of the top to the latest partition, delays early
 leaves and repairs on global routes: 920 overflows, -61.3 ps of setup and
--6.1 ps of hold on global routes, and slew repaired. It was not routed in
-detail, since neither overflow nor setup was near closure. Its tree put the
-latest flops at 880.7 ps, because repeaters every 40 um cost about 20 ps a
-stage; a tree trial with a repeater every 100 um (T11) reached the
-partitions' pins 58 to 99 ps earlier.
+-6.1 ps of hold on global routes, and slew repaired. Its tree put the latest
+flops at 880.7 ps, because repeaters every 40 um cost about 20 ps a stage.
+With a repeater every 100 um, now the top's setting, run T11 reached the
+partitions' pins 58 to 99 ps earlier and the latest flop at 752.0 ps.
 
 Open, each with its figure in `signoff/pending`: the top's timing, slew,
 port-register skew, IR drop, router violations (and the DRC and LVS markers
