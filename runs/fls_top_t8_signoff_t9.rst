@@ -296,4 +296,39 @@ of the latest partition fell by about 96 ps:
 
 On global routes T11 started with 796 overflows, -175.0 ps of setup and
 -73.1 ps of hold at the fast corner, and setup repair reached -33.0 ps with
-59 endpoints left (T9: -34.1 ps, 186 endpoints).
+59 endpoints left (T9: -34.1 ps, 186 endpoints). Hold repair then stopped
+with RSZ-0064 after 7 buffers, at -49.1 ps, and after the second global
+route T11 read worse timing than T9:
+
+.. list-table::
+   :header-rows: 1
+
+   * - on global routes after repair
+     - T9
+     - T11
+   * - overflow
+     - 920
+     - 872
+   * - setup, slow corner
+     - -61.3 ps
+     - -93.0 ps
+   * - hold, fast corner
+     - -6.1 ps
+     - -33.0 ps
+   * - hold buffers
+     - 6,808 (7.3%)
+     - 7,415 (8.0%)
+
+The worst hold path shows the cause, which is in both trees: the leaves that
+stay late. At the fast corner a multicast lane entry is clocked at 323.5 ps
+and the scheduler's row choice it feeds at 492.2 ps::
+
+    u_multicast.gen_lane[6].u_lane.entry[65]$_DFFE_PP_/CLK        323.5
+    u_multicast.u_scheduler.gen_choose[0].row_q[1]$_DFFE_PP_/D    458.1
+    u_multicast.u_scheduler.gen_choose[0].row_q[1]$_DFFE_PP_/CLK  492.2
+    slack                                                          -33.0
+
+Delaying early leaves brings them to the target, but nothing brings the late
+ones back, and those paths then need both hold buffers and fast logic. The
+top now repeats every 100 um for the lower insertion delay, fewer buffers and
+less clock power; the late leaves are the next thing to mend in the tree.

@@ -68,7 +68,9 @@ ECO_REPAIR := 0
 # corner get a buffer about every 100 um (cts.tcl). At 40 um each stage cost about 20 ps where the
 # wire it replaced cost a few, and the latest flops came at 880.7 ps (run T9); at 100 um the
 # repeaters fell from 341 to 78 and the latest flops came at 752.0 ps, with the same two data
-# nets of the clock controller over the slew limit as before (run T11).
+# nets of the clock controller over the slew limit as before (run T11). On global routes T11
+# read worse timing than T9 after repair (-93.0 against -61.3 ps of setup, -33.0 against -6.1 ps
+# of fast hold), from the leaves that stay late in both trees.
 CLOCK_REPEATER_UM := 100
 CLOCK_REPEATER_PATTERN := u_clocks.*
 
