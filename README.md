@@ -171,7 +171,9 @@ leaves and repairs on global routes: 920 overflows, -61.3 ps of setup and
 -6.1 ps of hold on global routes, and slew repaired. Its tree put the latest
 flops at 880.7 ps, because repeaters every 40 um cost about 20 ps a stage.
 With a repeater every 100 um, now the top's setting, run T11 reached the
-partitions' pins 58 to 99 ps earlier and the latest flop at 752.0 ps.
+partitions' pins 58 to 99 ps earlier and the latest flop at 752.0 ps, but
+read worse timing on global routes after repair (-93.0 ps of setup, -33.0
+ps of fast hold), from leaves that stay late in both trees.
 
 Open, each with its figure in `signoff/pending`: the top's timing, slew,
 port-register skew, IR drop, router violations (and the DRC and LVS markers
