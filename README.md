@@ -32,7 +32,9 @@ placement through the tree stage and routing at b174e8c, with
 commits. T8's full sign-off run read its GDS as streamed again at 2c094be,
 with the sign-off configuration of 73ccc04; its slack figures in shift mode
 come from `--only slack` with the shift constraints of dcf5694. Run T9 took
-T7's placement through scan, the tree and global routing at 20ba85a. Run T6
+T7's placement through scan, the tree and global routing at 20ba85a, and run
+T11 took T9's scan database through the tree and global routing at dcf5694
+with `CLOCK_REPEATER_UM=100`, the setting that b50e2d5 commits. Run T6
 ran at b3573fe and 0cecdbb on P8's views. The bench figures come from CI at 55f7bde.
 "Bench" is `signoff run --only lock,design,bench,mutants,coverage`;
 "signoff" is the full `signoff run` of the level on the named run's layout;
