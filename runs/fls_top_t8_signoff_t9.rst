@@ -222,8 +222,26 @@ again, in 52 minutes.
      - 5,461
      - 6,808 (7.3%)
 
-T9 did not go on to detailed routing: 920 overflows and -61.3 ps of setup are
-not a layout worth the router's 100 minutes. Two things came out of the tree.
+With 920 overflows and -61.3 ps of setup T9 was within the first pass's
+bounds (2,000 and 200 ps), and its detailed route ran on ten threads from
+04:11, beside T11. The repeater line over partition 2 was gone, and the
+router converged further than T8's:
+
+::
+
+    iteration   violations   minutes
+    0           28,869       48.9
+    1            7,213       64.1
+    2            6,162       24.3
+    3              224
+    4               51
+    5               46
+    6               44
+    7               44
+
+The stage had not ended when this record was written (iterations 8 to 10
+were still running), so T9 has no routed database, final layout or
+sign-off run yet. Two things came out of the tree.
 
 The latest flops got later. Delaying every slot's roots to the latest
 partition moved the late leaves with them, to 880.7 ps for the backpressure

@@ -170,7 +170,9 @@ shifting (shift setup passes on T8).
 
 Run T9 times every slot of the top to the latest partition, delays early
 leaves and repairs on global routes: 920 overflows, -61.3 ps of setup and
--6.1 ps of hold on global routes, and slew repaired. Its tree put the latest
+-6.1 ps of hold on global routes, and slew repaired. Its detailed route was
+down to 44 violations after iteration 7 (T8: 98 after iteration 5) and had
+not ended at this commit, so T9 has no final layout. Its tree put the latest
 flops at 880.7 ps, because repeaters every 40 um cost about 20 ps a stage.
 With a repeater every 100 um, now the top's setting, run T11 reached the
 partitions' pins 58 to 99 ps earlier and the latest flop at 752.0 ps, but
