@@ -139,9 +139,10 @@ failing on a bad input kept in `tests/cases/`.
 
 ## Status
 
-CI (`.ci/run`) passed in a fresh clone with an empty HOME at dcf5694, with
-10 steps passed in 10 min 54 s on four cores; the commits after it change
-documents only.
+CI (`.ci/run`) passed in a fresh clone with an empty HOME at b50e2d5, with
+10 steps passed in 13 min 8 s on four cores (and at dcf5694 in 10 min 54
+s); the commits after it change documents and comments of the top's
+settings only.
 
 RTL freeze: the RTL is frozen at commit 10b38b1. From there on the RTL
 changes only for a reason from a report, a review or a failing test, named
