@@ -60,6 +60,16 @@ proc route_globally {} {
 
 # Route globally
 set overflow [route_globally]
+
+# Check the router's grid
+# The floorplan puts block pins in their edge's GCells from the GCell that the settings give.
+set grid [[ord::get_db_block] getGCellGrid]
+set xs [$grid getGridX]
+set gcell [expr {[lindex $xs 2] - [lindex $xs 1]}]
+set expected [expr {round($::env(ROUTE_GCELL_UM) * [[ord::get_db_block] getDbUnitsPerMicron])}]
+if {$gcell != $expected} {
+  fail "the global router's GCell is $gcell database units, the settings' ROUTE_GCELL_UM $expected"
+}
 estimate_parasitics -global_routing
 foreach corner {slow fast} {
   puts "route: overflow $overflow, $corner worst setup\

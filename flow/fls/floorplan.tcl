@@ -115,10 +115,99 @@ proc legal_origin {inst orientation x y x_rule y_rule} {
   return $result
 }
 
+# Count the pins whose GCell is not their block edge's
+# The global router blocks a partly covered GCell on the far side of a block's obstruction for
+# wires that run along the layer's direction, so the pins must lie in the GCell that holds the
+# block's edge. Run T13's west partitions ended 0.024 um into the next GCell column, their pins'
+# column lay wholly over the obstruction with three tracks a GCell for its three pins, and it
+# overflowed at 6 to 8 GCells in every global route from T13 to T17; the east partitions, whose
+# edge GCell holds their pins, never did. Returns the misses along x (pins at the west and east
+# edges on horizontal layers) and along y (pins at the south and north edges on vertical layers).
+proc edge_gcell_misses {inst orientation x y} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set gcell [expr {round($::env(ROUTE_GCELL_UM) * $dbu)}]
+  set die [$block getDieArea]
+  set master [$inst getMaster]
+  set width [$master getWidth]
+  set height [$master getHeight]
+  set near [expr {round(1.0 * $dbu)}]
+  set x_misses 0
+  set y_misses 0
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        set layer [$box getTechLayer]
+        if {[$layer getType] ne "ROUTING"} {
+          continue
+        }
+        set center_x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set center_y [expr {([$box yMin] + [$box yMax]) / 2}]
+        if {$orientation in {MY R180}} {
+          set center_x [expr {$width - $center_x}]
+        }
+        if {$orientation in {MX R180}} {
+          set center_y [expr {$height - $center_y}]
+        }
+        set pin_x [expr {($x + $center_x - [$die xMin]) / $gcell}]
+        set pin_y [expr {($y + $center_y - [$die yMin]) / $gcell}]
+        if {[$layer getDirection] eq "HORIZONTAL"} {
+          if {$center_x < $near && $pin_x != ($x - [$die xMin]) / $gcell} {
+            incr x_misses
+          } elseif {$center_x > $width - $near && $pin_x != ($x + $width - 1 - [$die xMin]) / $gcell} {
+            incr x_misses
+          }
+        } else {
+          if {$center_y < $near && $pin_y != ($y - [$die yMin]) / $gcell} {
+            incr y_misses
+          } elseif {$center_y > $height - $near && $pin_y != ($y + $height - 1 - [$die yMin]) / $gcell} {
+            incr y_misses
+          }
+        }
+      }
+    }
+  }
+  return [list $x_misses $y_misses]
+}
+
 # Place one block at a legal origin near the ideal one
+# The origin steps a site or a row at a time from the ideal, within the rule, until the block's
+# edge pins share their edge's GCells.
 proc place_block {inst orientation x y x_rule y_rule} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set row [lindex [[ord::get_db_block] getRows] 0]
+  set steps [list [[$row getSite] getWidth] [[$row getSite] getHeight]]
+  set ideal [list $x $y]
+  set rules [list $x_rule $y_rule]
   lassign [legal_origin $inst $orientation $x $y $x_rule $y_rule] x y
+  for {set axis 0} {$axis < 2} {incr axis} {
+    set found 0
+    for {set k 0} {$k <= 40 && !$found} {incr k} {
+      foreach sign {1 -1} {
+        if {($k == 0 && $sign < 0) || ([lindex $rules $axis] eq "below" && $sign > 0 && $k > 0) ||
+            ([lindex $rules $axis] eq "above" && $sign < 0)} {
+          continue
+        }
+        set try $ideal
+        lset try $axis [expr {[lindex $ideal $axis] + $sign * $k * [lindex $steps $axis]}]
+        set origin [legal_origin $inst $orientation {*}$try $x_rule $y_rule]
+        set candidate [list $x $y]
+        lset candidate $axis [lindex $origin $axis]
+        if {[lindex [edge_gcell_misses $inst $orientation {*}$candidate] $axis] == 0} {
+          lassign $candidate x y
+          set found 1
+          break
+        }
+      }
+    }
+    if {!$found} {
+      puts "floorplan: warning: [$inst getName] keeps pins outside its edge's GCells along\
+        [lindex {x y} $axis]"
+    }
+  }
   place_macro -macro_name [$inst getName] -orientation $orientation -exact \
     -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
   puts "floorplan: [$inst getName] at [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $orientation"
@@ -141,15 +230,16 @@ if {$vertical_arm <= 0 || $horizontal_arm <= 0} {
 
 # Place partitions
 # Partitions 0 and 2 sit west in R0, 1 and 3 east in MY, so every inner edge faces the vertical
-# arm. The northern pair goes as high as it can without widening the horizontal arm.
+# arm. The northern pair goes as high as it can without widening the horizontal arm. The western
+# pair keeps at least the edge margin from the die's edge.
 set west_x [expr {[$die xMin] + $edge_margin}]
 set east_x [expr {[$die xMax] - $edge_margin - $part_width}]
 set south_y [expr {[$die yMin] + $edge_margin}]
-place_block [dict get $partitions u_part2] R0 $west_x $south_y nearest nearest
+place_block [dict get $partitions u_part2] R0 $west_x $south_y above nearest
 place_block [dict get $partitions u_part3] MY $east_x $south_y nearest nearest
 set south_top [[[dict get $partitions u_part2] getBBox] yMax]
 set north_y [expr {$south_top + $horizontal_arm}]
-place_block [dict get $partitions u_part0] R0 $west_x $north_y nearest below
+place_block [dict get $partitions u_part0] R0 $west_x $north_y above below
 place_block [dict get $partitions u_part1] MY $east_x $north_y nearest below
 
 # Place multicast macros
