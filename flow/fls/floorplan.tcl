@@ -291,3 +291,23 @@ dict for {name inst} $partitions {
   create_blockage -region [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] \
     {expr {double($value) / $dbu}}]
 }
+
+# Keep the channel's mouths free of cells
+# Where the channel between the macro columns opens into the horizontal arm, the macros' read data
+# and the configuration buffers' nets turn round the macros' corners, and the global route of run
+# T17's tree overflowed there by one track at 14 GCells. A soft blockage across each mouth, the
+# settings' depth to either side of the macros' inner edge, keeps the global placer's cells out;
+# repair and tree buffers may still go there.
+if {[info exists ::env(CHANNEL_MOUTH_UM)] && $::env(CHANNEL_MOUTH_UM) > 0} {
+  set depth [expr {round($::env(CHANNEL_MOUTH_UM) * $dbu)}]
+  set west_box [[dict get $macros 2] getBBox]
+  set east_box [[dict get $macros 3] getBBox]
+  set x0 [$west_box xMax]
+  set x1 [$east_box xMin]
+  foreach edge [list [$west_box yMax] [[[dict get $macros 0] getBBox] yMin]] {
+    set region [lmap value [list $x0 [expr {$edge - $depth}] $x1 [expr {$edge + $depth}]] \
+      {expr {double($value) / $dbu}}]
+    create_blockage -region $region -soft
+    puts "floorplan: soft blockage at the channel's mouth, $region um"
+  }
+}

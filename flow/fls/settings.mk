@@ -35,6 +35,11 @@ CORE_MARGIN := 1.08
 MACRO_HALO := 1.08
 TAP_DISTANCE := 25
 
+# Channel mouths
+# The global placer keeps its cells 3 um either side of the line where the channel between the
+# macro columns meets the horizontal arm (floorplan.tcl).
+CHANNEL_MOUTH_UM := 3
+
 # Routing
 MIN_ROUTING_LAYER := M2
 MAX_ROUTING_LAYER := M7
