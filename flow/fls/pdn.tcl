@@ -98,14 +98,16 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # Join partitions
-# A partition draws its current from its M6 supply pins through the M7 straps that cross them. The
-# core grid's M7 pairs stand 10.8 um apart, and with them alone sign-off's ir check read 2.10% VDD
-# and 2.17% VSS on run T8's layout regridded. Each partition's grid adds a pair midway between
-# each two of the core grid's pairs, so its pins have twice the vias to M7 and M7 over it has
-# twice the vias to M8. With a pair every 5.4 um over the partitions the same check read 1.285%
-# VDD and 0.854% VSS on that layout. Each partition has a grid of its own, since the offset that
-# puts its pairs midway depends on where it stands.
-set m7_first [expr {double([$core xMin]) / $dbu + $m7_core_offset + $m7_pitch / 2}]
+# A partition draws its current from its M6 supply pins through the M7 straps that cross them.
+# pdngen takes the core grid's straps off a block that has a grid of its own on the same layer, so
+# each partition's grid draws all of its M7: a pair every 5.4 um, on the core grid's 10.8 um
+# pairs and midway between them, for twice the vias from the pins to M7 and from M7 to M8. With
+# the core grid's 10.8 um alone sign-off's ir check read 2.10% VDD and 2.17% VSS on run T8's
+# layout regridded, and with pairs every 5.4 um over the partitions 1.285% VDD and 0.854% VSS.
+# Each partition has a grid of its own, since the offset that keeps its pairs on the core grid's
+# depends on where it stands. An offset places the first pair's first strap's centre.
+set m7_first [expr {double([$core xMin]) / $dbu + $m7_core_offset}]
+set m7_partition_pitch [expr {$m7_pitch / 2}]
 set partition_names {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "fls_part"} {
@@ -114,14 +116,14 @@ foreach inst [$block getInsts] {
 }
 foreach name [lsort $partition_names] {
   set x_min [expr {double([[[$block findInst $name] getBBox] xMin]) / $dbu}]
-  set offset [expr {fmod($m7_first - $x_min, $m7_pitch)}]
+  set offset [expr {fmod($m7_first - $x_min, $m7_partition_pitch)}]
   if {$offset < 0} {
-    set offset [expr {$offset + $m7_pitch}]
+    set offset [expr {$offset + $m7_partition_pitch}]
   }
   define_pdn_grid -name partition_$name -voltage_domains CORE -macro -instances $name \
     -grid_over_boundary
   add_pdn_stripe -grid partition_$name -layer M7 -width $m7_width -spacing $m7_spacing \
-    -pitch $m7_pitch -offset $offset
+    -pitch $m7_partition_pitch -offset $offset
   add_pdn_connect -grid partition_$name -layers {M6 M7} -cut_pitch {0.078 0.078}
   add_pdn_connect -grid partition_$name -layers {M7 M8}
 }
