@@ -69,17 +69,12 @@ puts "pdn: [expr {$columns * $rows}] bumps at $bump_pitch um, [llength [dict get
 # Rails and M5 and M6 straps feed the cells in the arms and margins as in the partitions. M7
 # straps cross the whole die, partitions included, and drop onto their M6 supply pins. M8 and M9
 # carry power only, and the M9 straps become the top's supply pins.
-set m7_width 0.544
-set m7_spacing 0.544
-set m7_pitch 10.8
-set m7_core_offset 1.0
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch \
-  -offset $m7_core_offset
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 1.0
 add_pdn_stripe -grid core -layer M8 -width $strap_width -spacing $strap_spacing \
   -pitch $strap_pitch -starts_with POWER \
   -offset [expr {fmod($first_y - $strap_offset - double([$core yMin]) / $dbu, $strap_pitch)}]
@@ -98,35 +93,8 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # Join partitions
-# A partition draws its current from its M6 supply pins through the M7 straps that cross them.
-# pdngen takes the core grid's straps off a block that has a grid of its own on the same layer, so
-# each partition's grid draws all of its M7: a pair every 5.4 um, on the core grid's 10.8 um
-# pairs and midway between them, for twice the vias from the pins to M7 and from M7 to M8. With
-# the core grid's 10.8 um alone sign-off's ir check read 2.10% VDD and 2.17% VSS on run T8's
-# layout regridded, and with pairs every 5.4 um over the partitions 1.285% VDD and 0.854% VSS.
-# Each partition has a grid of its own, since the offset that keeps its pairs on the core grid's
-# depends on where it stands. An offset places the first pair's first strap's centre.
-set m7_first [expr {double([$core xMin]) / $dbu + $m7_core_offset}]
-set m7_partition_pitch [expr {$m7_pitch / 2}]
-set partition_names {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "fls_part"} {
-    lappend partition_names [$inst getName]
-  }
-}
-foreach name [lsort $partition_names] {
-  set x_min [expr {double([[[$block findInst $name] getBBox] xMin]) / $dbu}]
-  set offset [expr {fmod($m7_first - $x_min, $m7_partition_pitch)}]
-  if {$offset < 0} {
-    set offset [expr {$offset + $m7_partition_pitch}]
-  }
-  define_pdn_grid -name partition_$name -voltage_domains CORE -macro -instances $name \
-    -grid_over_boundary
-  add_pdn_stripe -grid partition_$name -layer M7 -width $m7_width -spacing $m7_spacing \
-    -pitch $m7_partition_pitch -offset $offset
-  add_pdn_connect -grid partition_$name -layers {M6 M7} -cut_pitch {0.078 0.078}
-  add_pdn_connect -grid partition_$name -layers {M7 M8}
-}
+define_pdn_grid -name partitions -voltage_domains CORE -macro -cells fls_part -orient {R0 MY}
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.078 0.078}
 
 # Join multicast macros
 # Macro supplies are M4 bars, reached from the M5 straps that cross them. The grid's halo is one
