@@ -40,6 +40,8 @@ set max_overflow [expr {[info exists ::env(ROUTE_MAX_OVERFLOW)] ? $::env(ROUTE_M
 set max_setup_miss [expr {[info exists ::env(ROUTE_MAX_SETUP_MISS_PS)] ? $::env(ROUTE_MAX_SETUP_MISS_PS) : 30}]
 set iterations [expr {[info exists ::env(GLOBAL_ROUTE_ITERATIONS)] ? $::env(GLOBAL_ROUTE_ITERATIONS) : 50}]
 set repair [expr {[info exists ::env(ROUTE_REPAIR)] ? $::env(ROUTE_REPAIR) : 1}]
+set clear_iterations [expr {[info exists ::env(GLOBAL_ROUTE_CLEAR_ITERATIONS)] && \
+  $::env(GLOBAL_ROUTE_CLEAR_ITERATIONS) ne "" ? $::env(GLOBAL_ROUTE_CLEAR_ITERATIONS) : 0}]
 
 # Route globally and return the overflow
 proc route_globally {} {
@@ -98,6 +100,40 @@ if {$repair} {
 
   # Route globally again
   set overflow [route_globally]
+}
+
+# Clear the last overflow
+# Where the repair's route leaves overflow, a level may route once more with more iterations. At
+# the top the repair's route left 7 overflows at the corners of the multicast macros' channel (run
+# T19), and 20 iterations took them to none, by detours that read -114.3 ps of setup. The repair
+# then runs again on the routes without overflow, and the router reroutes only the nets that the
+# repair changes.
+if {$repair && $overflow > $max_overflow && $clear_iterations > 0} {
+  puts "route: $overflow overflow after repair, routing again with $clear_iterations iterations"
+  set iterations $clear_iterations
+  set overflow [route_globally]
+  estimate_parasitics -global_routing
+  puts "route: overflow $overflow, slow worst setup [format %.1f [sta::worst_slack -corner slow -max]] ps\
+    before the incremental repair"
+  global_route -start_incremental
+  repair_design -slew_margin 10
+  repair_timing -setup {*}$::env(REPAIR_TIMING_ARGS)
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS)
+  detailed_placement
+  optimize_mirroring
+  check_placement -verbose
+  global_connect
+  tee -variable route_log [list global_route -end_incremental \
+    -congestion_report_file $reports/route_congestion.rpt -verbose]
+  set overflow ""
+  foreach line [split $route_log \n] {
+    if {[regexp {^Total\s.*\s([0-9]+)\s*$} $line -> total]} {
+      set overflow $total
+    }
+  }
+  if {$overflow eq ""} {
+    fail "no overflow total in the incremental global route's report"
+  }
 }
 
 # Report timing at global route

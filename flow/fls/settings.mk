@@ -66,6 +66,12 @@ ROUTE_MAX_SETUP_MISS_PS := 60
 GLOBAL_ROUTE_ITERATIONS := 5
 ROUTE_REPAIR := 1
 
+# Clearing the last overflow
+# Run T19's route after repair left 7 overflows at the inner corners of the multicast macros'
+# channel, where the macros' pins meet the arm's nets. A route of 20 iterations on the repaired
+# netlist left none; one of 10 left 20.
+GLOBAL_ROUTE_CLEAR_ITERATIONS := 20
+
 # M7 over the partitions
 # The global router reserves most of M7 over a partition, where the headers of the southern
 # partitions run (global_route.tcl), so the top gives M7 its full capacity.
