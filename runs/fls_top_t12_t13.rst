@@ -208,9 +208,15 @@ of T14's tree. The global route did not improve:
      - -0.4 ps
      - 3,548 (4.0%)
 
-So the west pin edges' overflow does not come from the grid's alignment, and
-the offset was taken out again (e9e478d). What remains is about 20 single
-tracks at the west partitions' pins and at the multicast macros' corners.
+The offset was taken out again (e9e478d) on the reading that the west pin
+edges' overflow does not come from the grid's alignment. That reading was
+wrong: the router logged the origin but did not use it. T15's first global
+route equals, in every figure, that of T17c (the same tree without the
+offset): 6,412,643 tracks of resource, 1,485,243 of demand, 20 overflows and
+-156.7 ps of setup, and its GCells in the database start at 0 as before. T15
+therefore tested nothing about the alignment; the record of T17 and T18 has
+the cause and the fix. What remained is about 20 single tracks at the west
+partitions' pins and at the multicast macros' corners.
 
 With rounds of 20 iterations, T14's first global route ended with 1 overflow
 after 65 minutes (rounds of five: 20 in 18 minutes), and its route after
