@@ -262,6 +262,46 @@ macros.
      - 71 (26 before repair)
      - -
      - 16,141
+   * - P11
+     - fls_part
+     - 1ca2167, clean rebuild from synthesis
+     - GDS, SIGNOFF PASS
+     - +9.2
+     - 0
+     - +18.6 slow, +0.7 fast
+     - 0
+     - 0
+     - 8,350
+   * - T17
+     - fls
+     - T15's tree, four router trials (layer and region adjustments)
+     - first global route
+     - -156.7
+     - -
+     - -
+     - 20 to 40
+     - -
+     - 16,141
+   * - T18
+     - fls
+     - T15's synthesis, 3af0c2b and 1ca2167
+     - global route (cut off when the machine stopped)
+     - -1.2 after the tree
+     - -
+     - +9.0 fast after the tree
+     - -
+     - -
+     - 16,141
+   * - T20
+     - fls
+     - P11's views, 549a89f (M7 every 5.4 um over the partitions)
+     - first global route (stopped)
+     - -
+     - -
+     - -
+     - 287
+     - -
+     - 16,141
 
 The records in this folder are titled by their runs: partition placement
 (P1 to P5), partition trial route (P6), partition route with both corners
@@ -271,7 +311,9 @@ and ECO trial (P9), the buffered macro clock branches (P10), top placement
 route over the partitions (T6), the top on P10's views with repair on global
 routes and repeated clock wires (T7 and T8), T8's full sign-off with the
 tree timed to the latest partition (T9, with the tree trials T10 and T11),
-and the designed clock distribution with the opened cross (T12 to T15).
+the designed clock distribution with the opened cross (T12 to T15), and
+the partitions' pin edges on the routing grid with the clean rebuild of both
+levels (T17 to T20, P11).
 T5's timing is after the tree with estimated wires, and its overflow is that
 of a separate global route of the tree's database. T6's timing is on its
 global routes, T7's after repair on its first global route (its hold at the

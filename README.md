@@ -9,17 +9,18 @@ load counters, the multicast table, configuration and link status. The block
 runs at 900 MHz in the ASAP7 kit with 36 SRAM macros and shifts its scan chains
 in four staggered slots of the test clock.
 
-![Top after the global route of run T13, cells coloured by unit, partitions and multicast macros as outlines, the clock controller in blue at the centre](doc/images/fls_t13_units.png)
+![Top after the global route of run T19, cells coloured by unit, partitions and multicast macros as outlines, the clock controller in blue at the centre](doc/images/fls_t19_units.png)
 
 The block is **not signed off**. The partition is: `signoff run
-signoff/fls_part.toml` on the layout of run P10 ends SIGNOFF PASS with 28
-checks passed. The top's only routed layout is still run T8's, whose full
-sign-off run failed slack, electrical, clocks, IR drop, routing, DRC, LVS and
-record. Since then the top's clock is a designed distribution (runs T12 to
-T15) that meets the insertion and skew limits across the hierarchy at the
-tree stage on estimated wires, and the global route is down from 920
-overflows to about 20. No later top run has been routed in detail, because
-detailed routing now starts only from a global route without overflow.
+signoff/fls_part.toml` ends SIGNOFF PASS with 29 checks passed on run P11, a
+clean rebuild from synthesis at 1ca2167 whose figures equal P10's. The top's
+only routed layout with a sign-off run is still run T8's, which failed slack,
+electrical, clocks, IR drop, routing, DRC, LVS and record. Run T19 rebuilt
+the top from synthesis on P11's views: its designed clock distribution meets
+the insertion and skew limits across the hierarchy at the tree stage on
+estimated wires but for 0.5 ps in `capture`, and its global route ended
+without overflow (920 in T9, 22 in T13) within 26 ps of setup, so it is the
+first top since T8 to go on to detailed routing.
 
 ## Targets and results
 
@@ -33,7 +34,9 @@ slack comes from `--only slack` with the shift constraints of dcf5694. Run T12
 ran its placement and tree at fb20703. Run T13 ran from floorplan to global
 route at 39ceee5 (floorplan to scan) and 25a3d72 (tree and global route). Runs
 T14 (33be703 tree, d5c65f4 global route) and T15 (7951470 tree, 68a9b70
-global route) took T13's scan database. The bench figures come from CI at 55f7bde. "Bench" is `signoff run
+global route) took T13's scan database. Run P11 (partition) rebuilt from synthesis at
+1ca2167. Run T19 (top) ran from synthesis to the tree stage at 1ca2167 and
+its global route with the clearing pass of b875d83. The bench figures come from CI at 55f7bde. "Bench" is `signoff run
 --only lock,design,bench,mutants,coverage`; "signoff" is the full `signoff
 run` of the level on the named run's layout; "checks" is `make checks`, the
 project's own scripts; "stage checks" is `make stage-checks`, the layout check
@@ -50,30 +53,30 @@ for each run.
 | mutants caught, top | 85% of 30, 70% of 20 | 29 of 30, 19 of 20; both survivors proved equivalent | bench (55f7bde); `make formal` (c366d64) |
 | partition cells (synthesized) | about 24,000 (size check 72,000) | 23,876 (22,253 counted by the size check), 3,101 flops | signoff, P10 |
 | top's own logic cells | 40,674 at RTL freeze (size check 48,000) | 40,674, 5,969 flops; split by unit in the specification | `make LEVEL=fls synth`, T7 (6a53b21); `make LEVEL=fls unit-cells` |
-| die area | 17,950 um2 partition, 115,400 um2 top | 17,934.6 um2 (133.92 um square), 115,356.3 um2 (398 x 289.84 um) | floorplan, P10 and T13 |
-| partition setup and hold, every mode, both corners | met | setup +2.2 ps, hold +2.8 ps | signoff, P10 |
-| partition slew, capacitance, clock slew | Liberty and SDC limits | pass, clock slew 45.6 ps (limit 60) | signoff, P10 |
-| partition DRC, LVS, IR (functional) | clean, within 0.8% | pass, 0.434% VDD, 0.495% VSS | signoff, P10 |
-| partition power | | 41.69 mW | signoff, P10 |
+| die area | 17,950 um2 partition, 115,400 um2 top | 17,934.6 um2 (133.92 um square), 115,356.3 um2 (398 x 289.84 um) | floorplan, P10, P11 and T19 |
+| partition setup and hold, every mode, both corners | met | setup +2.2 ps, hold +2.8 ps | signoff, P10 and P11 |
+| partition slew, capacitance, clock slew | Liberty and SDC limits | pass, clock slew 45.6 ps (limit 60) | signoff, P10 and P11 |
+| partition DRC, LVS, IR (functional) | clean, within 0.8% | pass, 0.434% VDD, 0.495% VSS | signoff, P10 and P11 |
+| partition power | | 41.69 mW | signoff, P10 and P11 |
 | partition utilization | 53% | 52.8% | checks, P10 |
-| SLVT share | at most 32% | 18.0% partition, 11.2% top | checks, P10; stage checks, T13 (25a3d72) |
-| hold buffers | under 10% of cell area | 7.1% partition (3,343); top 3.2% (2,846) after T13's global route with repair | checks, P10; global routing stage, T13 |
+| SLVT share | at most 32% | 18.0% partition, 11.0% top | checks, P10; stage checks, T19 tree (1ca2167) |
+| hold buffers | under 10% of cell area | 7.1% partition (3,343); top 3.7% (3,352) after T19's global route with repair | checks, P10; global routing stage, T19 (b875d83) |
 | partition insertion delay | 255 ps budget | 193.6 to 229.0 ps with the constraints' driving cell, 163.1 to 198.6 ps from the clock pin | checks and `flow/block_clock.tcl`, P10 |
-| insertion delay across the hierarchy, `func` | at most 595 ps, skew 100 ps | 510.9 to 552.9 ps, skew 42.0 ps, on estimated wires (T8 extracted: 411.1 to 834.5 ps, skew 423.4 ps) | stage checks, T13 tree (25a3d72); checks, T8 |
-| insertion delay across the hierarchy, `capture` | at most 595 ps, skew 100 ps | 550.0 to 592.5 ps, skew 42.6 ps, on estimated wires | stage checks, T13 tree (25a3d72) |
-| insertion delay across the hierarchy, `shift` | reported | 543.4 to 594.1 ps, skew 50.7 ps, on estimated wires (T13: 661.2 ps, skew 117.9 ps) | stage checks, T14 tree (33be703) |
+| insertion delay across the hierarchy, `func` | at most 595 ps, skew 100 ps | 513.3 to 553.8 ps, skew 40.5 ps, on estimated wires (T8 extracted: 411.1 to 834.5 ps, skew 423.4 ps) | stage checks, T19 tree (1ca2167); checks, T8 |
+| insertion delay across the hierarchy, `capture` | at most 595 ps, skew 100 ps | 553.6 to 595.5 ps, skew 41.8 ps, on estimated wires, 0.5 ps over (open; T13: 592.5 ps) | stage checks, T19 tree (1ca2167) |
+| insertion delay across the hierarchy, `shift` | reported | 546.2 to 594.9 ps, skew 48.7 ps, on estimated wires (T13: 661.2 ps, skew 117.9 ps) | stage checks, T19 tree (1ca2167) |
 | scan chains | at most 400 flops | 16 of 193 or 194 in a partition; top 361 to 380 | scan stage, P10 and T8 |
 | slot share of scan flops | at most 35% a test_clk edge | 25.17% (4,619 of 18,349 scan flops), every edge one slot | checks on the routed netlists, T8 with P10 |
 | capture pulses (review D2) | capture_count + 1 | exact for counts 0 to 3 on every scan flop | checks, P10 |
 | shift IR drop, partition | within its 0.8% share (1.0% at 1.25x) | 0.062% VDD, 0.068% VSS; 0.078% and 0.085% at 1.25x | checks, P10 |
 | shift IR drop, top | within its 1.6% share (2.0% at 1.25x) | 0.304% VDD, 0.504% VSS; 0.380% and 0.630% at 1.25x | checks, T8 |
 | top IR drop (functional) | within 1.6% | sign-off 2.10% VDD, 2.17% VSS with the grid of 89f3f87 (T8's: 2.82% VSS); 1.222% and 1.182% at the partitions' pin landings (open, sign-off's partition model) | signoff `--only ir` on T8's layout regridded; `scripts/ir_landing.py` |
-| top setup and hold after the tree | met | flat timing on estimated wires: setup -5.6 ps (`func`), -9.8 ps (`capture`), hold +12.3 ps and +7.9 ps; shift hold -84.3 ps at the scan inputs before the shift hold repair | stage checks, T13 and T14 trees |
+| top setup and hold after the tree | met | flat timing on estimated wires: setup -5.8 ps (`func`), -11.3 ps (`capture`), hold +2.6 ps or more at the fast corner in every mode, shift included after the tree's shift hold repair (open) | stage checks, T19 tree (1ca2167) |
 | top setup and hold, routed | met | T8 only: setup -200.5 ps (`func`), hold -46.3 ps (`func`, fast), -97.1 ps (`capture`, fast), -192.5 ps (`shift`, scan inputs) (open) | signoff, T8 |
-| top timing on global routes after repair | within 60 ps to start detailed routing | setup -30.5 ps, hold -1.0 ps (slow) and -11.9 ps (fast); with the shift hold repair -54.6 ps and -0.4 ps (fast) | global routing stage, T13 (25a3d72) and T15 (7951470) |
-| top global route overflow | none | 22 after repair (20 before), single tracks at the west partitions' pin edges and the multicast macros' corners (open); T11: 872, T9: 920 | global routing stage, T13 |
+| top timing on global routes after repair | within 60 ps to start detailed routing | setup -25.9 ps at one endpoint, hold +17.5 ps (slow) and +11.8 ps (fast) | global routing stage, T19 (b875d83) |
+| top global route overflow | none | 0 after the clearing pass; 4 on the first route, 7 after repair, at macro 3's corner; T13: 22, T11: 872, T9: 920 | global routing stage, T19 (b875d83) |
 | top port registers' clock skew | within 55.6 ps of the mean (125 ps in shift) | T8: 155.0 ps (`func`), 189.6 ps (`shift`) (open); every top register now lies within 33.2 ps of the others after T13's tree | signoff, T8; stage checks, T13 |
-| channel width between partitions | at most 12 um | 10.80 um horizontal arm; vertical arm 119.88 um (open, review D14) | floorplan, T13 |
+| channel width between partitions | at most 12 um | 10.80 um horizontal arm; vertical arm 119.448 um (open, review D14) | floorplan, T19 |
 | router violations, DRC, LVS | none | partition 0; top T8: 129 rule violations, 3 shorted groups, 2 DRC markers (open) | P10; signoff, T8 |
 | top pins over the slew limit | none | 487 at SS on T8's extracted layout (open) | signoff, T8 |
 
@@ -169,11 +172,11 @@ failing on a bad input kept in `tests/cases/`.
 
 ## Status
 
-CI (`.ci/run`) passed in a fresh clone with an empty HOME at b2a9d91, with
-15 steps passed in 8 min 7 s on four cores (and at 846d389 in 10 min 21 s);
-the commits after it change the README only. The
-figures above come from the runs and commits named in each row; the
-documents describe the repository at its latest commit.
+CI (`.ci/run`) passed in a fresh clone with an empty HOME at a0e1432, with
+15 steps passed in 16 min 44 s on three cores beside a detailed route (and
+at 5a9d7d4 in 14 min 0 s on four). The figures above come from the runs and
+commits named in each row; the documents describe the repository at its
+latest commit.
 
 RTL freeze: the RTL is frozen at commit 10b38b1. From there on the RTL
 changes only for a reason from a report, a review or a failing test, named
