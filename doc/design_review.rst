@@ -100,9 +100,9 @@ not run on it yet.
      - minor
      - A gap of about 10 um between each macro column and its partition,
        which made the vertical arm 96 um wide. The top's global route
-       then overflowed along the columns, so the arm is now 119.88 um as
-       placed, with gaps of 16.69 um and a 20 um channel between the
-       columns.
+       then overflowed along the columns, so the arm is now 119.448 um as
+       placed (119.88 um before run T19's GCell alignment), with gaps of
+       16.474 um and a 20 um channel between the columns.
      - Floorplan check script, top placement picture
      - placement only
    * - D8
@@ -170,12 +170,12 @@ not run on it yet.
      - None for the vertical arm, because the macros are 33.25 um wide in
        every legal orientation. The horizontal arm is a 12 um routing
        channel, and the vertical arm is the top's placement region,
-       119.88 um wide as placed.
+       119.448 um wide as placed.
      - Floorplan check script (channel widths), pending row with the
        measured width
-     - open: 119.88 um, widened from 96.12 um after the top's global
+     - open: 119.448 um, widened from 96.12 um after the top's global
        route overflowed along the macro columns (T5); 1,212 overflows
-       left at T8
+       left at T8, none after T19's global route
    * - D15
      - The plan called 48,000 cells the ceiling, but the size check allows
        1.5 times ``cells``. A trial at 1.7 times the estimate would pass and

@@ -128,10 +128,10 @@ Since T8 the top's clock is a designed distribution (Quthing-FLS
 specification, section Clock distribution): the clock controller stands at
 the centre of the cross, and repeated lines run from the clock ports to it
 and from its slot roots to the partitions' clock pins and to taps of the
-top's registers. Run T13's tree, not yet routed in detail, gives on estimated
-wires at the slow corner:
+top's registers. Run T19's tree, a clean rebuild not yet routed in detail
+when this was written, gives on estimated wires:
 
-.. list-table:: Insertion delay and skew at the flops, run T13's tree (ps, estimated wires)
+.. list-table:: Insertion delay and skew at the flops, run T19's tree (ps, estimated wires)
    :header-rows: 1
    :widths: 14 14 22 12 22 16
 
@@ -143,22 +143,25 @@ wires at the slow corner:
      - Skew
    * - ``func``
      - ``clk``
-     - 510.9 to 552.9
-     - 42.0
-     - 325.5 to 370.1
-     - 44.6
+     - 513.3 to 553.8
+     - 40.5
+     - 325.3 to 370.3
+     - 44.9
    * - ``capture``
      - ``clk``
-     - 550.0 to 592.5
-     - 42.6
-     - 344.6 to 389.7
-     - 45.1
+     - 553.6 to 595.5
+     - 41.8
+     - 345.8 to 391.4
+     - 45.6
    * - ``shift``
      - ``test_clk``
-     - 543.4 to 594.1 (run T14)
-     - 50.7
-     - 340.9 to 389.4 (run T14)
-     - 48.4
+     - 546.2 to 594.9
+     - 48.7
+     - 339.9 to 389.6
+     - 49.7
+
+The latest flop in ``capture`` comes 0.5 ps past the 595 ps limit on these
+estimated wires (Open items).
 
 The clock controller's own flops (the slot ring, the ``scan_en``
 synchronizers and the capture controllers) are clocked from the clock trunks
@@ -480,7 +483,7 @@ those modes' constraints.
      - How it was checked
    * - ``LEVEL.gds``
      - The final layout. The top's holds the partition's layout four times,
-       R0 for partitions 0 and 2 and MY for 1 and 3, at x = 5.184 and
+       R0 for partitions 0 and 2 and MY for 1 and 3, at x = 5.616 and
        258.984 um and y = 4.32 and 149.04 um. The SRAMs stay empty black
        boxes, because the kit gives them no layout.
      - The stream stops on any cell without layout other than the SRAMs and
@@ -673,7 +676,7 @@ keeps it open.
      - None of the top yet. They are recorded from the first top run whose
        timing, routing and IR drop pass.
    * - Vertical arm
-     - 119.88 um between the partitions against the specification's 12 um
+     - 119.448 um between the partitions against the specification's 12 um
        channel (Quthing-FLS design review, D14). The arm holds the multicast
        macros, 33.25 um wide in any orientation. The horizontal arm is
        10.80 um.

@@ -690,7 +690,7 @@ multicast macros in a central cross.
      - 133.92 x 133.92
      - 8 banks and about 24,000 cells at 53% utilization
    * - Vertical arm
-     - 119.88 wide
+     - 119.448 wide
      - 4 multicast macros in two columns, counters, multicast scheduler,
        level output registers, pick output registers
    * - Horizontal arm
@@ -708,11 +708,20 @@ The die is set to two partitions, a 120 um vertical arm and two 5 um margins
 wide (398 um), and two partitions, a 12 um horizontal arm and two margins high
 (289.84 um). The floorplan script then moves every partition to the nearest
 origin on the row grid that keeps its pins on their tracks, and it moves the
-northern pair down rather than widen the horizontal arm. The partitions end up
-at x = 5.184 and 258.984 um and y = 4.32 and 149.04 um. The vertical arm is
-then 119.88 um wide and the horizontal arm 10.8 um high, and the margins are
-5.184 um west, 5.096 um east, 4.32 um south and 6.88 um north. The macro
-columns stand 20 um apart and 16.69 um from their partitions.
+northern pair down rather than widen the horizontal arm. It then steps each
+partition and macro by a site or a row until the column or row of the global
+router's 0.57 um cells (counted from the die's corner) that holds its pin edge
+also holds some of the channel: a pin edge whose cells lie wholly over the
+block is taken as full on the pins' layers, and the west partitions' pins
+overflowed there in every top route until run T19. The west partitions step
+east, away from the die's edge. The partitions end up at x = 5.616 and
+258.984 um and y = 4.32 and 149.04 um. The vertical arm is then 119.448 um
+wide and the horizontal arm 10.8 um high, and the margins are 5.616 um west,
+5.096 um east, 4.32 um south and 6.88 um north. The macro columns stand 20 um
+apart and 16.474 um from their partitions, at x = 156.006 and 209.25 um.
+Soft placement blockages 3 um either side of each line where the channel
+between the columns meets the horizontal arm keep the global placer's cells
+out of the channel's mouths.
 
 The plan's first estimate of the vertical arm was 96 um with a 10 um channel
 between the macro columns. With that arm the top's global route overflowed
