@@ -193,29 +193,32 @@ the scan chain description with the tester sequence; the integration guide; the 
 on a bad input; proofs that the three surviving mutants are equivalent; the
 top's cell count by unit; `make handoff`, `make checks` and `make signoff`.
 
-The top's clock is now a designed distribution (specification, Clock
+The top's clock is a designed distribution (specification, Clock
 distribution): the clock controller is fenced at the centre of the cross,
 repeated lines on a non-default rule run from the clock ports and from the
 slot roots to the partition pins and to 48 taps of the top's registers, and
 every tap and partition line is delayed to the latest partition's flops. On
-estimated wires the latest flop across both levels comes at 552.9 ps in
-`func` and 592.5 ps in `capture`, with 42 ps of skew (T13), where T8 had
-834.5 ps and 423.4 ps. The macro rows stand 10.8 um clear of the horizontal
-arm and M7 keeps its full capacity over the partitions, which took the global
-route from 872 overflows (T11) to 22 (T13). Run T15 added the hold repair in
-shift mode to the tree stage (shift hold from -89.7 to +18.7 ps on estimated
-wires) and tried a routing grid offset at the west partitions' pin edges,
-which made the overflow 37 and was taken out again.
+estimated wires the latest flop across both levels comes at 553.8 ps in
+`func` and 595.5 ps in `capture`, with 40.5 and 41.8 ps of skew (T19),
+where T8 had 834.5 ps and 423.4 ps. The macro rows stand 10.8 um clear of
+the horizontal arm and M7 keeps its full capacity over the partitions, which
+took the global route from 872 overflows (T11) to 22 (T13). Since T19 the
+floorplan also puts every block's pin edge in a routing-grid cell that holds
+some channel, and soft blockages keep cells out of the macro channel's
+mouths: the first global route then read 4 overflows, and the global route
+stage clears what is left after repair by a longer route and an incremental
+repair (run record: the partitions' pin edges on the routing grid).
 
 Open, each with its figure in `signoff/pending`: the top's routed timing,
-slew, port-register skew, router violations, DRC and LVS, all still from run
-T8; the last 22 global overflows, so no later top run has been routed in
-detail; insertion delay across the hierarchy on a routed layout, and the
-`capture` mode's 592.5 ps, which leaves 2.5 ps of the 30 ps margin; the
-vertical arm's width (119.88 um against 12 um, review D14); the functional
-IR drop, where sign-off ties each partition's current to one node at its pin
-middles (a 'tool:' row; `scripts/ir_landing.py` stands in and reads 1.222% and
-1.182%); recorded sign-off figures of the top; the ECO stage at the top, and its
+slew, port-register skew, router violations, DRC and LVS, still from run T8
+until T19 is routed and signed off; insertion delay across the hierarchy on a
+routed layout, and the `capture` mode's 595.5 ps on T19's estimated wires,
+0.5 ps over the limit; the vertical arm's width (119.448 um against 12 um,
+review D14); the functional IR drop, where sign-off ties each partition's
+current to one node at its pin middles (a 'tool:' row; `scripts/ir_landing.py`
+stands in and reads 1.222% and 1.182%; a denser M7 grid over the partitions
+that passes sign-off's figure costs the top the M7 tracks it routes on, run
+T20); recorded sign-off figures of the top; the ECO stage at the top, and its
 repair's estimate of the nets it changes, which read 10.6 ps better than
 their extraction on P10.
 
@@ -227,5 +230,12 @@ same RTL and synthesis script (40,674 in T6 and T7), so a rebuild of the top
 may not repeat a run exactly. The global router does not repeat its overflow
 count between runs at different thread counts. The tree is judged on
 estimated wires with M5's values, while its lines route on M5 to M7.
+The headers of the southern partitions cross the northern ones on M7 with no
+place for a repeater: on T19's global routes, with a slew limit of 320 ps
+set on the whole design, 230 of their pins would read over it (up to
+759.1 ps at `u_part2/hdr_data[230]`), and so would 144 pins of the table
+write buses at all four partitions. The partition's Liberty view sets no
+limit on its pins, so the flow's repair does not see them.
 `runs/signoff.csv` holds P10's sign-off figures, written by `signoff run
---record`. The top's runs T13 to T15 ran their stages on eight threads.
+--record`; P11's run matched them. The top's runs T13 to T15 ran their stages
+on eight threads, T19 on five to its global route and twelve from there.
