@@ -639,7 +639,14 @@ keeps it open.
    * - Slew
      - T8: 487 pins over the 320 ps limit at SS (129 at TT, 92 at FF),
        worst 555.7 ps at ``scan_en_leaf_buffer_67_7/A``. T9's repair on
-       global routes mended 122 misses with 143 buffers.
+       global routes mended 122 misses with 143 buffers. On T19's global
+       routes, 374 partition input pins read over 320 ps (230 headers of
+       the southern partitions, up to 759.1 ps, and 144 table write pins);
+       the partition's Liberty view sets no limit there, so the flow's
+       repair does not see them. In a trial on T19's global route database
+       with a limit of 320 ps on the whole design, the flow's slew repair
+       took them to none with 738 buffers, and setup from -25.9 to
+       -48.9 ps on those routes.
    * - Port register skew
      - T8: up to 155.0 ps from the mean in ``func`` at SS (160 of 674
        registers, limit 55.6 ps), latest the backpressure flops at the
@@ -647,12 +654,20 @@ keeps it open.
        status flops
    * - Insertion delay and skew
      - T8: 834.5 ps at the latest top flop against 595 ps, skew 423.4 ps
-       against 100 ps. T9's tree: 880.7 ps on estimated wires. T11's tree:
-       752.0 ps, partition pins at 373.5 to 419.7 ps.
+       against 100 ps. T19's tree on estimated wires: 553.8 ps in ``func``
+       and 595.5 ps in ``capture`` (0.5 ps over), skew 40.5 and 41.8 ps;
+       open until a routed layout of the designed distribution is extracted.
    * - IR drop
      - T8: 2.10% ``VDD`` at partition 2's centre (72.1, 71.1 um) and 2.82%
        ``VSS`` on the cell row at y = 147.96 um below multicast macro 0,
-       whose rail has no via stack to the M5 straps there, against 1.6%
+       whose rail had no via stack to the M5 straps there, against 1.6%.
+       With the via stacks, sign-off read 2.10% and 2.17% on T8's layout
+       regridded, again with signoff 1.6d. Sign-off ties each partition's
+       current to one node at its pins' middles; at the pins' landings
+       (``scripts/ir_landing.py``) the drop is 1.222% and 1.182%. M7 pairs
+       every 5.4 um over the partitions read 1.285% and 0.854% in sign-off,
+       but took the M7 tracks that the top routes on over the partitions
+       (287 global overflows in run T20), so the grid stays.
    * - Routing
      - T8: 129 rule violations from the detailed router stopped after its
        iteration 5 (87 shorts on M6, 24 cut spacings on V6, 3 M7 spacings
@@ -660,9 +675,6 @@ keeps it open.
        the tree stage now routes along the channels. The router itself
        counted 98 (59 shorts on M6). T9's detailed route was at 44
        violations after iteration 7 and had not ended.
-   * - Global overflow
-     - 920 after T9's global route with repair (516 on M3, 195 on M6),
-       1,212 in T8
    * - LVS
      - T8: 3 shorted groups, ``VDD`` with ``net686``, ``net17080`` with
        ``net699``, and ``VSS`` with ``clock_repeater_net_10``,
@@ -684,6 +696,3 @@ keeps it open.
      - 40,674 synthesized cells against the plan's 16,000 (T6). The size
        check passes at 48,000. The multicast lane queues and read scheduler
        take about 18,000 of them for the throughput of reviews D1 and D3.
-   * - Surviving mutants
-     - ``mutant_fls_part_93`` (its proof did not finish), ``mutant_fls_26``
-       and ``mutant_fls_109`` (no formal proof run) are judged equivalent.

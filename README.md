@@ -235,7 +235,9 @@ place for a repeater: on T19's global routes, with a slew limit of 320 ps
 set on the whole design, 230 of their pins would read over it (up to
 759.1 ps at `u_part2/hdr_data[230]`), and so would 144 pins of the table
 write buses at all four partitions. The partition's Liberty view sets no
-limit on its pins, so the flow's repair does not see them.
+limit on its pins, so the flow's repair does not see them. In a trial on
+T19's global route database with the limit set, the slew repair took them to
+none with 738 buffers, and setup from -25.9 to -48.9 ps.
 `runs/signoff.csv` holds P10's sign-off figures, written by `signoff run
 --record`; P11's run matched them. The top's runs T13 to T15 ran their stages
 on eight threads, T19 on five to its global route and twelve from there.
