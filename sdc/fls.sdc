@@ -26,6 +26,13 @@ if {[info exists ::skip_clock_driver]} {
 }
 set_load 5 [all_outputs]
 
+# Limit slew on every pin
+# The partition's Liberty view sets no slew limit on its pins, so without a limit on the design the
+# flow's repair left 374 partition input pins over the cells' 320 ps on run T19's global routes (230
+# headers of the southern partitions, up to 759.1 ps, and 144 table write pins). With this limit the
+# global route stage on T19's tree left one pin 1.4 ps over, no overflow and -5.2 ps of setup (T21).
+set_max_transition 320 [current_design]
+
 # Find the reference registers
 source /opt/signoff/sdc.tcl
 set test [at_mean_arrival test_clk]
