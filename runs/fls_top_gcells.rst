@@ -268,6 +268,52 @@ input buffer to ``u_part3/hdr_valid[7]``, over 46.4 fF of wire, with a slew
 of 615.6 ps at the partition's pin. The partition's Liberty view sets no
 slew limit on its pins, so the repair does not see that wire as a miss.
 
+T21: a slew limit on the design
+===============================
+
+The partition's Liberty view sets no slew limit on its pins. With a limit of
+320 ps set on the whole design, T19's global route database reads 382 pins
+over it, 374 of them partition input pins: 230 headers of the southern
+partitions (up to 759.1 ps at ``u_part2/hdr_data[230]``), whose wires cross
+the northern partitions on M7, and 144 pins of the table write buses at all
+four partitions. T21 ran the global route stage of b875d83 on T19's tree,
+with that limit added after the constraints, on three threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - T19
+     - T21
+   * - First route: overflow, setup slow
+     - 4, -117.3 ps
+     - 4, -117.3 ps
+   * - Slew repair: buffers after the first route, in the clearing pass
+     - 99, 254
+     - 331, 675
+   * - Route after repair: overflow
+     - 7
+     - 2
+   * - Clearing route: overflow, setup slow
+     - 0, -114.3 ps
+     - 0, -153.8 ps
+   * - After the incremental repair: setup slow
+     - -25.9 ps
+     - -5.2 ps
+   * - Hold, slow and fast
+     - +17.5 and +11.8 ps
+     - +18.1 and +8.4 ps
+   * - Hold buffers
+     - 3,352 (3.7%)
+     - 3,338 (3.6%)
+   * - Pins over 320 ps with the limit
+     - 382
+     - 1 (1.4 ps over)
+
+T21 ran the stage as committed from the tree to its end, the clearing pass
+included. The limit is now in the top's constraints (f3bc615), so the next
+top run rebuilds from the floorplan with it.
+
 The global route of T19 after the incremental repair, per layer (grey: share
 of tracks taken or blocked; red: overflow), the cells by unit, and the clock
 nets:

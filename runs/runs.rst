@@ -292,6 +292,16 @@ macros.
      - -
      - -
      - 16,141
+   * - T19
+     - fls
+     - P11's views, 1ca2167 from synthesis to the tree, b875d83 global route (the clearing pass on the stage's saved database)
+     - detailed route (not ended when recorded)
+     - -25.9
+     - -25.9
+     - +11.8 fast
+     - 0 (7 after repair)
+     - 37,055 after iteration 0
+     - 16,141
    * - T20
      - fls
      - P11's views, 549a89f (M7 every 5.4 um over the partitions)
@@ -300,6 +310,16 @@ macros.
      - -
      - -
      - 287
+     - -
+     - 16,141
+   * - T21
+     - fls
+     - T19's tree, b875d83 global route with the slew limit of f3bc615
+     - global route
+     - -5.2
+     - -5.5
+     - +8.4 fast
+     - 0 (2 after repair)
      - -
      - 16,141
 

@@ -73,7 +73,7 @@ for each run.
 | top IR drop (functional) | within 1.6% | sign-off 2.10% VDD, 2.17% VSS with the grid of 89f3f87 (T8's: 2.82% VSS); 1.222% and 1.182% at the partitions' pin landings (open, sign-off's partition model) | signoff `--only ir` on T8's layout regridded; `scripts/ir_landing.py` |
 | top setup and hold after the tree | met | flat timing on estimated wires: setup -5.8 ps (`func`), -11.3 ps (`capture`), hold +2.6 ps or more at the fast corner in every mode, shift included after the tree's shift hold repair (open) | stage checks, T19 tree (1ca2167) |
 | top setup and hold, routed | met | T8 only: setup -200.5 ps (`func`), hold -46.3 ps (`func`, fast), -97.1 ps (`capture`, fast), -192.5 ps (`shift`, scan inputs) (open) | signoff, T8 |
-| top timing on global routes after repair | within 60 ps to start detailed routing | setup -25.9 ps at one endpoint, hold +17.5 ps (slow) and +11.8 ps (fast) | global routing stage, T19 (b875d83) |
+| top timing on global routes after repair | within 60 ps to start detailed routing | setup -25.9 ps at one endpoint, hold +17.5 ps (slow) and +11.8 ps (fast); with the design's slew limit of f3bc615 on T19's tree -5.2 ps, +18.1 ps and +8.4 ps | global routing stage, T19 (b875d83) and T21 |
 | top global route overflow | none | 0 after the clearing pass; 4 on the first route, 7 after repair, at macro 3's corner; T13: 22, T11: 872, T9: 920 | global routing stage, T19 (b875d83) |
 | top port registers' clock skew | within 55.6 ps of the mean (125 ps in shift) | T8: 155.0 ps (`func`), 189.6 ps (`shift`) (open); every top register now lies within 33.2 ps of the others after T13's tree | signoff, T8; stage checks, T13 |
 | channel width between partitions | at most 12 um | 10.80 um horizontal arm; vertical arm 119.448 um (open, review D14) | floorplan, T19 |
@@ -231,13 +231,13 @@ may not repeat a run exactly. The global router does not repeat its overflow
 count between runs at different thread counts. The tree is judged on
 estimated wires with M5's values, while its lines route on M5 to M7.
 The headers of the southern partitions cross the northern ones on M7 with no
-place for a repeater: on T19's global routes, with a slew limit of 320 ps
-set on the whole design, 230 of their pins would read over it (up to
-759.1 ps at `u_part2/hdr_data[230]`), and so would 144 pins of the table
-write buses at all four partitions. The partition's Liberty view sets no
-limit on its pins, so the flow's repair does not see them. In a trial on
-T19's global route database with the limit set, the slew repair took them to
-none with 738 buffers, and setup from -25.9 to -48.9 ps.
+place for a repeater, and the partition's Liberty view sets no slew limit on
+its pins, so T19's repair did not see them: with a limit of 320 ps on the
+whole design, T19's global routes leave 230 of their pins over it (up to
+759.1 ps at `u_part2/hdr_data[230]`) and 144 pins of the table write buses.
+The top's constraints now set that limit (f3bc615); run T21, the global
+route stage on T19's tree with it, left one pin 1.4 ps over. T19's
+detailed route runs without it.
 `runs/signoff.csv` holds P10's sign-off figures, written by `signoff run
 --record`; P11's run matched them. The top's runs T13 to T15 ran their stages
 on eight threads, T19 on five to its global route and twelve from there.
