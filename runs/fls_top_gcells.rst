@@ -314,6 +314,30 @@ T21 ran the stage as committed from the tree to its end, the clearing pass
 included. The limit is now in the top's constraints (f3bc615), so the next
 top run rebuilds from the floorplan with it.
 
+T19: detailed routing
+=====================
+
+T19's detailed route started from the cleared global route on twelve
+threads. Its iteration 0 took 64.5 minutes and ended with 37,055 violations,
+mostly on M2 and M3, where the cells' pins are reached::
+
+    Viol/Layer      M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    CutSpcTbl        0      0      0      0    585      0    963      0     78      0    133      0
+    EOL              0   1961      0    685      0    370      0     99      0      8      0      2
+    Metal Spacing  136    790      0   2003      0    868      0   1068      0    146      0      5
+    Recheck          4   2467      0   1806      0    876      0    392      0    104      0     13
+    Rect Only        0      0      0      0      0      0      0    472      0      0      0      0
+    Short            0   3114    152   1559     27    794    122    663     22    173     12    177
+    eolKeepOut       0   9489      0   2213      0   1869      0    588      0     41      0      6
+
+Iteration 1 stood at 22,736 violations at 60% after 50 minutes. The router
+had not ended when this record was written, so T19 has no routed layout and
+no sign-off run yet. At this pace the top's detailed route takes longer than
+the rest of its flow together. The global router kept 25% of every layer's
+tracks in reserve and read 25.1% of M2's tracks in use after repair. Where
+the M2 violations lie, and whether they follow the cells' density or the
+global route, was not read in this run.
+
 The global route of T19 after the incremental repair, per layer (grey: share
 of tracks taken or blocked; red: overflow), the cells by unit, and the clock
 nets:
