@@ -172,9 +172,10 @@ failing on a bad input kept in `tests/cases/`.
 
 ## Status
 
-CI (`.ci/run`) passed in a fresh clone with an empty HOME at a0e1432, with
-15 steps passed in 16 min 44 s on three cores beside a detailed route (and
-at 5a9d7d4 in 14 min 0 s on four). The figures above come from the runs and
+CI (`.ci/run`) passed in a fresh clone with an empty HOME at f3bc615, with
+15 steps passed in 17 min 46 s on three cores beside a detailed route (and
+at a0e1432 in 16 min 44 s); the commits after it change the README and the
+run records only. The figures above come from the runs and
 commits named in each row; the documents describe the repository at its
 latest commit.
 
