@@ -20,7 +20,11 @@ the top from synthesis on P11's views: its designed clock distribution meets
 the insertion and skew limits across the hierarchy at the tree stage on
 estimated wires but for 0.5 ps in `capture`, and its global route ended
 without overflow (920 in T9, 22 in T13) within 26 ps of setup, so it is the
-first top since T8 to go on to detailed routing.
+first top since T8 to go on to detailed routing. That detailed route had not
+ended when these figures were written: 37,055 violations after its first
+iteration (64.5 minutes on twelve threads) and 16,486 at 80% of its second.
+The top's constraints have since gained a slew limit on the whole design
+(f3bc615), which the next top run rebuilds with.
 
 ## Targets and results
 
@@ -77,7 +81,7 @@ for each run.
 | top global route overflow | none | 0 after the clearing pass; 4 on the first route, 7 after repair, at macro 3's corner; T13: 22, T11: 872, T9: 920 | global routing stage, T19 (b875d83) |
 | top port registers' clock skew | within 55.6 ps of the mean (125 ps in shift) | T8: 155.0 ps (`func`), 189.6 ps (`shift`) (open); every top register now lies within 33.2 ps of the others after T13's tree | signoff, T8; stage checks, T13 |
 | channel width between partitions | at most 12 um | 10.80 um horizontal arm; vertical arm 119.448 um (open, review D14) | floorplan, T19 |
-| router violations, DRC, LVS | none | partition 0; top T8: 129 rule violations, 3 shorted groups, 2 DRC markers (open) | P10; signoff, T8 |
+| router violations, DRC, LVS | none | partition 0; top T8: 129 rule violations, 3 shorted groups, 2 DRC markers (open); T19: 37,055 router violations after iteration 0, 16,486 at 80% of iteration 1, not ended (open) | P10 and P11; signoff, T8; route stage, T19 |
 | top pins over the slew limit | none | 487 at SS on T8's extracted layout (open) | signoff, T8 |
 
 The IR drop of both workloads at both levels, at 1x and 1.25x, is tabled in
@@ -211,8 +215,8 @@ stage clears what is left after repair by a longer route and an incremental
 repair (run record: the partitions' pin edges on the routing grid).
 
 Open, each with its figure in `signoff/pending`: the top's routed timing,
-slew, port-register skew, router violations, DRC and LVS, still from run T8
-until T19 is routed and signed off; insertion delay across the hierarchy on a
+slew, port-register skew, router violations, DRC and LVS, still from run T8,
+since T19's detailed route had not ended; insertion delay across the hierarchy on a
 routed layout, and the `capture` mode's 595.5 ps on T19's estimated wires,
 0.5 ps over the limit; the vertical arm's width (119.448 um against 12 um,
 review D14); the functional IR drop, where sign-off ties each partition's
