@@ -330,8 +330,9 @@ mostly on M2 and M3, where the cells' pins are reached::
     Short            0   3114    152   1559     27    794    122    663     22    173     12    177
     eolKeepOut       0   9489      0   2213      0   1869      0    588      0     41      0      6
 
-Iteration 1 stood at 22,736 violations at 60% after 50 minutes. The router
-had not ended when this record was written, so T19 has no routed layout and
+Iteration 1 took 99.9 minutes and ended with 11,197 violations (2,994
+end-of-line keep-outs, 782 shorts and 696 end-of-line rules on M2; 1,240
+spacings on M3). The router had not ended when this record was written, so T19 has no routed layout and
 no sign-off run yet. At this pace the top's detailed route takes longer than
 the rest of its flow together. The global router kept 25% of every layer's
 tracks in reserve and read 25.1% of M2's tracks in use after repair. Where

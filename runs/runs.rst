@@ -300,7 +300,7 @@ macros.
      - -25.9
      - +11.8 fast
      - 0 (7 after repair)
-     - 37,055 after iteration 0
+     - 37,055 after iteration 0, 11,197 after iteration 1
      - 16,141
    * - T20
      - fls

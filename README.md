@@ -22,7 +22,8 @@ estimated wires but for 0.5 ps in `capture`, and its global route ended
 without overflow (920 in T9, 22 in T13) within 26 ps of setup, so it is the
 first top since T8 to go on to detailed routing. That detailed route had not
 ended when these figures were written: 37,055 violations after its first
-iteration (64.5 minutes on twelve threads) and 16,486 at 80% of its second.
+iteration (64.5 minutes on twelve threads) and 11,197 after its second
+(99.9 minutes).
 The top's constraints have since gained a slew limit on the whole design
 (f3bc615), which the next top run rebuilds with.
 
@@ -81,7 +82,7 @@ for each run.
 | top global route overflow | none | 0 after the clearing pass; 4 on the first route, 7 after repair, at macro 3's corner; T13: 22, T11: 872, T9: 920 | global routing stage, T19 (b875d83) |
 | top port registers' clock skew | within 55.6 ps of the mean (125 ps in shift) | T8: 155.0 ps (`func`), 189.6 ps (`shift`) (open); every top register now lies within 33.2 ps of the others after T13's tree | signoff, T8; stage checks, T13 |
 | channel width between partitions | at most 12 um | 10.80 um horizontal arm; vertical arm 119.448 um (open, review D14) | floorplan, T19 |
-| router violations, DRC, LVS | none | partition 0; top T8: 129 rule violations, 3 shorted groups, 2 DRC markers (open); T19: 37,055 router violations after iteration 0, 16,486 at 80% of iteration 1, not ended (open) | P10 and P11; signoff, T8; route stage, T19 |
+| router violations, DRC, LVS | none | partition 0; top T8: 129 rule violations, 3 shorted groups, 2 DRC markers (open); T19: 37,055 router violations after iteration 0, 11,197 after iteration 1, not ended (open) | P10 and P11; signoff, T8; route stage, T19 |
 | top pins over the slew limit | none | 487 at SS on T8's extracted layout (open) | signoff, T8 |
 
 The IR drop of both workloads at both levels, at 1x and 1.25x, is tabled in
@@ -176,12 +177,12 @@ failing on a bad input kept in `tests/cases/`.
 
 ## Status
 
-CI (`.ci/run`) passed in a fresh clone with an empty HOME at f3bc615, with
-15 steps passed in 17 min 46 s on three cores beside a detailed route (and
-at a0e1432 in 16 min 44 s); the commits after it change the README and the
-run records only. The figures above come from the runs and
-commits named in each row; the documents describe the repository at its
-latest commit.
+CI (`.ci/run`) passed in a fresh clone with an empty HOME at 2b3c5b5, with
+15 steps passed in 15 min 32 s on three cores beside a detailed route (and
+at f3bc615 in 17 min 46 s); the commits after it change the README, the run
+records and the pending list's text only. The figures above come from the
+runs and commits named in each row; the documents describe the repository at
+its latest commit.
 
 RTL freeze: the RTL is frozen at commit 10b38b1. From there on the RTL
 changes only for a reason from a report, a review or a failing test, named
