@@ -2,21 +2,22 @@
 Quthing-FLS design review
 =========================
 
-The plan was reviewed against the requirements before any design work, by
-working concrete cases through it and recomputing its budgets. Every fault
-that could be shown with a failing case is listed below with its fix. The
-covering runs are testbench runs (``+test=NAME``), sign-off runs and the
-project's own check scripts.
+The Quthing-FLS architecture, with four lookup partitions (``fls_part``)
+under a top level (``fls``), was reviewed against the block's targets before
+any design work. Concrete cases were worked through it and its budgets were
+recomputed. Each fault that a failing case could show is listed below with its
+fix. The covering runs are testbench runs (``+test=NAME``), sign-off runs and
+the project's check scripts.
 
-The status gives what has run. Every testbench run named below passes on the
-frozen RTL (commit 10b38b1) in the top's sign-off bench, which reports 8
-headers a cycle, an uncontended latency of 8 cycles and a level loop of 5
+The Status column gives what has run. Each testbench run named below passes on
+the frozen RTL (commit 10b38b1) in the top's sign-off testbench, which reports
+8 headers a cycle, an uncontended latency of 8 cycles and a level loop of 5
 cycles. The partition is routed and signed off by a full sign-off run (run
-P10). The top reached GDS with timing missed (run T8); the flat timing
+P10). The top reached GDS with timing missed (run T8). The flat timing
 script, the top's full sign-off run and its IR runs on extracted wires have
 not run on it yet.
 
-.. list-table:: Plan review
+.. list-table:: First review
    :header-rows: 1
    :widths: 5 28 8 28 21 10
 
@@ -33,7 +34,7 @@ not run on it yet.
        cycle.
      - serious
      - Two multicast grants a cycle per partition, on two request lanes
-       with their own credits. The top queues each lane and serves up to
+       with separate credits. The top queues each lane and serves up to
        four requests a cycle, one read per macro.
      - ``d1_mc_partition``, ``headers_per_cycle`` 8.0
      - pass
@@ -50,15 +51,16 @@ not run on it yet.
        that gives a set number of pulses after ``scan_en`` has settled.
      - Shift simulation with a capture (exact pulse count, no short pulse),
        sign-off timing in ``capture``
-     - pass: shift simulation on the partition (P10) and the top's tree
-       netlist (T6), exact pulse counts for capture counts 0 to 3
+     - pass, with shift simulation on the partition (P10) and the top's
+       tree netlist (T6) giving exact pulse counts for capture counts 0
+       to 3
    * - D3
      - Every header of a multicast burst names one broadcast group. All
        requests land on one macro, which is read once a cycle, and the block
        falls to 5 headers a cycle.
      - serious
-     - Every macro keeps the row of its last new request open, and requests
-       for that row ride on its read. Every output port can take its bitmap
+     - Each macro keeps the row of its last new request open, and requests
+       for that row ride on its read. Each output port can take its bitmap
        from any macro and lane.
      - ``d3_group_burst``, four outputs a cycle
      - pass
@@ -67,7 +69,7 @@ not run on it yet.
        at the port in cycle 9, and a separate SRAM address flop would have
        made it 10.
      - serious
-     - The SRAM's own latch is the cycle 2 stage, driven from the bypass
+     - The SRAM's input latch is the cycle 2 stage, driven from the bypass
        mux, and the pick register is the partition's port register. The
        pick is at the port in cycle 8 and the loop closes at d+5.
      - ``latency`` (``uncontended_latency_cycles`` at most 9), ``loop``
@@ -113,8 +115,9 @@ not run on it yet.
      - 280 ps to the partition clock pin and 255 ps inside, 562 ps after
        derate.
      - Flat timing script, insertion delay and skew at the slow corner
-     - fail: 171.5 to 834.5 ps at the top's flops on the extracted final
-       layout (T8); the partition alone 193.6 to 229.0 ps (P10)
+     - fail, with 171.5 to 834.5 ps at the top's flops on the extracted
+       final layout (T8). The partition alone reads 193.6 to 229.0 ps
+       (P10).
    * - D9
      - From the centre register to the counter in one cycle, the decode,
        12-input count, 10-bit add, saturation, shift and clamp take about
@@ -173,20 +176,20 @@ not run on it yet.
        119.448 um wide as placed.
      - Floorplan check script (channel widths), pending row with the
        measured width
-     - open: 119.448 um, widened from 96.12 um after the top's global
-       route overflowed along the macro columns (T5); 1,212 overflows
-       left at T8, none after T19's global route
+     - open at 119.448 um, widened from 96.12 um after the top's global
+       route overflowed along the macro columns (T5). T8 left 1,212
+       overflows, and T19's global route left none.
    * - D15
-     - The plan called 48,000 cells the ceiling, but the size check allows
-       1.5 times ``cells``. A trial at 1.7 times the estimate would pass and
-       still overfill the outline.
+     - The first budgets called 48,000 cells the ceiling, but the size
+       check allows 1.5 times ``cells``. A trial at 1.7 times the estimate
+       would pass and still overfill the outline.
      - minor
      - ``cells`` is twice the estimate, and the outline is set from the
        trial's routed area at RTL freeze.
      - First synthesis cell count, trial utilization
      - synthesis only
 
-The plan was reviewed again after these fixes.
+The architecture was reviewed again after these fixes.
 
 .. list-table:: Second review
    :header-rows: 1
@@ -220,9 +223,9 @@ The plan was reviewed again after these fixes.
        Shifting resumes on the first edge after a capture, so the tester
        waits at least 5 ns after raising ``scan_en``.
      - Sign-off timing in ``capture``, shift simulation
-     - partition: sign-off timing passes in ``capture`` (P10), shift
-       simulation passes (P10, T6); top: routed (T8), sign-off timing
-       not yet run
+     - On the partition, sign-off timing passes in ``capture`` (P10) and
+       shift simulation passes (P10, T6). The top is routed (T8), and its
+       sign-off timing has not run yet.
    * - S3
      - Four multicast headers a cycle with uniformly random groups. Random
        requests often meet on one macro, and a single-port macro sustains
@@ -242,28 +245,28 @@ The plan was reviewed again after these fixes.
        and VSS alternating in a checkerboard, each rail's bumps 70.7 um
        apart diagonally.
      - Power grid and static IR drop of the functional and shift workloads
-     - partition: functional and shift IR pass (P10); top: shift IR
-       passes on the tree's database with estimated wires (T6)
+     - On the partition, functional and shift IR pass (P10). On the top,
+       shift IR passes on the tree's database with estimated wires (T6).
    * - S5
      - An input port is budgeted from the mean clock arrival at its port
        registers with a minimum delay of 0 ps. A port register whose clock
-       comes later than that mean sees the input change before its own
+       comes later than that mean sees the input change before its
        edge, so hold fails by the register's lateness less the wire from
        the port. The scan inputs meet their chains' first flops this way
        in ``shift``.
      - serious
      - Fixed at the cause in the clock distribution, which brings every
        tap of the top's registers to the latest partition's flops and pads
-       every leaf that comes more than 20 ps early, so no port register
+       every leaf that comes more than 20 ps early. No port register then
        stands far from its interface's mean. The derate still separates
-       the early reference from a flop's late clock by about 50 ps, so the
-       tree stage repairs hold once more with the ``shift`` constraints,
-       and the buffers count against the 10% limit.
+       the early reference from a flop's late clock by about 50 ps. The
+       tree stage therefore repairs hold once more with the ``shift``
+       constraints, and the buffers count against the 10% limit.
      - Sign-off timing in ``shift``, flat timing in every mode
-     - top: -192.5 ps in ``shift`` at the scan inputs (T8); -84.3 ps on
-       the balanced tree of T14 before the shift hold repair and +18.7 ps
-       after it, on estimated wires; open until a routed layout of the
-       new distribution is signed off
+     - On the top, -192.5 ps in ``shift`` at the scan inputs (T8). The
+       balanced tree of T14 reads -84.3 ps before the shift hold repair
+       and +18.7 ps after it, on estimated wires. Open until a routed
+       layout of the new distribution is signed off.
 
 The first review did not put numbers on hold between slots at the fast
 corner, on whether the timer drops the scan flop's conditional data checks

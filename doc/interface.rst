@@ -3,18 +3,18 @@ Quthing-FLS interface
 =====================
 
 Quthing-FLS takes headers from 64 links on the top level ``fls`` and returns
-a pick for every unicast or dropped header and a multicast output for every
+a pick for each unicast or dropped header and a multicast output for each
 multicast header. Four partitions ``fls_part`` do the lookups, and their
-ports are specified here as well, because each is hardened and signed off on
-its own.
+ports are specified here as well, because each is hardened and signed off
+separately.
 
 A transfer on a valid/ready port happens in every cycle in which valid and
-ready are both high. Ready never depends on valid in the same cycle, because
-it comes from a register, and a sender may withdraw a header that has not
+ready are both high. Ready does not depend on valid in the same cycle,
+because it comes from a register, and you may withdraw a header that has not
 been taken. ``hdr_ready[i]`` is high in a cycle exactly when the logic is out
 of reset and link i's intake FIFO held fewer than 3 headers (its depth) at
-the end of the cycle before. Every output comes straight from a register. A
-pick or multicast output is valid for exactly one cycle, and its other fields
+the end of the cycle before. Each output comes straight from a register. A
+pick or multicast output is valid for one cycle, and its other fields
 have no meaning while its valid bit is low.
 
 
@@ -216,7 +216,7 @@ A partition is instantiated four times without parameter overrides, as
 ``u_part0`` to ``u_part3``. Its ``clk`` is slot clock p from the top, which
 has a period of 1,111 ps in ``func`` and ``capture`` and 2,500 ps in
 ``shift``. Budgets are in ps against that ``clk`` and count from the mean
-clock arrival at the partition's port registers. They hold in every mode,
+clock arrival at the partition's port registers. They hold in all modes,
 except that in ``shift`` the header ports have 1,200 ps and the scan ports
 1,300 ps. Minimum delays are 0 ps. The Quthing-FLS specification derives
 these budgets.
@@ -460,7 +460,8 @@ rest in later cycles.
 Configuration packets
 ---------------------
 
-A packet is a header word followed by its data words.
+You write the tables and the level shift with packets on ``cfg_data``. A
+packet is a header word followed by its data words.
 
 .. list-table:: Words
    :header-rows: 1
@@ -608,9 +609,9 @@ sees the state of w cycles later.
        for each bit, so it has no fixed cycle. Two bits that change
        together may reach the selectors in different cycles.
    * - Last data word of a table write taken in cycle c
-     - Seen by every header accepted in cycle c+1 or later
+     - Seen by all headers accepted in cycle c+1 or later
    * - Opcode 3 header taken in cycle c
-     - The new shift is used by every header accepted in cycle c+1 or later
+     - The new shift is used by all headers accepted in cycle c+1 or later
 
 The count loop follows from these rows. A pick made by a selector in cycle d
 is at the port in cycle d+3 and is in the levels that every selector uses from
@@ -710,8 +711,8 @@ edge before, and let it first be high again at the edge that ends cycle r.
        taken while the logic behind the port is in reset.
    * - Core reset, traffic in flight
      - Headers and multicast requests in flight are dropped without any
-       output. Every output valid is low from cycle t+4 until the reset
-       ends.
+       output. The valid bit of each output is low from cycle t+4 until
+       the reset ends.
    * - Core reset, state
      - Counters, levels, shift, credits and start positions return to their
        reset values. Table contents remain. The link status domain keeps
@@ -759,17 +760,17 @@ figure comes from the ports alone.
      - at most 9
      - Headers are sent into an otherwise idle block, alone from every
        link, and in pairs for different banks of one partition so that both
-       lanes of every partition are used. The figure is
+       lanes of each partition are used. The figure is
        the largest number of cycles from a header's handshake to the cycle
-       in which its pick is valid at the port. The plan gives 8.
+       in which its pick is valid at the port. The pipeline gives 8.
    * - ``level_loop_cycles``
      - loop
      - at most 7
-     - Measured as described below. The plan gives 5.
+     - Measured as described below. The count loop gives 5.
 
 The level loop is measured from a state with every counter at 0, shift 0,
 every link up and no backpressure or dequeue. Two destinations hold the same
-bitmap of exactly two links, A and B. Header H1 is sent so that its selector
+bitmap of two links, A and B. Header H1 is sent so that its selector
 picks A, and its pick leaves the port in cycle T1. Header H2 is sent through
 another selector whose start position prefers A, and its pick leaves in cycle
 T2 = T1 + k. H2 avoids A only when it sees the rise of A's level. For one

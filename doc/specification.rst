@@ -3,7 +3,7 @@ Quthing-FLS specification
 =========================
 
 Quthing-FLS is the forwarding lookup and link selection block of a 64-link
-fabric element. Each link's receive logic hands it cell headers. For every
+fabric element. Each link's receive logic hands it cell headers. For each
 header the block looks up where the cell may go and picks the least-loaded
 eligible output link, or it returns the group bitmap of a multicast cell. The
 block runs at 900 MHz in the ASAP7 kit and has about 112,000 placed instances
@@ -11,7 +11,7 @@ and 36 SRAM macros.
 
 The block is made of four identical lookup partitions (module ``fls_part``,
 instances ``u_part0`` to ``u_part3``) inside a top level (module ``fls``).
-Partition p serves links 16p to 16p+15 and holds its own copy of the
+Partition p serves links 16p to 16p+15 and holds a full copy of the
 reachability table. The top keeps the output-queue depth counters, the
 multicast table, the configuration decoder and the link status capture, and
 it carries headers, levels and picks between the ports and the partitions.
@@ -50,13 +50,13 @@ Type 1 is multicast and uses all 12 bits as a group number. Every other type,
 and a unicast header with bit 11 of the destination set, comes back as a pick
 with the drop flag and raises no counter.
 
-A unicast header gives exactly one pick. The partition reads the 64-bit
+A unicast header gives one pick. The partition reads the 64-bit
 bitmap of the destination from its reachability table and ANDs it with the
 eligibility vector, which marks every link that is up and not backpressured.
 A min-tree over the 4-bit load levels of the remaining links then picks the
 one with the lowest level. When several links share the lowest level, the
 first of them at or after the selector's start position, counting upward
-modulo 64, wins. The start position advances by one after every pick of that
+modulo 64, wins. The start position advances by one after each pick of that
 selector, drops included. Each partition has two selectors, one for each
 lane, and selector 2p+l (lane l of partition p) starts at 8(2p+l) after
 reset, so the eight selectors do not move in step (D12). An empty eligible
@@ -64,10 +64,10 @@ set gives a pick with the drop flag and link 0.
 
 A multicast header gives one multicast output that carries the group's bitmap
 ANDed with the eligibility vector. An all-zero result is a dropped multicast.
-Every link in a delivered bitmap counts as one pick for its depth counter.
+Each link in a delivered bitmap counts as one pick for its depth counter.
 
 Picks leave on eight lanes, where lane 2p+l carries lane l of partition p.
-Multicast outputs leave on four ports. Every output comes straight from a
+Multicast outputs leave on four ports. Each output comes straight from a
 register and is valid for one cycle.
 
 
@@ -94,7 +94,7 @@ unicast header that meets no bank conflict and no queue.
      - Grant register, up to two FIFO heads of any type.
    * - 2
      - partition
-     - The bank's own address latch, driven straight from the queue or
+     - The bank's address latch, driven straight from the queue or
        bypass mux. There is no separate address flop.
    * - 3
      - partition
@@ -120,9 +120,9 @@ Under load a header can wait in its intake FIFO for a grant and in its bank
 queue for a read, and each wait adds cycles without a fixed bound. Multicast
 headers have no latency bound.
 
-The SRAM timing behind cycles 2 and 3 comes from a typical-corner model only,
-so the figures below are estimates, and so is the claim that both cycles close
-at the slow corner. The address, write enable and data must arrive 50 ps
+The SRAM timing behind cycles 2 and 3 comes from a typical-corner model only.
+The figures below are therefore estimates, as is the claim that both cycles
+close at the slow corner. The address, write enable and data must arrive 50 ps
 before the edge (55 ps with the 10% derate), and read data comes 218 ps after
 the edge (240 ps with the derate). That leaves about 800 ps of the 1,111 ps
 cycle for the 8:1 read mux and its wiring in cycle 3. The tight path is in
@@ -179,18 +179,18 @@ leaves on lane 0 (D5). Reserved types and unicast headers with ``dest[11]``
 set go through the queue of bank ``dest[2:0]`` like any unicast header and
 take a read slot, although the read itself may be suppressed.
 
-A table write reaches the partition one cycle before it takes its bank, so
-the scheduler sees it coming. The write has priority on its bank in its
+Because a table write reaches the partition one cycle before it takes its
+bank, the scheduler sees it coming. The write has priority on its bank in its
 cycle, and a header whose bypass it blocks goes into the slot reserved for
 it. Queue overflow is therefore impossible, and the RTL asserts it.
 
-Round robin gives every link a turn but no bound on its wait. In a bench
-probe with every link offering in every cycle, 13 links of each partition
+Round robin gives every link a turn but no bound on its wait. In a testbench
+probe with all links offering in every cycle, 13 links of each partition
 sending to one row and table writes going to that bank, the arbiter's
 rotation fell into a 9-cycle pattern with the bank's free-slot count, and
-links 6 to 11 of every partition went 260 to 290 cycles without a pick. The
-requirements allow unbounded waits under load, so the bench does not check
-for this, but you should not rely on a per-link wait bound.
+links 6 to 11 of each partition went 260 to 290 cycles without a pick. Waits
+under load have no specified bound, and the testbench does not check for one.
+You should not rely on a per-link wait bound.
 
 Unicast headers of one link to one destination leave in order. All other
 orders are free.
@@ -221,13 +221,13 @@ Top logic
 Depth counters and levels
 -------------------------
 
-The top keeps 64 depth counters of 10 bits, one per output link. In every
+The top keeps 64 depth counters of 10 bits, one per output link. In each
 cycle a counter rises by the number of picks and delivered multicast bits for
 its link, up to 8 from the centre register and 4 from the multicast output
 registers, and falls by one for its dequeue strobe. The net change is applied
 once and the result saturates at 0 and 1,023. The level of a link is
 ``min(15, depth >> shift)``, where ``shift`` is a 4-bit value set by
-configuration, so a shift of 10 or more gives level 0 everywhere.
+configuration. A shift of 10 or more gives level 0 everywhere.
 
 A level output register beside each partition's pins holds the 64 levels and
 the 64-bit eligibility vector, 320 bits for each partition. The long wire from
@@ -237,33 +237,33 @@ a short input path.
 Multicast
 ---------
 
-Each partition sends multicast requests on two lanes, so the top has eight
-lanes, where lane 2p+l is lane l of partition p. The top queues every lane in
-arrival order in 10 slots (``MC_LANE_SLOTS``), so each lane has 10 credits.
-A credit comes back to the partition within six cycles of its grant when the
-request is served at once, and the four further slots cover requests that
-wait for a busy macro, so one lane keeps up one request a cycle. Only the two
-oldest entries of a lane, its front entries, can be served, and either or
-both of them can go in one cycle.
+Each partition sends multicast requests on two lanes, which gives the top
+eight lanes, where lane 2p+l is lane l of partition p. The top queues each
+lane in arrival order in 10 slots (``MC_LANE_SLOTS``), and each lane has 10
+credits, one for each slot. A credit comes back to the partition within six
+cycles of its grant when the request is served at once, and the four further
+slots cover requests that wait for a busy macro. One lane can therefore keep
+up one request a cycle. Only the two oldest entries of a lane, its front
+entries, can be served, and either or both of them can go in one cycle.
 
 The macro is ``group[1:0]``, the row is ``group[11:4]``, and ``group[3:2]``
-selects the 64-bit part of the 256-bit row. Every macro keeps one open row,
+selects the 64-bit part of the 256-bit row. Each macro keeps one open row,
 which is the row of the last new request it took, and a macro with an open
 row is read in every cycle. A front entry whose row is open on its macro is
 a hit and rides on that read. Among the other front entries, each macro picks
 one new request a cycle, the older entry of a lane first and the lanes in
 rotation. The new request opens its row and is read in the next cycle, on
-the output port of its own macro.
+the output port of that macro.
 
 Hits take the output ports that no new request holds, at most one hit per
 lane in a cycle. When all hits fit, they go to the idle ports in lane order.
 Otherwise one half of the lanes is served, lanes 0 to 3 or 4 to 7 in turn,
-and each of those lanes uses its own port (lane number modulo 4). A burst of
+and each of those lanes uses the port numbered by its lane modulo 4. A burst of
 requests for one group therefore gives four outputs a cycle (D3). Each output
 port can take its bitmap from any macro and any part of its row, and masks it
 with the eligibility vector.
 
-A multicast row write takes its macro in its own cycle. The macro is not
+A multicast row write takes its macro for one cycle. The macro is not
 read in that cycle, and its new request and the hits on its open row wait
 one cycle.
 
@@ -284,13 +284,13 @@ The tables are not reset, and nothing in the block can be read back.
 Link status
 -----------
 
-``ls_up`` is captured on every ``ls_clk`` edge. Each bit is then synchronized
-into the core domain by its own two flops, because each bit is an independent
-level and no two bits need to change together. The link status domain also
-toggles a sample bit on every ``ls_clk`` cycle, and that bit is synchronized
-the same way so that the core can tell when a fresh sample has arrived. The
-eligibility vector is the link-up vector ANDed with the inverse of the
-registered ``bp_stop``.
+``ls_up`` is captured on each ``ls_clk`` edge. Each bit is then synchronized
+into the core domain separately by two flops, because each bit is an
+independent level and no two bits need to change together. The link status
+domain also toggles a sample bit in each ``ls_clk`` cycle, and that bit is
+synchronized the same way so that the core can tell when a fresh sample has
+arrived. The eligibility vector is the link-up vector ANDed with the inverse
+of the registered ``bp_stop``.
 
 
 Memories
@@ -317,10 +317,10 @@ Memories
      - 4 in the top
 
 Both macros latch address, write enable and data at the clock edge. Both have
-a typical-corner Liberty only, so they carry a 10% derate and every timing or
-power figure that rests on them is an estimate. All pins lie on the left edge
-on M4, so you may place a macro R0, MY, MX or R180. A 90-degree rotation is
-never legal, as for any FinFET macro.
+a typical-corner Liberty only. They therefore carry a 10% derate, and any
+timing or power figure that rests on them is an estimate. All pins lie on the
+left edge on M4, so you may place a macro R0, MY, MX or R180. A 90-degree
+rotation is not legal.
 
 
 Resets
@@ -329,21 +329,21 @@ Resets
 Every register has a synchronous reset, because no ASAP7 scan flop has an
 asynchronous one. Each domain's reset port goes through a two-flop
 synchronizer and then a third register that drives the domain's logic. The
-partitions receive the last synchronizer stage as ``rst_sync_n`` and keep
-their own third register. Every ready register is cleared while the last
+partitions receive the last synchronizer stage as ``rst_sync_n`` and hold
+the third register locally. Every ready register is cleared while the last
 synchronizer stage or the third register is asserted, so no port accepts a
 transfer in a cycle in which the logic behind it is in reset (D11).
 
-A reset of the core domain alone clears every core register except the table
-contents and drops every header and multicast request in flight. It leaves
+A reset of the core domain alone clears all core registers except the table
+contents and drops all headers and multicast requests in flight. It leaves
 the link status domain running. Because the core's link-up vector is
 cleared too, links read as down after the reset until the next fresh sample
 arrives, and picks made before then are drops.
 
 A reset of the link status domain alone only clears the link-up vector.
 ``ls_rst_n`` is also synchronized into the core domain, so the vector clears
-whether ``ls_clk`` runs or not (D13). While it is clear, every pick is a drop
-and every multicast bitmap is empty, but headers are still accepted. After
+whether ``ls_clk`` runs or not (D13). While it is clear, all picks are drops
+and all multicast bitmaps are empty, but headers are still accepted. After
 the reset ends, links stay down until the link status domain has taken a
 fresh sample. With ``ls_clk`` stopped they stay down.
 
@@ -379,12 +379,12 @@ Clocks
      - Shift only
 
 Setup uncertainty is 35 ps in ``func`` and ``capture`` and 75 ps in
-``shift``. Hold uncertainty is 10 ps in every mode. Timing is signed off at
+``shift``. Hold uncertainty is 10 ps in all modes. Timing is signed off at
 the slow corner (SS, 0.63 V, 100 C) and the fast corner (FF, 0.77 V, 0 C),
 with 5% derates.
 
 The core clock enters at the south-west corner, where the chip's clock root
-sits, far from most of the flops. The plan has one trunk of about 330 um
+sits, far from most of the flops. The budget assumes one trunk of about 330 um
 from there to the centre of the cross, where the four slot roots sit, and
 branches from them to the four partition clock pins, each about 120 um away,
 and to the top's registers. Insertion delay must be at most 595 ps to every
@@ -392,7 +392,7 @@ flop, with skew at most 100 ps across the hierarchy. The budget is 280 ps
 from the port to a partition clock pin and 255 ps inside a partition. The sum
 of 535 ps becomes 562 ps under the 5% derate, which leaves 33 ps of margin.
 The earlier split of 300 and 270 ps read 598.5 ps after derate at the far
-corner of partition 1 (D8). The top's own registers are delayed to match the
+corner of partition 1 (D8). The top's registers are delayed to match the
 partitions' registers.
 
 Clock distribution
@@ -400,20 +400,20 @@ Clock distribution
 
 The clock controller, with the four slot roots and the link status root, is
 fenced in a 10.8 x 4.32 um box at the centre of the cross, in the horizontal
-arm between the macro columns. Every partition clock pin then lies about
+arm between the macro columns. Each partition clock pin then lies about
 130 um from the slot roots. The clocks reach the controller on trunks from
-their ports: ``clk`` and ``test_clk`` run about 340 um along the south margin
-and up the channel between the macro columns, and ``ls_clk`` runs about
-205 um along the horizontal arm.
+their ports. The ``clk`` and ``test_clk`` trunks run about 340 um along the
+south margin and up the channel between the macro columns, and the ``ls_clk``
+trunk runs about 205 um along the horizontal arm.
 
 The trunks and all lines from a slot root are chains of BUFx12f repeaters
 on a non-default rule of double width on M5 to M7 and double spacing on M4
-to M7. A line takes, of the L-shaped paths and the Z-shaped paths whose
-middle leg follows a partition's edge, the one that runs least over a
-partition, because a partition takes M1 to M6 and the top's M7 runs
-vertically, so a horizontal wire has no layer over a partition. The first
-repeater stands beside the driver, so the root mux drives only buffer
-inputs.
+to M7. Each line takes the path that runs least over a partition, chosen
+among the L-shaped paths and the Z-shaped paths whose middle leg follows a
+partition edge. A partition takes M1 to M6 and the top's M7 runs vertically,
+which leaves a horizontal wire no layer over a partition. The first
+repeater stands beside the driver, and the root mux therefore drives only
+buffer inputs.
 
 The repeater spacing comes from the BUFx12f's Liberty at the slow corner
 (LVT, SS) and the platform's M7 wire (12.5 ohm and 0.147 fF per um). The
@@ -448,7 +448,7 @@ then takes about 20 + 0.445 (0.147 L + 2.26) + 0.38 rc L\ :sup:`2` + 0.69 r L
 The rate flattens above about 120 um, while the slew at the far end keeps
 growing, to about 60 ps at 150 um. The lines therefore take a repeater about
 every 120 um. The corner-to-centre trunk then costs about 3 x 42 ps plus the
-port's own stage, about 160 ps, and a line to a partition pin about 3 x 30 ps.
+stage at the port, about 160 ps, and a line to a partition pin about 3 x 30 ps.
 The double width halves the wire's resistance and keeps these figures on M6
 and M7 whatever the neighbours do. The flow estimates clock wires with M5's
 values (19.3 ohm and 0.172 fF per um) until global routing, which reads about
@@ -470,9 +470,9 @@ a tap's tree that arrives more than 20 ps before the taps' aim gets a buffer
 at its driver, one per round, until none does.
 
 Long data wires of the clock controller, such as the synchronized test mode
-and scan enable, take the same repeaters, so its gates see short edges.
+and scan enable, take the same repeaters to avoid slow edges at its gates.
 
-The clock controller's own flops (the slot ring, the ``scan_en``
+The flops of the clock controller (the slot ring, the ``scan_en``
 synchronizers and both capture controllers) are clocked from the trunks,
 ahead of the slot roots, and are timed against the clock gates that they
 drive. They count for insertion delay but not for skew.
@@ -484,7 +484,7 @@ drive. They count for insertion delay but not for skew.
    * - Point
      - Run T13, ``func``
      - Run T13, ``capture``
-     - Plan
+     - Budget
    * - End of the ``clk`` trunk
      - 206.4
      -
@@ -510,7 +510,7 @@ The figures are in ps from the flat timing of both levels on the tree's
 estimated wires (``make stage-checks``). In ``capture`` the clock passes the
 capture gate and the test OR ahead of the root mux, about 40 ps more than in
 ``func``, which leaves 2.5 ps of the 30 ps margin that the tree aims for. In
-``shift`` the link status taps are aimed by their own root, and run T14's
+``shift`` the link status taps are aimed by a separate root, and run T14's
 tree read 543.4 to 594.1 ps with 50.7 ps of skew.
 
 Staggered slots
@@ -530,16 +530,16 @@ With an estimated 21,000 scan flops in all, one slot can exceed the average
 by about 10% of the total, roughly 2,000 flops, before the limit is
 reached.
 
-Every slot root is a clock mux selected by ``test_mode`` alone. With
+Each slot root is a clock mux selected by ``test_mode`` alone. With
 ``test_mode`` low the mux passes ``clk``. With ``test_mode`` high it passes
 the OR of two clock gates:
 
 * ``test_clk`` gated by the slot ring and the synchronized ``scan_en``.
 * ``clk`` gated by the capture controller.
 
-The link status flops have a root of their own built the same way, with
+The link status flops have a separate root built the same way, with
 ``ls_clk`` in place of ``clk`` and the ``test_clk`` gate enabled in slot 0.
-The survey's section 4.2 points out that such a mux and gate lengthen the
+Section 4.2 of the survey points out that such a mux and gate lengthen the
 functional clock path, and the 280 ps top budget includes them. No clock gate
 has its enable or test pin held at 1 in any mode.
 
@@ -562,7 +562,7 @@ opens its capture gates for N = ``capture_count`` + 1 pulses, 1 to 4, and
 stays closed until ``scan_en`` rises again. ``capture_count`` is a 2-bit scan
 flop register in the top that each pattern loads and that holds its value in
 functional operation. Capture therefore runs on ``clk``, and on ``ls_clk``
-for the link status flops, with every slot capturing on the same pulses.
+for the link status flops, with all slots capturing on the same pulses.
 
 "High-Speed Functional Clocks Impact on Vmin (Minimum Operating Voltage)
 During Scan Testing and Methods to Reduce Vmin", section 3.2, drives capture
@@ -593,8 +593,8 @@ Timing modes
      - 1 by case analysis
      - ``test_clk`` through the slot gates
 
-In ``capture``, ``scan_en`` is left free of case analysis, so both of its
-edges are timed. It changes only while the slot clocks are stopped, so the
+In ``capture``, ``scan_en`` is left free of case analysis, and both of its
+edges are timed. Because it changes only while the slot clocks are stopped, the
 constraints bound it to one ``test_clk`` period (2.5 ns) from its launch at
 the port, into every scan-enable pin, its three synchronizers and the
 partitions, instead of timing it to the next ``clk`` edge. After a fall, the
@@ -639,7 +639,7 @@ Tester sequence
    macros with whatever the chains held, so the table contents are undefined
    after test mode, and the tables must be written again.
 
-IR drop in shift gets its own sign-off, because shifting toggles far more
+IR drop in shift is signed off separately, because shifting toggles far more
 flops at once than functional operation does ("High-Speed Functional Clocks
 Impact on Vmin (Minimum Operating Voltage) During Scan Testing and Methods to
 Reduce Vmin", section 2.3), and an IR drop during shift can corrupt the
@@ -655,7 +655,7 @@ branch. A partition has 16 chains and the top has 16, 80 in all. The 16
 chains of a partition carry up to 6,400 flops, which leaves room above the
 roughly 4,000 flops estimated for its FIFOs, queues, lane and level
 registers. The top's chains 64+4k to 67+4k shift in slot k. The link status
-flops shift on their own root in slot 0, and a lockup latch joins them to the
+flops shift on a separate root in slot 0, and a lockup latch joins them to the
 rest of their chain. The shift simulation counts the flops that each
 ``test_clk`` edge clocks.
 
@@ -706,12 +706,12 @@ multicast macros in a central cross.
 
 The die is set to two partitions, a 120 um vertical arm and two 5 um margins
 wide (398 um), and two partitions, a 12 um horizontal arm and two margins high
-(289.84 um). The floorplan script then moves every partition to the nearest
+(289.84 um). The floorplan script then moves each partition to the nearest
 origin on the row grid that keeps its pins on their tracks, and it moves the
 northern pair down rather than widen the horizontal arm. It then steps each
 partition and macro by a site or a row until the column or row of the global
 router's 0.57 um cells (counted from the die's corner) that holds its pin edge
-also holds some of the channel: a pin edge whose cells lie wholly over the
+also holds some of the channel. A pin edge whose cells lie wholly over the
 block is taken as full on the pins' layers, and the west partitions' pins
 overflowed there in every top route until run T19. The west partitions step
 east, away from the die's edge. The partitions end up at x = 5.616 and
@@ -723,7 +723,7 @@ Soft placement blockages 3 um either side of each line where the channel
 between the columns meets the horizontal arm keep the global placer's cells
 out of the channel's mouths.
 
-The plan's first estimate of the vertical arm was 96 um with a 10 um channel
+The first estimate of the vertical arm was 96 um with a 10 um channel
 between the macro columns. With that arm the top's global route overflowed
 most along the macro columns and in the channel, where the partitions' inner
 pins and the macros' pins meet, although standard cells covered only about a
@@ -734,7 +734,7 @@ Partitions
 ----------
 
 Partitions 0 and 2 are placed R0, and partitions 1 and 3 are placed MY, so
-every partition has its inner vertical edge towards the vertical arm. Header
+each partition has its inner vertical edge towards the vertical arm. Header
 pins lie on the partition's north edge. Every other signal pin lies on the
 inner vertical edge, east in R0, centred on the midpoint of the edge, with the
 clock pin in the middle.
@@ -744,7 +744,7 @@ as four mirrored pairs in the south-west. Banks 2k and 2k+1 form column k
 from the west edge, the even bank at the south edge in MY and the odd one
 above it in R180, so both face their pins east towards the read muxes and
 mirror each other's pin order. A 7 um channel east of each column holds the
-pin buffers, so the four columns take about 95 x 84 um. The read muxes, the
+pin buffers, and the four columns take about 95 x 84 um. The read muxes, the
 mask and the min-trees sit between the banks and the inner edge, where the
 levels enter and the picks leave.
 
@@ -764,13 +764,12 @@ Vertical arm
 The vertical arm holds the multicast macros, which are 33.25 um wide in every
 legal orientation. They stand in two columns, with one macro of each column
 north and one south of the horizontal arm, each 10.8 um clear of it, so that
-macro k stands next to partition k. The west column is placed MY and the
-east column R0, so both columns have their pins on the 20 um channel between
-them. Each column keeps a gap of 16.69 um to its partition for the level
-output registers and the last clock buffers beside the partition's pins
-(D7). The partition pins sit at the middle of a 133.92 um edge, which an
-84 um macro covers in any placement, so without the gap only 3.75 um would
-remain.
+macro k stands next to partition k. The west column is placed MY and the east
+column R0, which puts the pins of both columns on the 20 um channel between
+them. Each column keeps a gap of 16.69 um to its partition for the level output
+registers and the last clock buffers beside the partition's pins (D7). The
+partition pins sit at the middle of a 133.92 um edge, which an 84 um macro
+covers in any placement, so without the gap only 3.75 um would remain.
 
 The 10.8 um between each macro row and the horizontal arm give the lanes and
 the multicast scheduler an open area of about 2,800 um² at the centre of the
@@ -824,17 +823,17 @@ below owns every placement site.
 Partition port budgets
 ======================
 
-Every port budget counts from the mean clock arrival at the port registers.
+Each port budget counts from the mean clock arrival at the port registers.
 The insertion delay is therefore not part of a port budget, and only skew is.
 The partition's budgets come from the top's port budgets, the wire lengths of
-the floorplan and the skew limit of 100 ps, which is added in full to every
+the floorplan and the skew limit of 100 ps, which is added in full to each
 budget because the top's registers and the partition's may differ by that
-much. Minimum delays are 0 ps at every partition port. Hold across the
+much. Minimum delays are 0 ps at all partition ports. Hold across the
 boundary, where the real skew matters, is checked in the flat timing of the
 whole block.
 
 The header wire to a southern partition is the longest unbuffered one. With
-the kit's M7 values, 150 um has about 1.9 kΩ and 22 fF. Its own distributed
+the kit's M7 values, 150 um has about 1.9 kΩ and 22 fF. Its distributed
 delay is about 16 ps, and driving it adds about 30 ps to a x4 buffer at the
 slow corner. The estimate is therefore about 45 ps, and under 60 ps with the
 derate and the slower edge at the far end. The same holds for
@@ -923,16 +922,16 @@ and VSS bumps alternate in a checkerboard. Each rail's bumps are therefore
 bumps sit at x = 24 + 50i and y = 19.92 + 50j um, with VDD where i + j is
 even. M8 and M9 carry only power, with VDD and VSS straps of 1.6 um
 alternating at 6.25 um, an eighth of the bump pitch. Each bump pad is assumed
-to be 16 um square and lands on the two M9 straps of its own rail that run
+to be 16 um square and lands on the two M9 straps of its rail that run
 under it. The power grid script writes these feed points into
 ``signoff/fls_bumps.toml``, which the top's sign-off configuration takes as
 its power sources.
 
 Static IR drop must stay within 3% per rail at 1.25 times the larger of two
-workloads. Drop is linear in current, so sign-off holds it at 2.4% at the
-workload's own power. The drops of the levels add, so the 2.4% is shared as
-1.6% for the top, which carries the whole block's current from the bumps to
-the partitions' M6 pins, and 0.8% for a partition.
+workloads. Because drop is linear in current, sign-off holds it at 2.4% at the
+workload's own power. The drops of the levels add, and the 2.4% is shared as
+1.6% for the top, which carries the whole block's current from the bumps to the
+partitions' M6 pins, and 0.8% for a partition.
 
 .. list-table:: Macro power for IR analysis
    :header-rows: 1
@@ -951,12 +950,12 @@ the partitions' M6 pins, and 0.8% for a partition.
      - 0.1 mW
      - 3.6 mW
 
-The functional workload reads every bank and every multicast macro in every
+The functional workload reads all banks and all multicast macros in every
 cycle. That is more than the traffic can cause for the banks, since a
-partition reads at most two banks a cycle. A multicast macro with an open row
-is read in every cycle, so for the multicast macros it is the normal case.
+partition reads at most two banks a cycle. For the multicast macros it is the
+normal case, because a macro with an open row is read in every cycle.
 The shift workload uses the activity of the shift simulation and is analysed
-by the project's own script against the same limits. The macro figures are
+by ``scripts/shift_ir.sh`` against the same limits. The macro figures are
 assumptions for analysis, and the IR results that rest on them are
 estimates.
 
@@ -1005,15 +1004,15 @@ estimates.
      - 2.10 (1.222)
      - 2.63 (1.53)
      - 1.6
-     - sign-off ``ir`` on run T8's layout with the grid of 89f3f87; in
-       brackets at the partitions' pin landings, ``scripts/ir_landing.py``
+     - sign-off ``ir`` on run T8's layout with the grid of 89f3f87, and in
+       brackets at the partitions' pin landings (``scripts/ir_landing.py``)
    * - Top
      - VSS
      - functional
      - 2.17 (1.182)
      - 2.71 (1.48)
      - 1.6
-     - as above; 2.82 with T8's own grid
+     - as above, and 2.82 with T8's grid
    * - Top
      - VDD
      - shift
@@ -1029,21 +1028,21 @@ estimates.
      - 1.6
      - ``scripts/shift_ir.sh``, run T8
 
-Drop is linear in current, so the 1.25x column is 1.25 times the first. The
-levels add: at 1.25x the functional sum is 3.17% on VDD and 3.33% on VSS with
-sign-off's figures at the top, and 2.07% and 2.10% with the figures at the
-partitions' pin landings, against 3%. The shift sums are 0.46% and 0.72%.
-Every functional figure rests on the assumed macro power above and is an
-estimate. Sign-off's IR check ties each partition's current to one node
-joined to the middle of each of its M6 pins, so its top figure follows how
-far a strap happens to stand from a pin's middle (u_part0 and u_part2 read
-15.2 and 13.7 mV on VSS, u_part1 and u_part3 4.6 and 6.1 mV, on one grid);
-``scripts/ir_landing.py`` adds back the drop along each pin to the vias that
-the top lands on it. The top's figures come from run T8's placement and have
-not been measured on a later run. The two maps below are of run T8 as it
-was routed, before the via stacks on the macros' halo edge: the functional
-workload from sign-off's result, with the VSS peak on that rail, and the shift
-workload from the project's script (``scripts/ir_picture.py``).
+The 1.25x column is 1.25 times the first. Summed over both levels at 1.25x, the
+functional drop is 3.17% on VDD and 3.33% on VSS with sign-off's figures at the
+top, and 2.07% and 2.10% with the figures at the partitions' pin landings,
+against 3%. The shift sums are 0.46% and 0.72%. Each functional figure rests
+on the assumed macro power above and is an estimate. Sign-off's IR check ties
+each partition's current to one node joined to the middle of each of its M6
+pins, so its top figure follows how far a strap happens to stand from a pin's
+middle (u_part0 and u_part2 read 15.2 and 13.7 mV on VSS, u_part1 and u_part3
+4.6 and 6.1 mV, on one grid). The script ``scripts/ir_landing.py`` adds back
+the drop along each pin to the vias that the top lands on it. The top's figures
+come from run T8's placement and have not been measured on a later run. The two
+maps below are of run T8 as it was routed, before the via stacks on the macros'
+halo edge. The first shows the functional workload from sign-off's result, with
+the VSS peak on that rail, and the second the shift workload from
+``scripts/ir_picture.py``.
 
 .. image:: images/fls_t8_ir_functional.png
    :width: 100%
@@ -1098,7 +1097,7 @@ estimate, so a netlist far above the estimate would still pass it. The
 utilization measured on the trial therefore sets the outline, not the cell
 limit.
 
-The plan estimated about 16,000 cells for the top's own logic, and the top's
+The first estimate for the top's logic was about 16,000 cells, and the top's
 sign-off ``cells`` is twice that. The synthesized top has 40,674 cells (run
 T7) and still passes the size check. The multicast unit takes about 60% of
 them, most in the eight lane queues and the read scheduler, which the
@@ -1107,7 +1106,7 @@ their levels take most of the rest.
 
 The table below splits the top's synthesized netlist by unit. It was made by
 ``scripts/unit_cells.tcl`` at commit 10c2614, whose synthesis inputs are
-those of run T7. The script tags every cell with its unit in the RTL and then
+those of run T7. The script tags each cell with its unit in the RTL and then
 runs the flow's synthesis script unchanged. Flops, macros and partition
 instances keep their tags, so their counts are exact. The combinational cells
 are created anew by the flat mapping, so each is counted with the unit whose
