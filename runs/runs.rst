@@ -322,6 +322,36 @@ macros.
      - 0 (2 after repair)
      - -
      - 16,141
+   * - T22
+     - fls
+     - T21's global route, detailed route on twelve threads
+     - detailed route (stopped in iteration 1)
+     - -
+     - -
+     - -
+     - 0
+     - 32,054 after iteration 0
+     - 16,141
+   * - T23
+     - fls
+     - 1d4afdc from synthesis by make, three threads to the global route, twelve for the detailed route
+     - detailed route (running when recorded)
+     - -2.2
+     - -3.9
+     - +11.3 fast
+     - 0 (237 first route, 2 after repair)
+     - 33,398 after iteration 0
+     - 16,141
+   * - T24
+     - fls
+     - T23's grid, placement density 0.40
+     - first global route (stopped)
+     - -130.9 before repair
+     - -
+     - -17.3 fast before repair
+     - 1,284
+     - -
+     - 16,141
 
 The records in this folder are titled by their runs: partition placement
 (P1 to P5), partition trial route (P6), partition route with both corners
@@ -333,7 +363,8 @@ routes and repeated clock wires (T7 and T8), T8's full sign-off with the
 tree timed to the latest partition (T9, with the tree trials T10 and T11),
 the designed clock distribution with the opened cross (T12 to T15), and
 the partitions' pin edges on the routing grid with the clean rebuild of both
-levels (T17 to T20, P11).
+levels (T17 to T20, P11), and the top rebuilt at its latest constraints with
+the detailed router's time and a lower placement density (T22 to T24).
 T5's timing is after the tree with estimated wires, and its overflow is that
 of a separate global route of the tree's database. T6's timing is on its
 global routes, T7's after repair on its first global route (its hold at the

@@ -9,23 +9,23 @@ load counters, the multicast table, configuration and link status. The block
 runs at 900 MHz in the ASAP7 kit with 36 SRAM macros and shifts its scan chains
 in four staggered slots of the test clock.
 
-![Top after the global route of run T19, cells coloured by unit, partitions and multicast macros as outlines, the clock controller in blue at the centre](doc/images/fls_t19_units.png)
+![Top after the global route of run T23, cells coloured by unit, partitions and multicast macros as outlines, the clock controller in blue at the centre](doc/images/fls_t23_units.png)
 
 The block is **not signed off**. The partition is: `signoff run
 signoff/fls_part.toml` ends SIGNOFF PASS with 29 checks passed on run P11, a
-clean rebuild from synthesis at 1ca2167 whose figures equal P10's. The top's
-only routed layout with a sign-off run is still run T8's, which failed slack,
-electrical, clocks, IR drop, routing, DRC, LVS and record. Run T19 rebuilt
-the top from synthesis on P11's views: its designed clock distribution meets
-the insertion and skew limits across the hierarchy at the tree stage on
-estimated wires but for 0.5 ps in `capture`, and its global route ended
-without overflow (920 in T9, 22 in T13) within 26 ps of setup, so it is the
-first top since T8 to go on to detailed routing. That detailed route had not
-ended when these figures were written: 37,055 violations after its first
-iteration (64.5 minutes on twelve threads) and 11,197 after its second
-(99.9 minutes).
-The top's constraints have since gained a slew limit on the whole design
-(f3bc615), which the next top run rebuilds with.
+clean rebuild from synthesis at 1ca2167 whose figures equal P10's, and make
+keeps its layout at the latest commit (its global route rebuilt byte for
+byte). The top's only routed layout with a sign-off run is still run T8's,
+which failed slack, electrical, clocks, IR drop, routing, DRC, LVS and record.
+Run T23 rebuilt the top by make from an empty build folder at 1d4afdc, with
+the slew limit on the whole design: its designed clock distribution meets the
+insertion and skew limits across the hierarchy at the tree stage on
+estimated wires (`capture` on the limit, at 595.0 ps), and its global route
+ends without overflow (920 in T9, 22 in T13) at -2.2 ps of setup. Its
+detailed route had not ended when these figures were written: 33,398
+violations after the first iteration (68.7 minutes on twelve threads). No top
+since T8 has finished detailed routing (T19: 11,197 violations after the
+second iteration, 99.9 minutes).
 
 ## Targets and results
 
@@ -41,7 +41,8 @@ route at 39ceee5 (floorplan to scan) and 25a3d72 (tree and global route). Runs
 T14 (33be703 tree, d5c65f4 global route) and T15 (7951470 tree, 68a9b70
 global route) took T13's scan database. Run P11 (partition) rebuilt from synthesis at
 1ca2167. Run T19 (top) ran from synthesis to the tree stage at 1ca2167 and
-its global route with the clearing pass of b875d83. The bench figures come from CI at 55f7bde. "Bench" is `signoff run
+its global route with the clearing pass of b875d83. Run T23 (top) ran from
+synthesis to the global route by make at 1d4afdc on three threads. The bench figures come from CI at 55f7bde. "Bench" is `signoff run
 --only lock,design,bench,mutants,coverage`; "signoff" is the full `signoff
 run` of the level on the named run's layout; "checks" is `make checks`, the
 project's own scripts; "stage checks" is `make stage-checks`, the layout check
@@ -64,25 +65,25 @@ for each run.
 | partition DRC, LVS, IR (functional) | clean, within 0.8% | pass, 0.434% VDD, 0.495% VSS | signoff, P10 and P11 |
 | partition power | | 41.69 mW | signoff, P10 and P11 |
 | partition utilization | 53% | 52.8% | checks, P10 |
-| SLVT share | at most 32% | 18.0% partition, 11.0% top | checks, P10; stage checks, T19 tree (1ca2167) |
-| hold buffers | under 10% of cell area | 7.1% partition (3,343); top 3.7% (3,352) after T19's global route with repair | checks, P10; global routing stage, T19 (b875d83) |
+| SLVT share | at most 32% | 18.0% partition, 10.9% top | checks, P10; stage checks, T23 tree (1d4afdc) |
+| hold buffers | under 10% of cell area | 7.1% partition (3,343); top 3.5% (3,250) after T23's global route with repair | checks, P10; global routing stage, T23 (1d4afdc) |
 | partition insertion delay | 255 ps budget | 193.6 to 229.0 ps with the constraints' driving cell, 163.1 to 198.6 ps from the clock pin | checks and `flow/block_clock.tcl`, P10 |
-| insertion delay across the hierarchy, `func` | at most 595 ps, skew 100 ps | 513.3 to 553.8 ps, skew 40.5 ps, on estimated wires (T8 extracted: 411.1 to 834.5 ps, skew 423.4 ps) | stage checks, T19 tree (1ca2167); checks, T8 |
-| insertion delay across the hierarchy, `capture` | at most 595 ps, skew 100 ps | 553.6 to 595.5 ps, skew 41.8 ps, on estimated wires, 0.5 ps over (open; T13: 592.5 ps) | stage checks, T19 tree (1ca2167) |
-| insertion delay across the hierarchy, `shift` | reported | 546.2 to 594.9 ps, skew 48.7 ps, on estimated wires (T13: 661.2 ps, skew 117.9 ps) | stage checks, T19 tree (1ca2167) |
+| insertion delay across the hierarchy, `func` | at most 595 ps, skew 100 ps | 513.3 to 553.5 ps, skew 40.2 ps, on estimated wires (T8 extracted: 411.1 to 834.5 ps, skew 423.4 ps) | stage checks, T23 tree (1d4afdc); checks, T8 |
+| insertion delay across the hierarchy, `capture` | at most 595 ps, skew 100 ps | 553.7 to 595.0 ps, skew 41.3 ps, on estimated wires, on the limit (open until extracted; T19: 595.5 ps) | stage checks, T23 tree (1d4afdc) |
+| insertion delay across the hierarchy, `shift` | reported | 547.4 to 594.9 ps, skew 47.4 ps, on estimated wires (T13: 661.2 ps, skew 117.9 ps) | stage checks, T23 tree (1d4afdc) |
 | scan chains | at most 400 flops | 16 of 193 or 194 in a partition; top 361 to 380 | scan stage, P10 and T8 |
 | slot share of scan flops | at most 35% a test_clk edge | 25.17% (4,619 of 18,349 scan flops), every edge one slot | checks on the routed netlists, T8 with P10 |
 | capture pulses (review D2) | capture_count + 1 | exact for counts 0 to 3 on every scan flop | checks, P10 |
 | shift IR drop, partition | within its 0.8% share (1.0% at 1.25x) | 0.062% VDD, 0.068% VSS; 0.078% and 0.085% at 1.25x | checks, P10 |
 | shift IR drop, top | within its 1.6% share (2.0% at 1.25x) | 0.304% VDD, 0.504% VSS; 0.380% and 0.630% at 1.25x | checks, T8 |
 | top IR drop (functional) | within 1.6% | sign-off 2.10% VDD, 2.17% VSS with the grid of 89f3f87 (T8's: 2.82% VSS); 1.222% and 1.182% at the partitions' pin landings (open, sign-off's partition model) | signoff `--only ir` on T8's layout regridded; `scripts/ir_landing.py` |
-| top setup and hold after the tree | met | flat timing on estimated wires: setup -5.8 ps (`func`), -11.3 ps (`capture`), hold +2.6 ps or more at the fast corner in every mode, shift included after the tree's shift hold repair (open) | stage checks, T19 tree (1ca2167) |
+| top setup and hold after the tree | met | flat timing on estimated wires: setup -10.1 ps (`func`), -16.4 ps (`capture`), hold +2.8 ps or more at the fast corner in every mode, shift included after the tree's shift hold repair (open; the global route's repair follows) | stage checks, T23 tree (1d4afdc) |
 | top setup and hold, routed | met | T8 only: setup -200.5 ps (`func`), hold -46.3 ps (`func`, fast), -97.1 ps (`capture`, fast), -192.5 ps (`shift`, scan inputs) (open) | signoff, T8 |
-| top timing on global routes after repair | within 60 ps to start detailed routing | setup -25.9 ps at one endpoint, hold +17.5 ps (slow) and +11.8 ps (fast); with the design's slew limit of f3bc615 on T19's tree -5.2 ps, +18.1 ps and +8.4 ps | global routing stage, T19 (b875d83) and T21 |
-| top global route overflow | none | 0 after the clearing pass; 4 on the first route, 7 after repair, at macro 3's corner; T13: 22, T11: 872, T9: 920 | global routing stage, T19 (b875d83) |
+| top timing on global routes after repair | within 60 ps to start detailed routing | setup -2.2 ps (TNS -3.9 ps), hold +18.9 ps (slow) and +11.3 ps (fast) | global routing stage, T23 (1d4afdc) |
+| top global route overflow | none | 0 after the clearing pass; 237 on the first route and 2 after repair (T19 on five threads: 4 and 7); T13: 22, T11: 872, T9: 920 | global routing stage, T23 (1d4afdc) |
 | top port registers' clock skew | within 55.6 ps of the mean (125 ps in shift) | T8: 155.0 ps (`func`), 189.6 ps (`shift`) (open); every top register now lies within 33.2 ps of the others after T13's tree | signoff, T8; stage checks, T13 |
 | channel width between partitions | at most 12 um | 10.80 um horizontal arm; vertical arm 119.448 um (open, review D14) | floorplan, T19 |
-| router violations, DRC, LVS | none | partition 0; top T8: 129 rule violations, 3 shorted groups, 2 DRC markers (open); T19: 37,055 router violations after iteration 0, 11,197 after iteration 1, not ended (open) | P10 and P11; signoff, T8; route stage, T19 |
+| router violations, DRC, LVS | none | partition 0; top T8: 129 rule violations, 3 shorted groups, 2 DRC markers (open); T23: 33,398 router violations after iteration 0, not ended (open; T19: 11,197 after iteration 1) | P10 and P11; signoff, T8; route stage, T23 and T19 |
 | top pins over the slew limit | none | 487 at SS on T8's extracted layout (open) | signoff, T8 |
 
 The IR drop of both workloads at both levels, at 1x and 1.25x, is tabled in
