@@ -128,10 +128,10 @@ Since T8 the top's clock is a designed distribution (Quthing-FLS
 specification, section Clock distribution): the clock controller stands at
 the centre of the cross, and repeated lines run from the clock ports to it
 and from its slot roots to the partitions' clock pins and to taps of the
-top's registers. Run T19's tree, a clean rebuild not yet routed in detail
-when this was written, gives on estimated wires:
+top's registers. Run T23's tree, a clean rebuild by make not yet routed in
+detail when this was written, gives on estimated wires:
 
-.. list-table:: Insertion delay and skew at the flops, run T19's tree (ps, estimated wires)
+.. list-table:: Insertion delay and skew at the flops, run T23's tree (ps, estimated wires)
    :header-rows: 1
    :widths: 14 14 22 12 22 16
 
@@ -143,24 +143,24 @@ when this was written, gives on estimated wires:
      - Skew
    * - ``func``
      - ``clk``
-     - 513.3 to 553.8
-     - 40.5
-     - 325.3 to 370.3
-     - 44.9
+     - 513.3 to 553.5
+     - 40.2
+     - 325.7 to 369.9
+     - 44.2
    * - ``capture``
      - ``clk``
-     - 553.6 to 595.5
-     - 41.8
-     - 345.8 to 391.4
-     - 45.6
+     - 553.7 to 595.0
+     - 41.3
+     - 346.6 to 391.1
+     - 44.4
    * - ``shift``
      - ``test_clk``
-     - 546.2 to 594.9
-     - 48.7
-     - 339.9 to 389.6
-     - 49.7
+     - 547.4 to 594.9
+     - 47.4
+     - 343.0 to 389.6
+     - 46.5
 
-The latest flop in ``capture`` comes 0.5 ps past the 595 ps limit on these
+The latest flop in ``capture`` comes at 595.0 ps, on the limit, on these
 estimated wires (Open items).
 
 The clock controller's own flops (the slot ring, the ``scan_en``
@@ -646,7 +646,8 @@ keeps it open.
        repair does not see them. In a trial on T19's global route database
        with a limit of 320 ps on the whole design, the flow's slew repair
        took them to none with 738 buffers, and setup from -25.9 to
-       -48.9 ps on those routes.
+       -48.9 ps on those routes. The top's constraints set that limit on
+       the whole design since f3bc615, and run T23 was built with it.
    * - Port register skew
      - T8: up to 155.0 ps from the mean in ``func`` at SS (160 of 674
        registers, limit 55.6 ps), latest the backpressure flops at the
@@ -654,9 +655,10 @@ keeps it open.
        status flops
    * - Insertion delay and skew
      - T8: 834.5 ps at the latest top flop against 595 ps, skew 423.4 ps
-       against 100 ps. T19's tree on estimated wires: 553.8 ps in ``func``
-       and 595.5 ps in ``capture`` (0.5 ps over), skew 40.5 and 41.8 ps;
-       open until a routed layout of the designed distribution is extracted.
+       against 100 ps. T23's tree on estimated wires: 553.5 ps in ``func``
+       and 595.0 ps in ``capture`` (on the limit), skew 40.2 and 41.3 ps.
+       Open until a routed layout of the designed distribution is
+       extracted.
    * - IR drop
      - T8: 2.10% ``VDD`` at partition 2's centre (72.1, 71.1 um) and 2.82%
        ``VSS`` on the cell row at y = 147.96 um below multicast macro 0,

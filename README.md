@@ -205,8 +205,8 @@ distribution): the clock controller is fenced at the centre of the cross,
 repeated lines on a non-default rule run from the clock ports and from the
 slot roots to the partition pins and to 48 taps of the top's registers, and
 every tap and partition line is delayed to the latest partition's flops. On
-estimated wires the latest flop across both levels comes at 553.8 ps in
-`func` and 595.5 ps in `capture`, with 40.5 and 41.8 ps of skew (T19),
+estimated wires the latest flop across both levels comes at 553.5 ps in
+`func` and 595.0 ps in `capture`, with 40.2 and 41.3 ps of skew (T23),
 where T8 had 834.5 ps and 423.4 ps. The macro rows stand 10.8 um clear of
 the horizontal arm and M7 keeps its full capacity over the partitions, which
 took the global route from 872 overflows (T11) to 22 (T13). Since T19 the
@@ -218,9 +218,9 @@ repair (run record: the partitions' pin edges on the routing grid).
 
 Open, each with its figure in `signoff/pending`: the top's routed timing,
 slew, port-register skew, router violations, DRC and LVS, still from run T8,
-since T19's detailed route had not ended; insertion delay across the hierarchy on a
-routed layout, and the `capture` mode's 595.5 ps on T19's estimated wires,
-0.5 ps over the limit; the vertical arm's width (119.448 um against 12 um,
+since T23's detailed route had not ended; insertion delay across the hierarchy on a
+routed layout, and the `capture` mode's 595.0 ps on T23's estimated wires,
+on the limit without the tree's 30 ps of margin; the vertical arm's width (119.448 um against 12 um,
 review D14); the functional IR drop, where sign-off ties each partition's
 current to one node at its pin middles (a 'tool:' row; `scripts/ir_landing.py`
 stands in and reads 1.222% and 1.182%; a denser M7 grid over the partitions
@@ -243,8 +243,9 @@ its pins, so T19's repair did not see them: with a limit of 320 ps on the
 whole design, T19's global routes leave 230 of their pins over it (up to
 759.1 ps at `u_part2/hdr_data[230]`) and 144 pins of the table write buses.
 The top's constraints now set that limit (f3bc615); run T21, the global
-route stage on T19's tree with it, left one pin 1.4 ps over. T19's
-detailed route runs without it.
+route stage on T19's tree with it, left one pin 1.4 ps over, and run T23 was
+built with it from synthesis.
 `runs/signoff.csv` holds P10's sign-off figures, written by `signoff run
 --record`; P11's run matched them. The top's runs T13 to T15 ran their stages
-on eight threads, T19 on five to its global route and twelve from there.
+on eight threads, T19 on five to its global route and twelve from there, and
+T23 on three to its global route and twelve from there.
