@@ -340,7 +340,7 @@ macros.
      - -3.9
      - +11.3 fast
      - 0 (237 first route, 2 after repair)
-     - 33,398 after iteration 0
+     - 33,398 after iteration 0, 8,846 after iteration 1
      - 16,141
    * - T24
      - fls
@@ -350,6 +350,16 @@ macros.
      - -
      - -17.3 fast before repair
      - 1,284
+     - -
+     - 16,141
+   * - T25
+     - fls
+     - T23's tree, M2 layer adjustment 0.5
+     - global route (stopped in the clearing pass)
+     - -110.8 before repair
+     - -
+     - -24.5 fast before repair
+     - 263 (260 after repair)
      - -
      - 16,141
 
@@ -364,7 +374,8 @@ tree timed to the latest partition (T9, with the tree trials T10 and T11),
 the designed clock distribution with the opened cross (T12 to T15), and
 the partitions' pin edges on the routing grid with the clean rebuild of both
 levels (T17 to T20, P11), and the top rebuilt at its latest constraints with
-the detailed router's time and a lower placement density (T22 to T24).
+the detailed router's time, a lower placement density and less of M2 in the
+global route (T22 to T25).
 T5's timing is after the tree with estimated wires, and its overflow is that
 of a separate global route of the tree's database. T6's timing is on its
 global routes, T7's after repair on its first global route (its hold at the

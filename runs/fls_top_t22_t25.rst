@@ -1,12 +1,12 @@
 ======================================================
-The top rebuilt at its latest constraints (T22 to T24)
+The top rebuilt at its latest constraints (T22 to T25)
 ======================================================
 
 The slew limit on the whole design (f3bc615) changes every stage of the top,
 so the top was rebuilt from synthesis by make (T23). Two side runs used the
 time: T22 routed T21's global route in detail to see where the router spends
-its time, and T24 tried a lower placement density against the local density
-that the router meets.
+its time, T24 tried a lower placement density against the local density that
+the router meets, and T25 tried less of M2 in the global route.
 
 The partition at the latest commit
 ==================================
@@ -235,3 +235,63 @@ on make's command line and not committed.
 Spread cells took longer wires and more tree tiles, so their hold misses and
 the global route grew. T24 was stopped after its first global route, and the
 placement density stays at 0.60.
+
+Less of M2 in the global route (T25)
+====================================
+
+M2 carries most of the detailed router's first-iteration violations (8,802
+of T23's 33,398 are M2 end-of-line keep-outs), so T25 ran T23's global route
+stage with M2's layer adjustment at 0.5 in place of 0.25, set on make's
+command line and not committed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, first global route
+     - T23 (0.25)
+     - T25 (0.5)
+   * - M2 demand (GCell tracks)
+     - 227,545
+     - 178,240
+   * - M4 demand
+     - 196,653
+     - 231,427
+   * - Overflow (on M3)
+     - 237 (233)
+     - 263 (237)
+   * - Setup before repair (ps)
+     - -128.4
+     - -110.8
+   * - Overflow after repair
+     - 2
+     - 260
+
+The route moved a fifth of M2's demand to M4 and kept its overflow on M3, at
+the vertical arm's crossing. After repair 260 overflows were left where T23
+had 2, so T25 was stopped in its clearing pass and M2 keeps 0.25.
+
+The detailed route of T23
+=========================
+
+T23's detailed route ran by make on twelve threads from its global route
+without overflow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - Minutes
+     - Violations
+     - T19
+   * - 0
+     - 68.7
+     - 33,398
+     - 37,055 in 64.5 minutes
+   * - 1
+     - 88.6
+     - 8,846
+     - 11,197 in 99.9 minutes
+
+After iteration 1, 2,484 of the violations are M2 end-of-line keep-outs, 539
+M2 shorts and 836 M3 spacings. The later iterations were running when this
+record was written.

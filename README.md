@@ -23,9 +23,9 @@ insertion and skew limits across the hierarchy at the tree stage on
 estimated wires (`capture` on the limit, at 595.0 ps), and its global route
 ends without overflow (920 in T9, 22 in T13) at -2.2 ps of setup. Its
 detailed route had not ended when these figures were written: 33,398
-violations after the first iteration (68.7 minutes on twelve threads). No top
-since T8 has finished detailed routing (T19: 11,197 violations after the
-second iteration, 99.9 minutes).
+violations after the first iteration (68.7 minutes on twelve threads) and
+8,846 after the second (88.6 minutes). No top since T8 has finished detailed
+routing (T19: 11,197 violations after the second iteration, 99.9 minutes).
 
 ## Targets and results
 
@@ -83,7 +83,7 @@ for each run.
 | top global route overflow | none | 0 after the clearing pass; 237 on the first route and 2 after repair (T19 on five threads: 4 and 7); T13: 22, T11: 872, T9: 920 | global routing stage, T23 (1d4afdc) |
 | top port registers' clock skew | within 55.6 ps of the mean (125 ps in shift) | T8: 155.0 ps (`func`), 189.6 ps (`shift`) (open); every top register now lies within 33.2 ps of the others after T13's tree | signoff, T8; stage checks, T13 |
 | channel width between partitions | at most 12 um | 10.80 um horizontal arm; vertical arm 119.448 um (open, review D14) | floorplan, T19 |
-| router violations, DRC, LVS | none | partition 0; top T8: 129 rule violations, 3 shorted groups, 2 DRC markers (open); T23: 33,398 router violations after iteration 0, not ended (open; T19: 11,197 after iteration 1) | P10 and P11; signoff, T8; route stage, T23 and T19 |
+| router violations, DRC, LVS | none | partition 0; top T8: 129 rule violations, 3 shorted groups, 2 DRC markers (open); T23: 33,398 router violations after iteration 0 and 8,846 after iteration 1, not ended (open; T19: 11,197 after iteration 1) | P10 and P11; signoff, T8; route stage, T23 and T19 |
 | top pins over the slew limit | none | 487 at SS on T8's extracted layout (open) | signoff, T8 |
 
 The IR drop of both workloads at both levels, at 1x and 1.25x, is tabled in
