@@ -178,10 +178,9 @@ failing on a bad input kept in `tests/cases/`.
 
 ## Status
 
-CI (`.ci/run`) passed in a fresh clone with an empty HOME at 2b3c5b5, with
-15 steps passed in 15 min 32 s on three cores beside a detailed route (and
-at f3bc615 in 17 min 46 s); the commits after it change the README, the run
-records and the pending list's text only. The figures above come from the
+CI (`.ci/run`) passed in a fresh clone with an empty HOME at ebe492d, with
+15 steps passed in 13 min 51 s on three cores beside a detailed route; the
+commits after it change the README only. The figures above come from the
 runs and commits named in each row; the documents describe the repository at
 its latest commit.
 
