@@ -291,7 +291,15 @@ without overflow.
      - 88.6
      - 8,846
      - 11,197 in 99.9 minutes
+   * - 2
+     - 61.0
+     - 8,113
+     - not recorded
 
-After iteration 1, 2,484 of the violations are M2 end-of-line keep-outs, 539
-M2 shorts and 836 M3 spacings. The later iterations were running when this
-record was written.
+After iteration 2, 2,397 of the violations are M2 end-of-line keep-outs, 500
+M2 shorts and 714 M3 spacings. The partition's router also held its count
+in iteration 2 (1,962 to 1,724, P11) and ended clean in its later
+iterations. T23's route was stopped in iteration 3, after 3.7 hours, when the
+machine stopped, so T23 has no routed layout. A clean build of the top
+therefore needs 1.6 hours to its global route on three threads and more than
+3.7 hours of detailed routing on twelve.

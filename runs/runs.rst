@@ -335,12 +335,12 @@ macros.
    * - T23
      - fls
      - 1d4afdc from synthesis by make, three threads to the global route, twelve for the detailed route
-     - detailed route (running when recorded)
+     - detailed route (stopped in iteration 3 when the machine stopped)
      - -2.2
      - -3.9
      - +11.3 fast
      - 0 (237 first route, 2 after repair)
-     - 33,398 after iteration 0, 8,846 after iteration 1
+     - 33,398 after iteration 0, 8,846 after iteration 1, 8,113 after iteration 2
      - 16,141
    * - T24
      - fls

@@ -22,10 +22,10 @@ the slew limit on the whole design: its designed clock distribution meets the
 insertion and skew limits across the hierarchy at the tree stage on
 estimated wires (`capture` on the limit, at 595.0 ps), and its global route
 ends without overflow (920 in T9, 22 in T13) at -2.2 ps of setup. Its
-detailed route had not ended when these figures were written: 33,398
-violations after the first iteration (68.7 minutes on twelve threads) and
-8,846 after the second (88.6 minutes). No top since T8 has finished detailed
-routing (T19: 11,197 violations after the second iteration, 99.9 minutes).
+detailed route was stopped in its fourth iteration, after 33,398 violations
+in the first (68.7 minutes on twelve threads), 8,846 in the second (88.6
+minutes) and 8,113 in the third (61.0 minutes). No top since T8 has finished
+detailed routing.
 
 ## Targets and results
 
@@ -83,7 +83,7 @@ for each run.
 | top global route overflow | none | 0 after the clearing pass; 237 on the first route and 2 after repair (T19 on five threads: 4 and 7); T13: 22, T11: 872, T9: 920 | global routing stage, T23 (1d4afdc) |
 | top port registers' clock skew | within 55.6 ps of the mean (125 ps in shift) | T8: 155.0 ps (`func`), 189.6 ps (`shift`) (open); every top register now lies within 33.2 ps of the others after T13's tree | signoff, T8; stage checks, T13 |
 | channel width between partitions | at most 12 um | 10.80 um horizontal arm; vertical arm 119.448 um (open, review D14) | floorplan, T19 |
-| router violations, DRC, LVS | none | partition 0; top T8: 129 rule violations, 3 shorted groups, 2 DRC markers (open); T23: 33,398 router violations after iteration 0 and 8,846 after iteration 1, not ended (open; T19: 11,197 after iteration 1) | P10 and P11; signoff, T8; route stage, T23 and T19 |
+| router violations, DRC, LVS | none | partition 0; top T8: 129 rule violations, 3 shorted groups, 2 DRC markers (open); T23: 33,398 router violations after iteration 0, 8,846 after iteration 1 and 8,113 after iteration 2, stopped (open; T19: 11,197 after iteration 1) | P10 and P11; signoff, T8; route stage, T23 and T19 |
 | top pins over the slew limit | none | 487 at SS on T8's extracted layout (open) | signoff, T8 |
 
 The IR drop of both workloads at both levels, at 1x and 1.25x, is tabled in
@@ -95,6 +95,10 @@ No release has been made. Release 1.0 waits for a top that signs off, or for
 the closure work to end with its misses listed; it will come from a clean
 checkout with `make signoff` run once end to end, and `signoff run --record`
 and `signoff run --release` at each level.
+Plan its time: from an empty build folder the partition takes about an hour
+to its views on eight threads (P11), the top 1.6 hours to its global route on
+three threads (T23), and the top's detailed route more than 3.7 hours on
+twelve threads (T23, not ended).
 
 ## Using the repository
 
@@ -180,7 +184,8 @@ failing on a bad input kept in `tests/cases/`.
 
 CI (`.ci/run`) passed in a fresh clone with an empty HOME at ebe492d, with
 15 steps passed in 13 min 51 s on three cores beside a detailed route; the
-commits after it change the README only. The figures above come from the
+commits after it change the README, the run records and the pending list's
+text only. The figures above come from the
 runs and commits named in each row; the documents describe the repository at
 its latest commit.
 
