@@ -392,6 +392,26 @@ macros.
      - -
      - -
      - 16,141
+   * - T28
+     - fls
+     - efed671 with placement density 0.45, from T26's power grid by make on twelve threads
+     - global route (stopped: overflow after the 20-iteration route)
+     - -184.1 before the incremental repair
+     - -
+     - +2.8 fast (tree, flat)
+     - 899 (268 first route, 487 after repair)
+     - -
+     - 16,141
+   * - T29
+     - fls
+     - T26's global route at efed671, detailed route by make on twelve threads
+     - detailed route
+     - -
+     - -
+     - -
+     - 0
+     - 33,104 after iteration 0, 9,346 after iteration 1
+     - 16,141
 
 The records in this folder are titled by their runs: partition placement
 (P1 to P5), partition trial route (P6), partition route with both corners
@@ -407,7 +427,8 @@ levels (T17 to T20, P11), and the top rebuilt at its latest constraints with
 the detailed router's time, a lower placement density and less of M2 in the
 global route (T22 to T25), and both levels rebuilt on a new machine with
 the detailed router's violation map and two placement trials (P12, T26,
-T27).
+T27), and a placement density of 0.45 through the global route with T26's
+global route routed again (T28, T29).
 T5's timing is after the tree with estimated wires, and its overflow is that
 of a separate global route of the tree's database. T6's timing is on its
 global routes, T7's after repair on its first global route (its hold at the

@@ -226,7 +226,10 @@ of the cross and in the southern macro channel, where the placer's density
 of 0.60 meets the wires that pass between the partitions, and they grow with
 the local cell density (run record: both levels rebuilt on a new machine).
 A density of 0.45 keeps every placed tile under 50% for 3.7% more wire (T27,
-placement only) and is the next trial of the top.
+placement only), but its global route did not close (T28: 487 overflows
+after repair, 899 after the 20-iteration route, against T26's 2 and 0), so
+the density stays at 0.60 (run record: a placement density of 0.45 through
+the global route).
 
 Open, each with its figure in `signoff/pending`: the top's routed timing,
 slew, port-register skew, router violations, DRC and LVS, still from run T8,
@@ -247,9 +250,11 @@ cycles under a hot row with table writes (specification, Bank scheduling).
 Yosys gave the top between 40,644 and 40,804 cells in repeated runs of the
 same RTL and synthesis script (40,674 in T6 and T7), so a rebuild of the top
 may not repeat a run exactly. The global route stage repeats its figures at
-any thread count (T23 on three threads and T26 on twelve), while the detailed
-router does not (33,398 and 33,104 violations after iteration 0 on twelve
-and fourteen threads). The tree is judged on
+any thread count (T23 on three threads and T26 on twelve), and the detailed
+router repeated T26's counts on twelve threads as on fourteen (T29), but
+T23's detailed route on twelve threads read 33,398 violations after
+iteration 0 against T26's 33,104, so two rebuilds with equal stage figures
+may still route differently. The tree is judged on
 estimated wires with M5's values, while its lines route on M5 to M7.
 The headers of the southern partitions cross the northern ones on M7 with no
 place for a repeater, and the partition's Liberty view sets no slew limit on
