@@ -102,3 +102,17 @@ fourteen threads on the same global route. T23's different count after its
 first iteration (33,398, also on twelve threads) therefore does not come from
 the thread count; T23's global route database, whose stage figures equal
 T26's, was not kept, so what differs in it was not checked.
+
+Its later iterations left 7,775, 1,865, 1,225, 994, 722, 664, 624, 596, 493,
+439 and 388 violations (iterations 2 to 12, 38 to 53 minutes each for
+iterations 0 to 4, 19 to 40 minutes from there), and it was stopped in
+iteration 13, 7.6 hours in, when the session ended, so no routed top again.
+The map of iteration 4 (``doc/images/fls_t29_violations_iter4.png``) puts
+962 of its 1,225 violations within 5 um of the clock controller's fence at
+the centre of the cross, on M2 to M5, among ordinary signal nets, the
+multicast macros' read data and the clock lines that start there. Counted in
+2 um tiles on the global route database, the rows just north and south of
+the fence hold 90 to 108% cell area (by cell centre), since the exclusive
+fence pushes the top's other logic against its edges. The next trial keeps
+those rows open (a soft blockage or a wider fence around the controller),
+judged at placement by the same tile count.

@@ -405,12 +405,12 @@ macros.
    * - T29
      - fls
      - T26's global route at efed671, detailed route by make on twelve threads
-     - detailed route
+     - detailed route (stopped)
      - -
      - -
      - -
      - 0
-     - 33,104 after iteration 0, 9,346 after iteration 1
+     - 33,104 after iteration 0, 9,346 after 1, 1,225 after 4, 388 after 12; stopped in 13 when the session ended
      - 16,141
 
 The records in this folder are titled by their runs: partition placement
