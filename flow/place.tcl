@@ -35,6 +35,21 @@ foreach port [all_inputs -no_clocks] {
   puts "place: buffered port [get_full_name $port]"
 }
 
+# Keep the clock controller's box and a ring round it free of other cells
+# The controller's cells move into their fence only after global placement, so the cells that the
+# global placer left in the box were pushed into the rows just outside it, which then held 90 to
+# 108% cell area in 2 um tiles; the detailed router left most of its last violations within 5 um of
+# the fence (run T29). A soft blockage over the box and the level's ring keeps the global placer's
+# cells out of both; the detailed placer, repair and the tree may still use them.
+if {[info exists ::env(CLOCK_CONTROL_BOX)] && $::env(CLOCK_CONTROL_BOX) ne "" &&
+    [info exists ::env(CLOCK_CONTROL_RING_UM)] && $::env(CLOCK_CONTROL_RING_UM) > 0} {
+  set ring $::env(CLOCK_CONTROL_RING_UM)
+  lassign $::env(CLOCK_CONTROL_BOX) x0 y0 x1 y1
+  set region [list [expr {$x0 - $ring}] [expr {$y0 - $ring}] [expr {$x1 + $ring}] [expr {$y1 + $ring}]]
+  create_blockage -region $region -soft
+  puts "place: soft blockage over the clock controller's box and ring, $region um"
+}
+
 # Place globally
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
 
