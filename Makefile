@@ -208,7 +208,7 @@ PDN_INPUTS = $(BUILD)/2_floorplan.odb $(BLOCK_LIBS) flow/load.tcl flow/checks.tc
   flow/$(LEVEL)/pdn.tcl
 PDN_VARS = VT_FLAVOURS MACROS MACRO_HALO
 PLACE_INPUTS = $(BUILD)/3_pdn.odb $(SDC_INPUTS) $(KIT_LIBS) $(BLOCK_LIBS) $(PLATFORM_DIR)/setRC.tcl \
-  flow/load.tcl flow/checks.tcl flow/timing.tcl flow/place.tcl
+  flow/load.tcl flow/checks.tcl flow/timing.tcl flow/place.tcl $(if $(CLOCK_CONTROL_BOX),flow/clock_fence.tcl)
 PLACE_VARS = VT_FLAVOURS MACROS PLACE_DENSITY CLOCK_CONTROL_BOX CLOCK_CONTROL_CELLS CLOCK_CONTROL_RING_UM
 
 SCAN_INPUTS = $(BUILD)/4_place.odb $(SDC_INPUTS) $(KIT_LIBS) $(PLATFORM_DIR)/setRC.tcl flow/load.tcl flow/clock.tcl \

@@ -35,49 +35,18 @@ foreach port [all_inputs -no_clocks] {
   puts "place: buffered port [get_full_name $port]"
 }
 
-# Keep the clock controller's box and a ring round it free of other cells
-# The controller's cells move into their fence only after global placement, so the cells that the
-# global placer left in the box were pushed into the rows just outside it, which then held 90 to
-# 108% cell area in 2 um tiles; the detailed router left most of its last violations within 5 um of
-# the fence (run T29). A soft blockage over the box and the level's ring keeps the global placer's
-# cells out of both; the detailed placer, repair and the tree may still use them.
-if {[info exists ::env(CLOCK_CONTROL_BOX)] && $::env(CLOCK_CONTROL_BOX) ne "" &&
-    [info exists ::env(CLOCK_CONTROL_RING_UM)] && $::env(CLOCK_CONTROL_RING_UM) > 0} {
-  set ring $::env(CLOCK_CONTROL_RING_UM)
-  lassign $::env(CLOCK_CONTROL_BOX) x0 y0 x1 y1
-  set region [list [expr {$x0 - $ring}] [expr {$y0 - $ring}] [expr {$x1 + $ring}] [expr {$y1 + $ring}]]
-  create_blockage -region $region -soft
-  puts "place: soft blockage over the clock controller's box and ring, $region um"
+# Keep the clock controller's box free (clock_fence.tcl)
+if {[info exists ::env(CLOCK_CONTROL_BOX)] && $::env(CLOCK_CONTROL_BOX) ne ""} {
+  source [file dirname [info script]]/clock_fence.tcl
+  keep_clock_control_box_free $block
 }
 
 # Place globally
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
 
-# Fence the clock controller
-# Its root muxes, gates and capture flops must stand together where the level's settings put the
-# slot roots. Left free, the placer kept them beside the clock ports in a corner and the tree builder
-# then moved the muxes alone, away from their gates. The global placer diverged with the fence in
-# place (GPL-0304), so the cells move into it after global placement and the detailed placer keeps
-# them there and every other cell out.
+# Fence the clock controller (clock_fence.tcl)
 if {[info exists ::env(CLOCK_CONTROL_BOX)] && $::env(CLOCK_CONTROL_BOX) ne ""} {
-  set dbu [$block getDbUnitsPerMicron]
-  lassign [lmap value $::env(CLOCK_CONTROL_BOX) {expr {round($value * $dbu)}}] x0 y0 x1 y1
-  set region [odb::dbRegion_create $block clock_control]
-  odb::dbBox_create $region $x0 $y0 $x1 $y1
-  $region setRegionType EXCLUSIVE
-  set group [odb::dbGroup_create $region clock_control]
-  set fenced 0
-  foreach inst [$block getInsts] {
-    if {[string match $::env(CLOCK_CONTROL_CELLS) [$inst getName]]} {
-      $group addInst $inst
-      $inst setLocation [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]
-      incr fenced
-    }
-  }
-  if {$fenced == 0} {
-    fail "no cell matches $::env(CLOCK_CONTROL_CELLS) for the clock controller's fence"
-  }
-  puts "place: $fenced clock controller cells fenced in $::env(CLOCK_CONTROL_BOX) um"
+  fence_clock_control $block
 }
 estimate_parasitics -placement
 

@@ -92,7 +92,7 @@ ECO_REPAIR := 0
 # distribution).
 CLOCK_CONTROL_BOX := 193.536 141.48 204.336 145.8
 CLOCK_CONTROL_CELLS := u_clocks.*
-# The global placer keeps its cells out of the box and a ring of this width round it (place.tcl).
+# The global placer keeps its cells out of the box and a ring of this width round it (clock_fence.tcl).
 CLOCK_CONTROL_RING_UM := 2
 CLOCK_ROOT_CELLS := u_clocks.*root_mux.u_mux
 CLOCK_TAP_UM := 60
