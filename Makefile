@@ -134,6 +134,8 @@ ROUTE_MAX_SETUP_MISS_PS ?= 30
 DETAILED_ROUTE_END_ITER ?=
 GLOBAL_ROUTE_ITERATIONS ?= 50
 ROUTE_REPAIR ?= 1
+# A level may repair once more on global routes without overflow where setup still misses.
+ROUTE_REPAIR_ROUNDS ?= 1
 # Where the route after repair leaves overflow, a level may route again with this many iterations
 # and repair incrementally on those routes (global_route.tcl); a level that sets none does not.
 GLOBAL_ROUTE_CLEAR_ITERATIONS ?=
@@ -141,7 +143,7 @@ ROUTE_LAYER_ADJUSTMENTS ?=
 # The global router's GCell on this kit is 0.57 um square from the die's corner; the floorplan puts
 # block pins in their edge's GCells with it, and the global route stage fails if its grid differs.
 ROUTE_GCELL_UM ?= 0.57
-export ROUTE_MAX_OVERFLOW ROUTE_MAX_SETUP_MISS_PS DETAILED_ROUTE_END_ITER GLOBAL_ROUTE_ITERATIONS ROUTE_REPAIR \
+export ROUTE_MAX_OVERFLOW ROUTE_MAX_SETUP_MISS_PS DETAILED_ROUTE_END_ITER GLOBAL_ROUTE_ITERATIONS ROUTE_REPAIR ROUTE_REPAIR_ROUNDS \
   ROUTE_LAYER_ADJUSTMENTS ROUTE_GCELL_UM GLOBAL_ROUTE_CLEAR_ITERATIONS
 timed = /usr/bin/time -f "$(1) %e s" -a -o $(BUILD)/reports/runtime.txt
 
@@ -224,7 +226,7 @@ CTS_VARS = VT_FLAVOURS MACROS DONT_USE_CELLS REPAIR_TIMING_ARGS HOLD_MARGIN_PS C
 GROUTE_INPUTS = $(BUILD)/6_cts.odb $(REPAIR_INPUTS) flow/global_route.tcl
 GROUTE_VARS = VT_FLAVOURS MACROS DONT_USE_CELLS MAX_ROUTING_LAYER REPAIR_TIMING_ARGS HOLD_MARGIN_PS \
   ROUTE_MAX_OVERFLOW ROUTE_MAX_SETUP_MISS_PS GLOBAL_ROUTE_ITERATIONS ROUTE_REPAIR ROUTE_LAYER_ADJUSTMENTS \
-  GLOBAL_ROUTE_CLEAR_ITERATIONS
+  GLOBAL_ROUTE_CLEAR_ITERATIONS ROUTE_REPAIR_ROUNDS
 ROUTE_INPUTS = $(BUILD)/7_global_route.odb $(REPAIR_INPUTS) $(PLATFORM_DIR)/rcx_patterns.rules flow/route.tcl
 ROUTE_VARS = VT_FLAVOURS MACROS DONT_USE_CELLS MAX_ROUTING_LAYER DETAILED_ROUTE_END_ITER
 STDCELL_GDS := $(foreach vt,$(VT_FLAVOURS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call vt_tag,$(vt))_220121a.gds)

@@ -105,13 +105,26 @@ if {$repair} {
 # Clear the last overflow
 # Where the repair's route leaves overflow, a level may route once more with more iterations. At
 # the top the repair's route left 7 overflows at the corners of the multicast macros' channel (run
-# T19), and 20 iterations took them to none, by detours that read -114.3 ps of setup. The repair
-# then runs again on the routes without overflow, and the router reroutes only the nets that the
-# repair changes.
-if {$repair && $overflow > $max_overflow && $clear_iterations > 0} {
+# T19), and 20 iterations took them to none, by detours that read -114.3 ps of setup.
+set clearing [expr {$repair && $overflow > $max_overflow && $clear_iterations > 0}]
+if {$clearing} {
   puts "route: $overflow overflow after repair, routing again with $clear_iterations iterations"
   set iterations $clear_iterations
   set overflow [route_globally]
+}
+
+# Repair again on routes without overflow
+# The repair then runs again, and the router reroutes only the nets that the repair changes. A
+# level that sets ROUTE_REPAIR_ROUNDS to 2 also gets this round where the repair's route left no
+# overflow but setup still misses: the top repairs a bounded share of its failing endpoints a call
+# (REPAIR_TIMING_ARGS), and run T30's one round left -55.8 ps where T26's second round, after its
+# clearing route, had taken -99.8 ps to -2.2 ps.
+set second_round 0
+if {$repair && !$clearing && $overflow <= $max_overflow && $::env(ROUTE_REPAIR_ROUNDS) > 1} {
+  estimate_parasitics -global_routing
+  set second_round [expr {[sta::worst_slack -max] < 0}]
+}
+if {$clearing || $second_round} {
   estimate_parasitics -global_routing
   puts "route: overflow $overflow, slow worst setup [format %.1f [sta::worst_slack -corner slow -max]] ps\
     before the incremental repair"

@@ -72,6 +72,12 @@ ROUTE_REPAIR := 1
 # netlist left none; one of 10 left 20.
 GLOBAL_ROUTE_CLEAR_ITERATIONS := 20
 
+# A second repair round on global routes
+# With the clock controller's ring open, run T30's repair route left no overflow and so no clearing
+# route, and its one repair round ended at -55.8 ps of setup; the round after T26's clearing route
+# had taken -99.8 ps to -2.2 ps. The top repairs again wherever setup still misses.
+ROUTE_REPAIR_ROUNDS := 2
+
 # M7 over the partitions
 # The global router reserves most of M7 over a partition, where the headers of the southern
 # partitions run (global_route.tcl), so the top gives M7 its full capacity.
