@@ -454,6 +454,14 @@ and M7 whatever the neighbours do. The flow estimates clock wires with M5's
 values (19.3 ohm and 0.172 fF per um) until global routing, which reads about
 0.5 ps per um on the trunk.
 
+The doubled widths, 0.048 um on M5 and 0.064 um on M6 and M7, are not widths
+of the kit's width tables (0.024, 0.12, 0.216 um and up on M5; 0.032, 0.16,
+0.288 um and up on M6 and M7). Run T30's detailed router left 66 Rect Only
+violations on M5 at the clock lines, and none elsewhere of that kind. The
+rule must therefore keep double spacing with the minimum width, which the
+stage delays above already assume (12.5 ohm per um is M7's minimum-width
+resistance), or take a width from the tables; this is not yet changed.
+
 Each slot root drives its partition's line and a BUFx16f beside it. The
 top's registers of the slot are split into 60 um tiles, and the registers of
 each tile hang on a tap buffer at their centre, which a line from the BUFx16f
@@ -1002,48 +1010,56 @@ estimates.
    * - Top
      - VDD
      - functional
-     - 2.10 (1.222)
-     - 2.63 (1.53)
+     - 2.115 (1.197)
+     - 2.64 (1.50)
      - 1.6
-     - sign-off ``ir`` on run T8's layout with the grid of 89f3f87, and in
-       brackets at the partitions' pin landings (``scripts/ir_landing.py``)
+     - sign-off ``ir`` on run T30's routed layout, and in brackets at the
+       partitions' pin landings (``scripts/ir_landing.py``)
    * - Top
      - VSS
      - functional
-     - 2.17 (1.182)
-     - 2.71 (1.48)
+     - 2.165 (1.188)
+     - 2.71 (1.49)
      - 1.6
-     - as above, and 2.82 with T8's grid
+     - as above (T8 regridded: 2.17, and 2.82 with T8's grid)
    * - Top
      - VDD
      - shift
      - 0.304
      - 0.380
      - 1.6
-     - ``scripts/shift_ir.sh``, run T8
+     - ``scripts/shift_ir.sh``, run T30
    * - Top
      - VSS
      - shift
-     - 0.504
-     - 0.630
+     - 0.311
+     - 0.388
      - 1.6
-     - ``scripts/shift_ir.sh``, run T8
+     - ``scripts/shift_ir.sh``, run T30
 
 The 1.25x column is 1.25 times the first. Summed over both levels at 1.25x, the
-functional drop is 3.17% on VDD and 3.33% on VSS with sign-off's figures at the
-top, and 2.07% and 2.10% with the figures at the partitions' pin landings,
-against 3%. The shift sums are 0.46% and 0.72%. Each functional figure rests
+functional drop is 3.19% on VDD and 3.33% on VSS with sign-off's figures at the
+top, and 2.04% and 2.10% with the figures at the partitions' pin landings,
+against 3%. The shift sums are 0.46% and 0.47%. Each functional figure rests
 on the assumed macro power above and is an estimate. Sign-off's IR check ties
 each partition's current to one node joined to the middle of each of its M6
 pins, so its top figure follows how far a strap happens to stand from a pin's
 middle (u_part0 and u_part2 read 15.2 and 13.7 mV on VSS, u_part1 and u_part3
 4.6 and 6.1 mV, on one grid). The script ``scripts/ir_landing.py`` adds back
 the drop along each pin to the vias that the top lands on it. The top's figures
-come from run T8's placement and have not been measured on a later run. The two
-maps below are of run T8 as it was routed, before the via stacks on the macros'
-halo edge. The first shows the functional workload from sign-off's result, with
-the VSS peak on that rail, and the second the shift workload from
-``scripts/ir_picture.py``.
+come from run T30, the first routed top since T8, whose routed layout still
+holds the detailed router's 118 violations. The two maps below are of run
+T30: the first shows the functional workload from sign-off's result, and the
+second the shift workload, both drawn by ``scripts/ir_picture.py``.
+
+.. image:: images/fls_t30_ir_functional.png
+   :width: 100%
+
+.. image:: images/fls_t30_ir_shift.png
+   :width: 100%
+
+The maps of run T8, before the via stacks on the macros' halo edge, follow
+for comparison.
 
 .. image:: images/fls_t8_ir_functional.png
    :width: 100%

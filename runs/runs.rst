@@ -412,6 +412,26 @@ macros.
      - 0
      - 33,104 after iteration 0, 9,346 after 1, 1,225 after 4, 388 after 12; stopped in 13 when the session ended
      - 16,141
+   * - P13
+     - fls_part
+     - 87634f1, clean rebuild from synthesis on a new machine, twelve threads
+     - GDS, SIGNOFF PASS
+     - +2.2
+     - 0
+     - +2.8
+     - 0
+     - 0
+     - 8,350
+   * - T30
+     - fls
+     - 8c3456e placement and tree (controller's box and 2 um ring kept open, its cells spread), a513b27 global route (second repair round), from synthesis by make, twelve threads; detailed route on fourteen
+     - GDS, full sign-off: SIGNOFF FAIL (routing, drc, lvs, slack, electrical, ir and record open)
+     - -71.4 func, -76.1 capture (+1.3 on global routes)
+     - -1,889 func
+     - -27.5 shift at SS, -1.4 capture at SS (+12.0 fast on global routes)
+     - 0 (3 first route, 0 after repair)
+     - 118 router violations after iteration 7 (27,366 after 0, 5,850 after 1, 449 after 3); 47 DRC markers, 2 LVS shorts
+     - 16,141
 
 The records in this folder are titled by their runs: partition placement
 (P1 to P5), partition trial route (P6), partition route with both corners
@@ -428,7 +448,9 @@ the detailed router's time, a lower placement density and less of M2 in the
 global route (T22 to T25), and both levels rebuilt on a new machine with
 the detailed router's violation map and two placement trials (P12, T26,
 T27), and a placement density of 0.45 through the global route with T26's
-global route routed again (T28, T29).
+global route routed again (T28, T29), and both levels rebuilt again with
+the clock controller's ring kept open and the top routed in detail (P13,
+T30).
 T5's timing is after the tree with estimated wires, and its overflow is that
 of a separate global route of the tree's database. T6's timing is on its
 global routes, T7's after repair on its first global route (its hold at the

@@ -86,8 +86,8 @@ ROUTE_LAYER_ADJUSTMENTS := M7 0
 # No timing ECO at the top
 # The ECO's detailed route makes its first passes over every tile of the die. For 108 hold
 # buffers on run P10's routed partition they took 3 minutes each on four threads and the whole
-# stage 8 minutes, and the top's die has 6.4 times that area. The top has not been routed in
-# detail since run T8, so the stage has nothing at the top to be tried on yet.
+# stage 8 minutes, and the top's die has 6.4 times that area. Run T30 is the first routed top
+# since T8, and the stage has not yet been tried on it.
 ECO_REPAIR := 0
 
 # Clock distribution

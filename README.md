@@ -9,23 +9,28 @@ load counters, the multicast table, configuration and link status. The block
 runs at 900 MHz in the ASAP7 kit with 36 SRAM macros and shifts its scan chains
 in four staggered slots of the test clock.
 
-![Top after the global route of run T23, cells coloured by unit, partitions and multicast macros as outlines, the clock controller in blue at the centre](doc/images/fls_t23_units.png)
+![Top after the global route of run T30, cells coloured by unit, partitions and multicast macros as outlines, the clock controller in blue at the centre](doc/images/fls_t30_units.png)
 
 The block is **not signed off**. The partition is: `signoff run
-signoff/fls_part.toml` ends SIGNOFF PASS with 29 checks passed on run P12, a
-clean rebuild by make from synthesis at 033f20d whose global route equals
-P11's byte for byte, and `make LEVEL=fls_part checks` passes on it. The top's
-only routed layout with a sign-off run is still run T8's, which failed slack,
-electrical, clocks, IR drop, routing, DRC, LVS and record. Run T26 rebuilt
-the top by make from an empty build folder at 36a4aa6 and repeated run T23's
-figures: its designed clock distribution meets the insertion and skew limits
-across the hierarchy at the tree stage on estimated wires (`capture` on the
-limit, at 595.0 ps), and its global route ends without overflow (920 in T9,
-22 in T13) at -2.2 ps of setup. Its detailed route on
-fourteen threads left 33,104 violations after its first iteration (39.6
-minutes), 9,346 after the second (58.2), 7,775 after the third (50.3) and
-1,865 after the fourth (46.7), and was stopped in its fifth when the machine
-stopped, so no top since T8 has finished detailed routing.
+signoff/fls_part.toml` ends SIGNOFF PASS with 29 checks passed on run P13, a
+clean rebuild by make from synthesis at 87634f1 whose global route and
+detailed route repeat P12's byte for byte and count for count, and `make
+LEVEL=fls_part checks` passes on it. The top was routed in detail for the
+first time since run T8 in run T30, a rebuild by make from synthesis at
+a513b27 (placement and tree at 8c3456e). With the clock controller's box and
+a 2 um ring kept free of the placer's cells, its first global route
+overflowed 3 times (T26: 237), and the detailed route fell to 118 violations
+after its iteration 7 (T26/T29: 1,225 after iteration 4), where it stalls on
+two causes read from its map: the clock lines' doubled wire width on M5,
+which is not a width of the kit's width table, and shorts at the pin edges
+of the two unmirrored partitions. On its routed layout, sign-off ends
+SIGNOFF FAIL with 22 checks passed and slack (setup -71.4 ps, shift hold
+-27.5 ps), electrical (14 pins over the slew limit), ir (the 'tool:' row),
+routing, drc (47 markers at the clock lines) and lvs (2 shorts) open; its
+clocks check failed only because the port registers' clock skew, listed as
+pending, now passes, and insertion across both levels,
+extracted, ends 39 ps or more inside its 595 ps limit with at most 56 ps of
+skew in every mode.
 
 ## Targets and results
 
@@ -42,7 +47,7 @@ T14 (33be703 tree, d5c65f4 global route) and T15 (7951470 tree, 68a9b70
 global route) took T13's scan database. Run P11 (partition) rebuilt from synthesis at
 1ca2167. Run T19 (top) ran from synthesis to the tree stage at 1ca2167 and
 its global route with the clearing pass of b875d83. Run T23 (top) ran from
-synthesis to the global route by make at 1d4afdc on three threads. Run P12 (partition) rebuilt from synthesis by make at 033f20d on eight threads, and run T26 (top) from synthesis by make at 36a4aa6 on twelve threads to its global route and fourteen for its detailed route. The bench figures come from CI at 55f7bde. "Bench" is `signoff run
+synthesis to the global route by make at 1d4afdc on three threads. Run P12 (partition) rebuilt from synthesis by make at 033f20d on eight threads, and run T26 (top) from synthesis by make at 36a4aa6 on twelve threads to its global route and fourteen for its detailed route. Run P13 (partition) rebuilt from synthesis by make at 87634f1 on twelve threads, and run T30 (top) by make from synthesis through its tree at 8c3456e and its global route at a513b27 on twelve threads, then its detailed route on fourteen threads bounded at iteration 7 (`DETAILED_ROUTE_END_ITER=7` on make's command line), its final layout and its full sign-off (`signoff run signoff/fls.toml -j 10`) and checks at a513b27. The bench figures come from CI at 55f7bde. "Bench" is `signoff run
 --only lock,design,bench,mutants,coverage`; "signoff" is the full `signoff
 run` of the level on the named run's layout; "checks" is `make checks`, the
 project's own scripts; "stage checks" is `make stage-checks`, the layout check
@@ -60,31 +65,31 @@ for each run.
 | partition cells (synthesized) | about 24,000 (size check 72,000) | 23,876 (22,253 counted by the size check), 3,101 flops | signoff, P10 |
 | top's own logic cells | 40,674 at RTL freeze (size check 48,000) | 40,674, 5,969 flops; split by unit in the specification | `make LEVEL=fls synth`, T7 (6a53b21); `make LEVEL=fls unit-cells` |
 | die area | 17,950 um2 partition, 115,400 um2 top | 17,934.6 um2 (133.92 um square), 115,356.3 um2 (398 x 289.84 um) | floorplan, P10, P11 and T19 |
-| partition setup and hold, every mode, both corners | met | setup +2.2 ps, hold +2.8 ps | signoff, P10, P11 and P12 |
-| partition slew, capacitance, clock slew | Liberty and SDC limits | pass, clock slew 45.6 ps (limit 60) | signoff, P10, P11 and P12 |
-| partition DRC, LVS, IR (functional) | clean, within 0.8% | pass, 0.434% VDD, 0.495% VSS | signoff, P10, P11 and P12 |
+| partition setup and hold, every mode, both corners | met | setup +2.2 ps, hold +2.8 ps | signoff, P10, P11, P12 and P13 |
+| partition slew, capacitance, clock slew | Liberty and SDC limits | pass, clock slew 45.6 ps (limit 60) | signoff, P10, P11, P12 and P13 |
+| partition DRC, LVS, IR (functional) | clean, within 0.8% | pass, 0.434% VDD, 0.495% VSS | signoff, P10, P11, P12 and P13 |
 | partition power | | 41.69 mW | signoff, P10, P11 and P12 |
-| partition utilization | 53% | 52.8% | checks, P10 and P12 |
-| SLVT share | at most 32% | 18.0% partition, 10.9% top | checks, P10 and P12; stage checks, T23 and T26 trees |
-| hold buffers | under 10% of cell area | 7.1% partition (3,343); top 3.5% (3,250) after T23's global route with repair | checks, P10; global routing stage, T23 (1d4afdc) |
+| partition utilization | 53% | 52.8% | checks, P10, P12 and P13 |
+| SLVT share | at most 32% | 18.0% partition, 11.1% top | checks, P10, P12 and P13; checks, T30 |
+| hold buffers | under 10% of cell area | 7.1% partition (3,343); top 3.6% (3,231) | checks, P10 and P13; checks, T30 |
 | partition insertion delay | 255 ps budget | 193.6 to 229.0 ps with the constraints' driving cell, 163.1 to 198.6 ps from the clock pin | checks and `flow/block_clock.tcl`, P10 |
-| insertion delay across the hierarchy, `func` | at most 595 ps, skew 100 ps | 513.3 to 553.5 ps, skew 40.2 ps, on estimated wires (T8 extracted: 411.1 to 834.5 ps, skew 423.4 ps) | stage checks, T23 tree (1d4afdc); checks, T8 |
-| insertion delay across the hierarchy, `capture` | at most 595 ps, skew 100 ps | 553.7 to 595.0 ps, skew 41.3 ps, on estimated wires, on the limit (open until extracted; T19: 595.5 ps) | stage checks, T23 tree (1d4afdc) |
-| insertion delay across the hierarchy, `shift` | reported | 547.4 to 594.9 ps, skew 47.4 ps, on estimated wires (T13: 661.2 ps, skew 117.9 ps) | stage checks, T23 tree (1d4afdc) |
+| insertion delay across the hierarchy, `func` | at most 595 ps, skew 100 ps | 461.1 to 515.4 ps, skew 54.3 ps, routed and extracted (T8: 411.1 to 834.5 ps, skew 423.4 ps) | checks (flat timing), T30 |
+| insertion delay across the hierarchy, `capture` | at most 595 ps, skew 100 ps | 499.6 to 555.6 ps, skew 56.0 ps, routed and extracted (T23 on estimated wires: 595.0 ps) | checks (flat timing), T30 |
+| insertion delay across the hierarchy, `shift` | reported | 508.1 to 562.4 ps, skew 54.3 ps, routed and extracted | checks (flat timing), T30 |
 | scan chains | at most 400 flops | 16 of 193 or 194 in a partition; top 361 to 380 | scan stage, P10 and T8 |
-| slot share of scan flops | at most 35% a test_clk edge | 25.17% (4,619 of 18,349 scan flops), every edge one slot | checks on the routed netlists, T8 with P10 |
+| slot share of scan flops | at most 35% a test_clk edge | 25.17% (4,619 of 18,349 scan flops), every edge one slot | checks on the routed netlists, T30 with P13 (T8 with P10: the same) |
 | capture pulses (review D2) | capture_count + 1 | exact for counts 0 to 3 on every scan flop | checks, P10 |
 | shift IR drop, partition | within its 0.8% share (1.0% at 1.25x) | 0.062% VDD, 0.068% VSS; 0.078% and 0.085% at 1.25x | checks, P10 |
-| shift IR drop, top | within its 1.6% share (2.0% at 1.25x) | 0.304% VDD, 0.504% VSS; 0.380% and 0.630% at 1.25x | checks, T8 |
-| top IR drop (functional) | within 1.6% | sign-off 2.10% VDD, 2.17% VSS with the grid of 89f3f87 (T8's: 2.82% VSS); 1.222% and 1.182% at the partitions' pin landings (open, sign-off's partition model) | signoff `--only ir` on T8's layout regridded; `scripts/ir_landing.py` |
-| top setup and hold after the tree | met | flat timing on estimated wires: setup -10.1 ps (`func`), -16.4 ps (`capture`), hold +2.8 ps or more at the fast corner in every mode, shift included after the tree's shift hold repair (open; the global route's repair follows) | stage checks, T23 tree (1d4afdc) |
-| top setup and hold, routed | met | T8 only: setup -200.5 ps (`func`), hold -46.3 ps (`func`, fast), -97.1 ps (`capture`, fast), -192.5 ps (`shift`, scan inputs) (open) | signoff, T8 |
-| top timing on global routes after repair | within 60 ps to start detailed routing | setup -2.2 ps (TNS -3.9 ps), hold +18.9 ps (slow) and +11.3 ps (fast) | global routing stage, T23 (1d4afdc) |
-| top global route overflow | none | 0 after the clearing pass; 237 on the first route and 2 after repair, on three threads (T23) and on twelve (T26); T19, before the slew limit: 4 and 7; T13: 22, T11: 872, T9: 920 | global routing stage, T23 (1d4afdc) and T26 (36a4aa6) |
-| top port registers' clock skew | within 55.6 ps of the mean (125 ps in shift) | T8: 155.0 ps (`func`), 189.6 ps (`shift`) (open); every top register now lies within 33.2 ps of the others after T13's tree | signoff, T8; stage checks, T13 |
+| shift IR drop, top | within its 1.6% share (2.0% at 1.25x) | 0.304% VDD, 0.311% VSS; 0.380% and 0.388% at 1.25x | checks, T30 |
+| top IR drop (functional) | within 1.6% | sign-off 2.115% VDD, 2.165% VSS (T8 regridded: 2.10% and 2.17%); 1.197% and 1.188% at the partitions' pin landings (open, sign-off's partition model) | signoff, T30; `scripts/ir_landing.py` on T30's sign-off IR folder |
+| top setup and hold after the tree | met | flat timing on estimated wires: setup -0.4 ps (`func`), -8.4 ps (`capture`), hold +2.8 ps at the fast corner in every mode (open; T26: -10.1 and -16.4 ps) | stage checks, T30 tree (8c3456e) |
+| top setup and hold, routed | met | setup -71.4 ps (`func`, 84 endpoints), -76.1 ps (`capture`); hold -1.4 ps (`capture`, SS), -1.1 ps (`capture`, FF), -27.5 ps (`shift`, scan inputs) (open; T8: -200.5, -97.1 and -192.5 ps) | signoff, T30 |
+| top timing on global routes after repair | within 60 ps to start detailed routing | setup +1.3 ps after two repair rounds (one round: -55.8 ps), hold +28.6 ps (slow) and +12.0 ps (fast) | global routing stage, T30 (a513b27) |
+| top global route overflow | none | 0; 3 on the first route and none after repair (T26: 237 and 2, cleared by a longer route); T13: 22, T11: 872, T9: 920 | global routing stage, T30 (a513b27) |
+| top port registers' clock skew | within 55.6 ps of the mean (125 ps in shift) | pass (T8: 155.0 ps in `func`, 189.6 ps in `shift`) | signoff (clocks), T30 |
 | channel width between partitions | at most 12 um | 10.80 um horizontal arm; vertical arm 119.448 um (open, review D14) | floorplan, T19 |
-| router violations, DRC, LVS | none | partition 0; top T8: 129 rule violations, 3 shorted groups, 2 DRC markers (open); T26: 33,104 router violations after iteration 0, 9,346 after iteration 1, 7,775 after iteration 2 and 1,865 after iteration 3, stopped (open; T23: 8,113 after iteration 2) | P10, P11 and P12; signoff, T8; route stage, T26 and T23 |
-| top pins over the slew limit | none | 487 at SS on T8's extracted layout (open) | signoff, T8 |
+| router violations, DRC, LVS | none | partition 0; top T30: 118 router violations after iteration 7 (66 Rect Only on M5 at the clock lines, 46 shorts at the unmirrored partitions' pin edges), 47 DRC markers in the judged rules (22 M5 bends, 21 M5 and 4 M6 wires whose width is an even multiple of the minimum, the clock lines' doubled width), 2 LVS shorts (open) | P10 to P13; route stage and signoff, T30 |
+| top pins over the slew limit | none | 14 at SS, worst 432.3 ps at `u_part2/hdr_data[12]` (open; T8: 487) | signoff, T30 |
 
 The IR drop of both workloads at both levels, at 1x and 1.25x, is tabled in
 the specification (Layers and power).
@@ -95,11 +100,12 @@ No release has been made. Release 1.0 waits for a top that signs off, or for
 the closure work to end with its misses listed; it will come from a clean
 checkout with `make signoff` run once end to end, and `signoff run --record`
 and `signoff run --release` at each level.
-Plan its time: from an empty build folder the partition takes 50 minutes to
-its views on eight threads (P12), the top 1.3 hours to its global route on
-twelve threads (T26), and the top's detailed route more than 3.2 hours on
-fourteen threads (T26, not ended). Sign-off of the partition took 41
-minutes on three threads (P12).
+Plan its time: from an empty build folder the partition takes 23 minutes
+to its views on twelve threads (P13), and the top 25 minutes to its global
+route on twelve threads, 79 minutes of detailed routing on fourteen bounded
+at iteration 7, and 9 minutes for its final layout and views (T30).
+Sign-off of the partition took 21 minutes on three threads (P13), and of the
+top 31 minutes at `-j 10` (T30).
 
 ## Using the repository
 
@@ -151,8 +157,8 @@ when the result is worse. On a copy of P10 with an 8 ps hold margin it added
 108 hold buffers and rerouted 216 nets with no violation in 7.9 minutes on
 four threads, but fast hold read -2.6 ps after extraction against the
 repair's estimate of +8.0 ps, so the layout was put back. It is on at the
-partition (`ECO_REPAIR=1`, no margins) and off at the top, which has no
-routed layout since T8.
+partition (`ECO_REPAIR=1`, no margins) and off at the top, where it has not
+yet been tried on T30's routed layout.
 
 The project's own checks cover what `signoff` does not measure. Each is shown
 failing on a bad input kept in `tests/cases/`.
@@ -184,10 +190,9 @@ failing on a bad input kept in `tests/cases/`.
 
 ## Status
 
-CI (`.ci/run`) passed in a fresh clone with an empty HOME at cdb45ae, with
-15 steps passed in 39 minutes on two cores at low priority beside a detailed
-route; the commit after it changes the README, the run records, the pending
-list's text and one picture only. The figures above come from the
+CI (`.ci/run`) passed in a fresh clone with an empty HOME at 518e113
+(15 steps passed in 7 minutes on two cores at low priority); the commits after it change the README, the run records,
+the pending list's text and pictures only. The figures above come from the
 runs and commits named in each row; the documents describe the repository at
 its latest commit.
 
@@ -230,19 +235,34 @@ placement only), but its global route did not close (T28: 487 overflows
 after repair, 899 after the 20-iteration route, against T26's 2 and 0), so
 the density stays at 0.60 (run record: a placement density of 0.45 through
 the global route).
+The cure acts at the centre alone: the global placer keeps its cells out of
+the clock controller's box and a 2 um ring round it, and the controller's
+cells are spread over their box by their global positions
+(`flow/clock_fence.tcl`). No 2 um tile round the fence then holds 85% cell
+area or more (T26's placement: 6, up to 93%), the first global route
+overflows 3 times, and a second repair round on global routes
+(`ROUTE_REPAIR_ROUNDS = 2` at the top) ends at +1.3 ps of setup; the detailed
+route fell to 118 violations after iteration 7 and stalls there (run record:
+the clock controller's ring kept open, routed in detail).
 
-Open, each with its figure in `signoff/pending`: the top's routed timing,
-slew, port-register skew, router violations, DRC and LVS, still from run T8,
-since neither T23's nor T26's detailed route had ended; insertion delay across the hierarchy on a
-routed layout, and the `capture` mode's 595.0 ps on T23's estimated wires,
-on the limit without the tree's 30 ps of margin; the vertical arm's width (119.448 um against 12 um,
-review D14); the functional IR drop, where sign-off ties each partition's
-current to one node at its pin middles (a 'tool:' row; `scripts/ir_landing.py`
-stands in and reads 1.222% and 1.182%; a denser M7 grid over the partitions
-that passes sign-off's figure costs the top the M7 tracks it routes on, run
+Open, each with its figure in `signoff/pending`: the top's routed timing
+(setup -71.4 ps from the link load's shift registers to partition 0's level
+registers, whose clock comes 88 ps early; hold up to -27.5 ps at four scan
+inputs in `shift`) and slew (14 pins), with no timing ECO at the top yet;
+the router's 118 violations, from the clock lines' non-default width on M5
+(0.048 um, not a width of M5's width table) and from the unmirrored
+partitions' pin edges, DRC and LVS (2 shorts at those edges); the tree
+stage's flat setup on estimated wires (-0.4 and -8.4 ps); the vertical arm's
+width (119.448 um against 12 um, review D14); the functional IR drop, where
+sign-off ties each partition's current to one node at its pin middles (a
+'tool:' row, 2.115% and 2.165% on T30; `scripts/ir_landing.py` stands in
+and reads 1.197% and 1.188%; a denser M7 grid over the partitions that
+passes sign-off's figure costs the top the M7 tracks it routes on, run
 T20); recorded sign-off figures of the top; the ECO stage at the top, and its
 repair's estimate of the nets it changes, which read 10.6 ps better than
-their extraction on P10.
+their extraction on P10. Closed by run T30: the
+port registers' clock skew (sign-off's clocks check passes on T30) and
+insertion delay across the hierarchy on a routed layout (T30, extracted).
 
 Weaknesses found on the way and not covered by a check: the intake arbiter
 gives no per-link wait bound, and a bench probe saw links wait 260 to 290
@@ -268,4 +288,8 @@ built with it from synthesis.
 --record`; P11's run matched them. The top's runs T13 to T15 ran their stages
 on eight threads, T19 on five to its global route and twelve from there, and
 T23 on three to its global route and twelve from there, and T26 on twelve to
-its global route and fourteen from there.
+its global route and fourteen from there, and T30 on twelve to its global
+route and fourteen from there. `make checks` at the top reads sign-off's IR
+result from `build/signoff/fls/ir`, where `make signoff` writes it; T30's
+sign-off ran with its own `--out`, so its landing figures come from running
+`scripts/ir_landing.py` on that folder by hand.
