@@ -93,7 +93,9 @@ set tap_um [expr {[info exists ::env(CLOCK_TAP_UM)] ? $::env(CLOCK_TAP_UM) : ""}
 set taps {}
 set tap_nets {}
 if {$tap_um ne ""} {
-  create_ndr -name clock_line -spacing {M4:M7 *2} -width {M5:M7 *2}
+  # Double spacing at the minimum width: doubled widths (0.048 um on M5, 0.064 um on M6 and M7)
+  # are not in the kit's width tables, and run T30's router and DRC deck flagged them on M5 and M6.
+  create_ndr -name clock_line -spacing {M4:M7 *2}
   set ::clock_line_cell BUFx12f_ASAP7_75t_$::env(PRIMARY_TAG)
   find_block_boxes
   set tile [expr {round($tap_um * $dbu)}]
