@@ -407,8 +407,7 @@ south margin and up the channel between the macro columns, and the ``ls_clk``
 trunk runs about 205 um along the horizontal arm.
 
 The trunks and all lines from a slot root are chains of BUFx12f repeaters
-on a non-default rule of double width on M5 to M7 and double spacing on M4
-to M7. Each line takes the path that runs least over a partition, chosen
+on a non-default rule of double spacing on M4 to M7 at the minimum width. Each line takes the path that runs least over a partition, chosen
 among the L-shaped paths and the Z-shaped paths whose middle leg follows a
 partition edge. A partition takes M1 to M6 and the top's M7 runs vertically,
 which leaves a horizontal wire no layer over a partition. The first
@@ -449,18 +448,20 @@ The rate flattens above about 120 um, while the slew at the far end keeps
 growing, to about 60 ps at 150 um. The lines therefore take a repeater about
 every 120 um. The corner-to-centre trunk then costs about 3 x 42 ps plus the
 stage at the port, about 160 ps, and a line to a partition pin about 3 x 30 ps.
-The double width halves the wire's resistance and keeps these figures on M6
-and M7 whatever the neighbours do. The flow estimates clock wires with M5's
+The double spacing keeps these figures on M6 and M7 whatever the neighbours
+do. The flow estimates clock wires with M5's
 values (19.3 ohm and 0.172 fF per um) until global routing, which reads about
 0.5 ps per um on the trunk.
 
-The doubled widths, 0.048 um on M5 and 0.064 um on M6 and M7, are not widths
+Up to run T30 the rule also doubled the width on M5 to M7. Those widths,
+0.048 um on M5 and 0.064 um on M6 and M7, are not widths
 of the kit's width tables (0.024, 0.12, 0.216 um and up on M5; 0.032, 0.16,
 0.288 um and up on M6 and M7). Run T30's detailed router left 66 Rect Only
 violations on M5 at the clock lines, and none elsewhere of that kind. The
-rule must therefore keep double spacing with the minimum width, which the
-stage delays above already assume (12.5 ohm per um is M7's minimum-width
-resistance), or take a width from the tables; this is not yet changed.
+rule therefore keeps double spacing with the minimum width, which the stage
+delays above already assume (12.5 ohm per um is M7's minimum-width
+resistance). Run T31 took that rule through the global route without
+overflow; no routed layout with it exists yet.
 
 Each slot root drives its partition's line and a BUFx16f beside it. The
 top's registers of the slot are split into 60 um tiles, and the registers of

@@ -355,3 +355,24 @@ Read from the reports:
 - IR: the same figure as T8's, at a partition's centre node; the 'tool:'
   reading in the pending list stands.
 - LVS: both shorts lie in the router's partition-edge class above.
+
+The clock lines at minimum width (T31)
+======================================
+
+Run T31 took T30's scan database at 6efaa2e, whose clock line rule keeps
+double spacing on M4 to M7 and drops the doubled width, and ran the tree and
+global route stages by make on fourteen threads in a build folder of its
+own. The tree stage's figures equal T30's (the tree is estimated with M5's
+values either way). The global route's own lines::
+
+   route: overflow 0, slow worst setup -76.7 ps, hold 5.4 ps before repair
+   route: 5 overflow after repair, routing again with 20 iterations
+   route: overflow 0, slow worst setup -44.4 ps before the incremental repair
+   route: overflow 0
+
+It ended with no overflow at +1.7 ps of setup, +19.6 ps (slow) and +11.5 ps
+(fast) of hold, with 3,375 hold buffers (3.7% of cell area), in 17 minutes.
+T31 was not routed in detail: the session ended first, so whether the Rect
+Only violations and DRC markers go, and what the routed clock lines'
+minimum width does to insertion, is for the next routed run. The
+partition-edge shorts are not addressed by this change.

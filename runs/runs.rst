@@ -432,6 +432,16 @@ macros.
      - 0 (3 first route, 0 after repair)
      - 118 router violations after iteration 7 (27,366 after 0, 5,850 after 1, 449 after 3); 47 DRC markers, 2 LVS shorts
      - 16,141
+   * - T31
+     - fls
+     - T30's scan database, 6efaa2e (clock lines at minimum width, double spacing), tree and global route by make on fourteen threads
+     - global route
+     - +1.7
+     - 0.0
+     - +11.5 fast
+     - 0 (0 first route, 5 after repair, cleared by the 20-iteration route)
+     - -
+     - 16,141
 
 The records in this folder are titled by their runs: partition placement
 (P1 to P5), partition trial route (P6), partition route with both corners
@@ -449,8 +459,9 @@ global route (T22 to T25), and both levels rebuilt on a new machine with
 the detailed router's violation map and two placement trials (P12, T26,
 T27), and a placement density of 0.45 through the global route with T26's
 global route routed again (T28, T29), and both levels rebuilt again with
-the clock controller's ring kept open and the top routed in detail (P13,
-T30).
+the clock controller's ring kept open and the top routed in detail, with
+the clock lines at minimum width through the global route (P13, T30,
+T31).
 T5's timing is after the tree with estimated wires, and its overflow is that
 of a separate global route of the tree's database. T6's timing is on its
 global routes, T7's after repair on its first global route (its hold at the

@@ -47,7 +47,7 @@ T14 (33be703 tree, d5c65f4 global route) and T15 (7951470 tree, 68a9b70
 global route) took T13's scan database. Run P11 (partition) rebuilt from synthesis at
 1ca2167. Run T19 (top) ran from synthesis to the tree stage at 1ca2167 and
 its global route with the clearing pass of b875d83. Run T23 (top) ran from
-synthesis to the global route by make at 1d4afdc on three threads. Run P12 (partition) rebuilt from synthesis by make at 033f20d on eight threads, and run T26 (top) from synthesis by make at 36a4aa6 on twelve threads to its global route and fourteen for its detailed route. Run P13 (partition) rebuilt from synthesis by make at 87634f1 on twelve threads, and run T30 (top) by make from synthesis through its tree at 8c3456e and its global route at a513b27 on twelve threads, then its detailed route on fourteen threads bounded at iteration 7 (`DETAILED_ROUTE_END_ITER=7` on make's command line), its final layout and its full sign-off (`signoff run signoff/fls.toml -j 10`) and checks at a513b27. The bench figures come from CI at 55f7bde. "Bench" is `signoff run
+synthesis to the global route by make at 1d4afdc on three threads. Run P12 (partition) rebuilt from synthesis by make at 033f20d on eight threads, and run T26 (top) from synthesis by make at 36a4aa6 on twelve threads to its global route and fourteen for its detailed route. Run P13 (partition) rebuilt from synthesis by make at 87634f1 on twelve threads, and run T30 (top) by make from synthesis through its tree at 8c3456e and its global route at a513b27 on twelve threads, then its detailed route on fourteen threads bounded at iteration 7 (`DETAILED_ROUTE_END_ITER=7` on make's command line), its final layout and its full sign-off (`signoff run signoff/fls.toml -j 10`) and checks at a513b27. Run T31 took T30's scan database through the tree and global route at 6efaa2e on fourteen threads. The bench figures come from CI at 55f7bde. "Bench" is `signoff run
 --only lock,design,bench,mutants,coverage`; "signoff" is the full `signoff
 run` of the level on the named run's layout; "checks" is `make checks`, the
 project's own scripts; "stage checks" is `make stage-checks`, the layout check
@@ -190,11 +190,11 @@ failing on a bad input kept in `tests/cases/`.
 
 ## Status
 
-CI (`.ci/run`) passed in a fresh clone with an empty HOME at 518e113
-(15 steps passed in 7 minutes on two cores at low priority); the commits after it change the README, the run records,
-the pending list's text and pictures only. The figures above come from the
-runs and commits named in each row; the documents describe the repository at
-its latest commit.
+CI (`.ci/run`) passed in a fresh clone with an empty HOME at 6efaa2e (15
+steps passed in 6 minutes on two cores at low priority); the commit after it
+changes the README, the run records, the specification's text and the
+pending list only. The figures above come from the runs and commits named in
+each row; the documents describe the repository at its latest commit.
 
 RTL freeze: the RTL is frozen at commit 10b38b1. From there on the RTL
 changes only for a reason from a report, a review or a failing test, named
@@ -250,8 +250,10 @@ Open, each with its figure in `signoff/pending`: the top's routed timing
 registers, whose clock comes 88 ps early; hold up to -27.5 ps at four scan
 inputs in `shift`) and slew (14 pins), with no timing ECO at the top yet;
 the router's 118 violations, from the clock lines' non-default width on M5
-(0.048 um, not a width of M5's width table) and from the unmirrored
-partitions' pin edges, DRC and LVS (2 shorts at those edges); the tree
+(0.048 um, not a width of M5's width table; since 6efaa2e the rule keeps
+double spacing at the minimum width, which run T31 took through the global
+route with no overflow and +1.7 ps of setup, not yet routed in detail) and
+from the unmirrored partitions' pin edges, DRC and LVS (2 shorts at those edges); the tree
 stage's flat setup on estimated wires (-0.4 and -8.4 ps); the vertical arm's
 width (119.448 um against 12 um, review D14); the functional IR drop, where
 sign-off ties each partition's current to one node at its pin middles (a
