@@ -143,8 +143,11 @@ ROUTE_LAYER_ADJUSTMENTS ?=
 # The global router's GCell on this kit is 0.57 um square from the die's corner; the floorplan puts
 # block pins in their edge's GCells with it, and the global route stage fails if its grid differs.
 ROUTE_GCELL_UM ?= 0.57
+# A level may ask that at least this much of a block edge's GCell lie outside the block
+# (flow/fls/floorplan.tcl); a level that sets none asks nothing.
+ROUTE_EDGE_FREE_UM ?= 0
 export ROUTE_MAX_OVERFLOW ROUTE_MAX_SETUP_MISS_PS DETAILED_ROUTE_END_ITER GLOBAL_ROUTE_ITERATIONS ROUTE_REPAIR ROUTE_REPAIR_ROUNDS \
-  ROUTE_LAYER_ADJUSTMENTS ROUTE_GCELL_UM GLOBAL_ROUTE_CLEAR_ITERATIONS
+  ROUTE_LAYER_ADJUSTMENTS ROUTE_GCELL_UM ROUTE_EDGE_FREE_UM GLOBAL_ROUTE_CLEAR_ITERATIONS
 timed = /usr/bin/time -f "$(1) %e s" -a -o $(BUILD)/reports/runtime.txt
 
 .PHONY: all synth floorplan pdn place scan cts groute route eco final abstract handoff checks stage-checks formal unit-cells signoff bumps ci ci-flow \
@@ -205,7 +208,7 @@ FLOORPLAN_INPUTS = $(BUILD)/1_synth.v $(SDC_INPUTS) $(KIT_VIEWS) $(BLOCK_LEFS) $
   $(PLATFORM_DIR)/openRoad/make_tracks.tcl $(PLATFORM_DIR)/setRC.tcl flow/load.tcl flow/checks.tcl \
   flow/timing.tcl flow/floorplan.tcl flow/$(LEVEL)/floorplan.tcl flow/$(LEVEL)/pins.tcl
 FLOORPLAN_VARS = VT_FLAVOURS MACROS DIE_WIDTH DIE_HEIGHT CORE_MARGIN MACRO_HALO TAP_CELL \
-  TAP_DISTANCE ROUTE_GCELL_UM CHANNEL_MOUTH_UM
+  TAP_DISTANCE ROUTE_GCELL_UM ROUTE_EDGE_FREE_UM CHANNEL_MOUTH_UM
 PDN_INPUTS = $(BUILD)/2_floorplan.odb $(BLOCK_LIBS) flow/load.tcl flow/checks.tcl flow/pdn.tcl \
   flow/$(LEVEL)/pdn.tcl
 PDN_VARS = VT_FLAVOURS MACROS MACRO_HALO

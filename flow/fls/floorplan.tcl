@@ -123,6 +123,11 @@ proc legal_origin {inst orientation x y x_rule y_rule} {
 # overflowed at 6 to 8 GCells in every global route from T13 to T17; the east partitions, whose
 # edge GCell holds their pins, never did. Returns the misses along x (pins at the west and east
 # edges on horizontal layers) and along y (pins at the south and north edges on vertical layers).
+# A pin also misses where less than ROUTE_EDGE_FREE_UM of its edge GCell lies outside the block:
+# the detailed router keeps a pin's wire and vias inside the pin's GCell, and where the block's
+# obstruction covers most of it they land on the obstruction. Run T30's west partitions left
+# 0.114 um of that GCell free and had 46 shorts with their obstructions there; the east ones left
+# 0.204 um and had none.
 proc edge_gcell_misses {inst orientation x y} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -132,6 +137,16 @@ proc edge_gcell_misses {inst orientation x y} {
   set width [$master getWidth]
   set height [$master getHeight]
   set near [expr {round(1.0 * $dbu)}]
+  set min_free [expr {round($::env(ROUTE_EDGE_FREE_UM) * $dbu)}]
+  # Free part of the GCells that hold each edge, outside the block
+  set west [expr {$x - [$die xMin]}]
+  set east [expr {$x + $width - [$die xMin]}]
+  set south [expr {$y - [$die yMin]}]
+  set north [expr {$y + $height - [$die yMin]}]
+  set free_west [expr {$west % $gcell}]
+  set free_east [expr {($gcell - $east % $gcell) % $gcell}]
+  set free_south [expr {$south % $gcell}]
+  set free_north [expr {($gcell - $north % $gcell) % $gcell}]
   set x_misses 0
   set y_misses 0
   foreach mterm [$master getMTerms] {
@@ -155,15 +170,15 @@ proc edge_gcell_misses {inst orientation x y} {
         set pin_x [expr {($x + $center_x - [$die xMin]) / $gcell}]
         set pin_y [expr {($y + $center_y - [$die yMin]) / $gcell}]
         if {[$layer getDirection] eq "HORIZONTAL"} {
-          if {$center_x < $near && $pin_x != ($x - [$die xMin]) / $gcell} {
+          if {$center_x < $near && ($pin_x != $west / $gcell || $free_west < $min_free)} {
             incr x_misses
-          } elseif {$center_x > $width - $near && $pin_x != ($x + $width - 1 - [$die xMin]) / $gcell} {
+          } elseif {$center_x > $width - $near && ($pin_x != ($east - 1) / $gcell || $free_east < $min_free)} {
             incr x_misses
           }
         } else {
-          if {$center_y < $near && $pin_y != ($y - [$die yMin]) / $gcell} {
+          if {$center_y < $near && ($pin_y != $south / $gcell || $free_south < $min_free)} {
             incr y_misses
-          } elseif {$center_y > $height - $near && $pin_y != ($y + $height - 1 - [$die yMin]) / $gcell} {
+          } elseif {$center_y > $height - $near && ($pin_y != ($north - 1) / $gcell || $free_north < $min_free)} {
             incr y_misses
           }
         }

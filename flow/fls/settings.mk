@@ -40,6 +40,13 @@ TAP_DISTANCE := 25
 # macro columns meets the horizontal arm (floorplan.tcl).
 CHANNEL_MOUTH_UM := 3
 
+# Partition edges in the global router's grid
+# Run T30's detailed route left 46 shorts between top wires and the obstructions of the west
+# partitions, all within the 0.57 um GCell column that holds their east edge, of which 0.114 um lay
+# outside the partition; the east partitions, with 0.204 um outside, had none. The floorplan steps
+# a partition until at least 0.2 um of its edge's GCell lies outside it.
+ROUTE_EDGE_FREE_UM := 0.2
+
 # Routing
 MIN_ROUTING_LAYER := M2
 MAX_ROUTING_LAYER := M7
