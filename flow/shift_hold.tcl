@@ -16,6 +16,19 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
+# Ask the scan inputs for more hold than the constraints
+# The inputs' minimum delay is 0 against the mean arrival of test_clk, and a chain's first flop
+# on a later slot branch missed it by 27.5 ps on run T30's routed layout (scan_in[72], sign-off at
+# SS), where this pass had met it on the tree. This pass alone, not the constraints that sign-off
+# reads, moves the inputs' minimum delay SHIFT_INPUT_HOLD_MARGIN_PS earlier, so that repair
+# lengthens only the scan inputs' paths, which carry data in shift mode only.
+if {$::env(SHIFT_INPUT_HOLD_MARGIN_PS) > 0} {
+  set reference [at_mean_arrival test_clk]
+  set_input_delay {*}$reference -min [expr {-$::env(SHIFT_INPUT_HOLD_MARGIN_PS)}] [get_ports scan_in*]
+  puts "shift_hold: scan inputs' minimum delay -$::env(SHIFT_INPUT_HOLD_MARGIN_PS) ps against\
+    [lrange $reference 0 end]"
+}
+
 # Repair hold
 foreach corner {slow fast} {
   puts "shift_hold: $corner hold [format %.1f [sta::worst_slack -corner $corner -min]] ps before repair"

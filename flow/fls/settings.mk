@@ -117,6 +117,9 @@ CLOCK_REPEATER_PATTERN := u_clocks.*
 # The scan inputs have a hold check only in shift, which the flow's func constraints don't time, so
 # the tree stage repairs hold once more with the shift constraints (flow/shift_hold.tcl).
 SHIFT_SDC_FILE := sdc/fls_shift.sdc
+# Run T30's routed layout missed shift hold by 27.5 ps at scan_in[72], which the pass had met on the
+# tree with its 12 ps margin, so the scan inputs get 30 ps more there.
+SHIFT_INPUT_HOLD_MARGIN_PS := 30
 
 # Scan
 # The clock controller's flops build the slot clocks and stay out of the chains. Chains 64 to 79
