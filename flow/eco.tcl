@@ -417,22 +417,30 @@ foreach inst [$block getInsts] {
 }
 set orphans {}
 foreach inst [dict values $changed] {
-  set key [access_key $inst $patterns]
-  if {![dict exists $twins $key]} {
+  if {![dict exists $twins [access_key $inst $patterns]]} {
     lappend orphans [$inst getName]
-    continue
-  }
-  set twin [dict get $twins $key]
-  $inst setPinAccessIdx [$twin getPinAccessIdx]
-  foreach iterm [$inst getITerms] {
-    $iterm clearPrefAccessPoints
-    foreach point [[$twin findITerm [[$iterm getMTerm] getName]] getPrefAccessPoints] {
-      $iterm setAccessPoint [$point getMPin] $point
-    }
   }
 }
-puts "eco: [expr {[dict size $changed] - [llength $orphans]}] changed cells take a twin's access\
-  points, [llength $orphans] have none [lrange $orphans 0 9]"
+# Copy the twins' access points only where every changed cell has a twin
+# Where one has none, the router's pin access runs over every cell and replaces every access point,
+# and a changed cell that held a twin's old point then stops the router as it writes the new ones
+# (a crash in dbITerm::setAccessPoint on run T30's ECO, 8 cells without a twin).
+if {$orphans eq ""} {
+  foreach inst [dict values $changed] {
+    set twin [dict get $twins [access_key $inst $patterns]]
+    $inst setPinAccessIdx [$twin getPinAccessIdx]
+    foreach iterm [$inst getITerms] {
+      $iterm clearPrefAccessPoints
+      foreach point [[$twin findITerm [[$iterm getMTerm] getName]] getPrefAccessPoints] {
+        $iterm setAccessPoint [$point getMPin] $point
+      }
+    }
+  }
+  puts "eco: [dict size $changed] changed cells take a twin's access points"
+} else {
+  puts "eco: [llength $orphans] changed cells have no twin [lrange $orphans 0 9], so the router's\
+    pin access covers every cell"
+}
 
 # Hold the other nets
 # The router's first pass covers every tile of the die and takes up every routed net there, so

@@ -40,6 +40,12 @@ TAP_DISTANCE := 25
 # macro columns meets the horizontal arm (floorplan.tcl).
 CHANNEL_MOUTH_UM := 3
 
+# Bound on the detailed router
+# Run T30's route fell to 166 violations after iteration 4 and stalled at 118 from iteration 7 to 9,
+# each iteration after the fourth taking about 3 minutes on fourteen threads, so the top stops after
+# iteration 12 (about 95 minutes) whatever is left.
+DETAILED_ROUTE_END_ITER := 12
+
 # Partition edges in the global router's grid
 # Run T30's detailed route left 46 shorts between top wires and the obstructions of the west
 # partitions, all within the 0.57 um GCell column that holds their east edge, of which 0.114 um lay
@@ -90,12 +96,16 @@ ROUTE_REPAIR_ROUNDS := 2
 # partitions run (global_route.tcl), so the top gives M7 its full capacity.
 ROUTE_LAYER_ADJUSTMENTS := M7 0
 
-# No timing ECO at the top
-# The ECO's detailed route makes its first passes over every tile of the die. For 108 hold
-# buffers on run P10's routed partition they took 3 minutes each on four threads and the whole
-# stage 8 minutes, and the top's die has 6.4 times that area. Run T30 is the first routed top
-# since T8, and the stage has not yet been tried on it.
-ECO_REPAIR := 0
+# Timing ECO at the top
+# The ECO stage reroutes only the nets that it changes and holds every other net (flow/eco.tcl). On
+# run T30's routed top it repaired slew at 43 nets and setup from -67.6 to +0.2 ps on extracted
+# wires with 71 new, resized or moved cells, and routed their 170 nets and 123 free ones over them
+# to no violation in 10 iterations, 28 minutes on four threads.
+ECO_REPAIR := 1
+# Its repair times the func constraints only. Run T30's sign-off read port input hold up to 7.8 ps
+# lower in capture than in func on the same ports (deq_strobe[3] at SS: +7.8 ps in func, 0.0 ps in
+# capture; cfg_data[3]: +4.9 and -1.4 ps), so the top repairs func hold to 10 ps.
+ECO_HOLD_MARGIN_PS := 10
 
 # Clock distribution
 # The clock controller stands at the centre of the cross, in the horizontal arm between the macro
