@@ -421,10 +421,12 @@ foreach inst [dict values $changed] {
     lappend orphans [$inst getName]
   }
 }
-# Copy the twins' access points only where every changed cell has a twin
-# Where one has none, the router's pin access runs over every cell and replaces every access point,
-# and a changed cell that held a twin's old point then stops the router as it writes the new ones
-# (a crash in dbITerm::setAccessPoint on run T30's ECO, 8 cells without a twin).
+# Copy the twins' access points, or find every cell's where a changed cell has no twin
+# The router's own pin access inside detailed_route, run with the other nets held as special nets,
+# crashed as it wrote the access points back (dbITerm::setAccessPoint, on run T30's ECO with 8
+# cells without a twin, with and without the twins' points copied). Pin access as a step of its
+# own, before the nets are held, ran clean on T30's routed top in 4 minutes on four threads, and
+# the route then takes its points.
 if {$orphans eq ""} {
   foreach inst [dict values $changed] {
     set twin [dict get $twins [access_key $inst $patterns]]
@@ -438,8 +440,10 @@ if {$orphans eq ""} {
   }
   puts "eco: [dict size $changed] changed cells take a twin's access points"
 } else {
-  puts "eco: [llength $orphans] changed cells have no twin [lrange $orphans 0 9], so the router's\
-    pin access covers every cell"
+  puts "eco: [llength $orphans] changed cells have no twin [lrange $orphans 0 9], so pin access\
+    covers every cell"
+  set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+  pin_access
 }
 
 # Hold the other nets
@@ -495,7 +499,7 @@ puts "eco: [dict size $held] other nets held, $held_shapes of their shapes as sp
 set start [clock seconds]
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 detailed_route -output_drc $reports/eco_drc.rpt -drc_report_iter_step 5 -verbose 1 -droute_end_iter 10 \
-  {*}[expr {$orphans eq "" ? "-no_pin_access" : ""}]
+  -no_pin_access
 set route_seconds [expr {[clock seconds] - $start}]
 set violations 0
 if {[file exists $reports/eco_drc.rpt]} {
