@@ -327,6 +327,30 @@ puts "eco: [dict size $changed] cells new, resized or moved ($new_cells new),\
 # Route the changed nets globally
 global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
 
+# Reroute the nets whose wires the global router took
+# The incremental global route reroutes every net that the repair touched, and removes the wire of
+# one that this stage had not counted as changed. On run T32 such a net stopped the stage where it
+# held the other nets. Such a net is rerouted with the changed ones, on its new guides.
+set unwired {}
+foreach name [dict keys $shapes] {
+  set net [$block findNet $name]
+  if {[$net getWire] eq "NULL"} {
+    dict set nets $name $net
+    dict unset shapes $name
+    lappend unwired $name
+  }
+}
+foreach name [dict keys $free] {
+  set net [$block findNet $name]
+  if {[$net getWire] eq "NULL"} {
+    dict set nets $name $net
+    dict unset free $name
+    lappend unwired $name
+  }
+}
+puts "eco: [llength $unwired] more nets to reroute, whose wires the global route removed\
+  [lrange $unwired 0 9]"
+
 # Keep guides only on the nets to reroute and the free nets
 # The other nets are held for the route, which must not read their guides.
 foreach net [$block getNets] {
@@ -468,6 +492,9 @@ set held_shapes 0
 dict for {name list} $shapes {
   set net [$block findNet $name]
   set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    fail "net $name lost its wire after the global route, with no guides left to route it"
+  }
   $wire detach
   $net setSpecial
   dict set held $name $wire
