@@ -103,10 +103,10 @@ the figures of its later runs are given in each row.
      - minor
      - A gap of about 10 um between each macro column and its partition,
        which made the vertical arm 96 um wide. The top's global route
-       then overflowed along the columns, so the arm is now 119.448 um as
-       placed (119.88 um before run T19's GCell alignment), with gaps of
-       16.470 um (west) and 16.484 um (east) and a 19.994 um channel
-       between the columns.
+       then overflowed along the columns, so the arm is now 119.016 um as
+       placed (119.88 um before run T19's GCell alignment, 119.448 um
+       before run T32's), with gaps of 16.254 um (west) and 16.268 um
+       (east) and a 20.0 um channel between the columns.
      - Floorplan check script, top placement picture
      - placement only
    * - D8
@@ -175,10 +175,10 @@ the figures of its later runs are given in each row.
      - None for the vertical arm, because the macros are 33.25 um wide in
        every legal orientation. The horizontal arm is a 12 um routing
        channel, and the vertical arm is the top's placement region,
-       119.448 um wide as placed.
+       119.016 um wide as placed.
      - Floorplan check script (channel widths), pending row with the
        measured width
-     - open at 119.448 um, widened from 96.12 um after the top's global
+     - open at 119.016 um, widened from 96.12 um after the top's global
        route overflowed along the macro columns (T5). T8 left 1,212
        overflows, and T19's global route left none.
    * - D15
@@ -264,7 +264,10 @@ The architecture was reviewed again after these fixes.
        stands far from its interface's mean. The derate still separates
        the early reference from a flop's late clock by about 50 ps. The
        tree stage therefore repairs hold once more with the ``shift``
-       constraints, and the buffers count against the 10% limit.
+       constraints, and the buffers count against the 10% limit. Since run
+       T32 that pass asks the scan inputs for 30 ps more hold than the
+       constraints, since T30's routed layout missed by 27.5 ps where the
+       pass had met it on the tree.
      - Sign-off timing in ``shift``, flat timing in every mode
      - On the top, -192.5 ps in ``shift`` at the scan inputs (T8). The
        balanced tree of T14 reads -84.3 ps before the shift hold repair

@@ -483,7 +483,7 @@ those modes' constraints.
      - How it was checked
    * - ``LEVEL.gds``
      - The final layout. The top's holds the partition's layout four times,
-       R0 for partitions 0 and 2 and MY for 1 and 3, at x = 5.616 and
+       R0 for partitions 0 and 2 and MY for 1 and 3, at x = 6.048 and
        258.984 um and y = 4.32 and 149.04 um. The SRAMs stay empty black
        boxes, because the kit gives them no layout.
      - The stream stops on any cell without layout other than the SRAMs and
@@ -690,7 +690,7 @@ keeps it open.
      - None of the top yet. They are recorded from the first top run whose
        timing, routing and IR drop pass.
    * - Vertical arm
-     - 119.448 um between the partitions against the specification's 12 um
+     - 119.016 um between the partitions against the specification's 12 um
        channel (Quthing-FLS design review, D14). The arm holds the multicast
        macros, 33.25 um wide in any orientation. The horizontal arm is
        10.80 um.

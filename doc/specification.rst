@@ -699,7 +699,7 @@ multicast macros in a central cross.
      - 133.92 x 133.92
      - 8 banks and about 24,000 cells at 53% utilization
    * - Vertical arm
-     - 119.448 wide
+     - 119.016 wide
      - 4 multicast macros in two columns, counters, multicast scheduler,
        level output registers, pick output registers
    * - Horizontal arm
@@ -722,12 +722,17 @@ partition and macro by a site or a row until the column or row of the global
 router's 0.57 um cells (counted from the die's corner) that holds its pin edge
 also holds some of the channel. A pin edge whose cells lie wholly over the
 block is taken as full on the pins' layers, and the west partitions' pins
-overflowed there in every top route until run T19. The west partitions step
-east, away from the die's edge. The partitions end up at x = 5.616 and
-258.984 um and y = 4.32 and 149.04 um. The vertical arm is then 119.448 um
-wide and the horizontal arm 10.8 um high, and the margins are 5.616 um west,
-5.096 um east, 4.32 um south and 6.88 um north. The macro columns stand 19.994 um
-apart, at x = 156.006 and 209.25 um, and 16.470 um (west) and 16.484 um
+overflowed there in every top route until run T19. The step goes on until
+at least 0.2 um of that column or row lies outside the block
+(``ROUTE_EDGE_FREE_UM``): the detailed router keeps a pin's wires and vias
+inside the pin's cell, and run T30's west partitions, with 0.114 um of it
+outside, left 46 shorts with their obstructions there, where the east ones,
+with 0.204 um, left none. The west partitions step east, away from the die's
+edge. The partitions end up at x = 6.048 and 258.984 um and y = 4.32 and
+149.04 um (run T32). The vertical arm is then 119.016 um wide and the
+horizontal arm 10.8 um high, and the margins are 6.048 um west, 5.096 um
+east, 4.32 um south and 6.88 um north. The macro columns stand 20.0 um
+apart, at x = 156.222 and 209.466 um, and 16.254 um (west) and 16.268 um
 (east) from their partitions.
 Soft placement blockages 3 um either side of each line where the channel
 between the columns meets the horizontal arm keep the global placer's cells
@@ -792,7 +797,7 @@ and their port buffers.
 The channel limit of 12 um holds for the horizontal arm, which is 10.8 um
 high. The vertical arm is the top's placement region and cannot meet it with
 33.25 um macros (D14). That conflict stays open with the arm's width of
-119.448 um.
+119.016 um.
 
 Pins
 ----

@@ -442,6 +442,16 @@ macros.
      - 0 (0 first route, 5 after repair, cleared by the 20-iteration route)
      - -
      - 16,141
+   * - T32
+     - fls
+     - T30's synthesis netlist; c4b2ecc floorplan to global route (partition edges 0.2 um clear in their edge GCell, scan inputs' shift hold margin), ten threads; dec7414 detailed route on fourteen, bounded after iteration 12; final without the ECO
+     - GDS, full sign-off: SIGNOFF FAIL (routing, slack, electrical, ir and record open; drc and lvs clean, failing only on their removed rows)
+     - -84.0 func, -90.2 capture (-29.6 on global routes)
+     - -3,765 func
+     - -6.6 shift at FF, -2.9 capture at FF (+11.6 fast on global routes)
+     - 0 (234 first route, all one net, cleared by the 20-iteration route)
+     - 1 router violation after iteration 12 (29,933 after 0, 403 after 3, 31 after 10); DRC and LVS clean
+     - 16,141
 
 The records in this folder are titled by their runs: partition placement
 (P1 to P5), partition trial route (P6), partition route with both corners
@@ -461,7 +471,8 @@ T27), and a placement density of 0.45 through the global route with T26's
 global route routed again (T28, T29), and both levels rebuilt again with
 the clock controller's ring kept open and the top routed in detail, with
 the clock lines at minimum width through the global route (P13, T30,
-T31).
+T31), and the partition edges clear of the router's edge cells with the
+ECO stage on at the top (T32).
 T5's timing is after the tree with estimated wires, and its overflow is that
 of a separate global route of the tree's database. T6's timing is on its
 global routes, T7's after repair on its first global route (its hold at the

@@ -9,28 +9,25 @@ load counters, the multicast table, configuration and link status. The block
 runs at 900 MHz in the ASAP7 kit with 36 SRAM macros and shifts its scan chains
 in four staggered slots of the test clock.
 
-![Top after the global route of run T30, cells coloured by unit, partitions and multicast macros as outlines, the clock controller in blue at the centre](doc/images/fls_t30_units.png)
+![Top after the global route of run T32, cells coloured by unit, partitions and multicast macros as outlines, the clock controller in blue at the centre](doc/images/fls_t32_units.png)
 
 The block is **not signed off**. The partition is: `signoff run
 signoff/fls_part.toml` ends SIGNOFF PASS with 29 checks passed on run P13, a
 clean rebuild by make from synthesis at 87634f1 whose global route and
 detailed route repeat P12's byte for byte and count for count, and `make
-LEVEL=fls_part checks` passes on it. The top was routed in detail for the
-first time since run T8 in run T30, a rebuild by make from synthesis at
-a513b27 (placement and tree at 8c3456e). With the clock controller's box and
-a 2 um ring kept free of the placer's cells, its first global route
-overflowed 3 times (T26: 237), and the detailed route fell to 118 violations
-after its iteration 7 (T26/T29: 1,225 after iteration 4), where it stalls on
-two causes read from its map: the clock lines' doubled wire width on M5,
-which is not a width of the kit's width table, and shorts at the pin edges
-of the two unmirrored partitions. On its routed layout, sign-off ends
-SIGNOFF FAIL with 22 checks passed and slack (setup -71.4 ps, shift hold
--27.5 ps), electrical (14 pins over the slew limit), ir (the 'tool:' row),
-routing, drc (47 markers at the clock lines) and lvs (2 shorts) open; its
-clocks check failed only because the port registers' clock skew, listed as
-pending, now passes, and insertion across both levels,
-extracted, ends 39 ps or more inside its 595 ps limit with at most 56 ps of
-skew in every mode.
+LEVEL=fls_part checks` passes on it. The top's latest run, T32, was
+rebuilt by make from its floorplan at c4b2ecc and routed in detail at
+dec7414, bounded after iteration 12, on P13's views. Its detailed router
+ended with 1 violation (T30: 118), and on its routed layout, taken to the
+final stage without the ECO, sign-off's DRC and LVS are clean for the first
+time at the top. Sign-off ends SIGNOFF FAIL with 23 checks passed: drc and
+lvs fail only on their pending rows, now removed, and routing (1 short),
+slack (setup -84.0 ps, hold up to -6.6 ps), electrical (84 pins over the
+slew limit), ir (the 'tool:' row) and record stay open. The ECO stage,
+which is to repair the timing and slew misses, repaired them on T32's layout
+but its route did not converge and was stopped. Insertion across both
+levels, extracted, ends 22 ps or more inside its 595 ps limit with at most
+57.2 ps of skew in every mode.
 
 ## Targets and results
 
@@ -47,7 +44,7 @@ T14 (33be703 tree, d5c65f4 global route) and T15 (7951470 tree, 68a9b70
 global route) took T13's scan database. Run P11 (partition) rebuilt from synthesis at
 1ca2167. Run T19 (top) ran from synthesis to the tree stage at 1ca2167 and
 its global route with the clearing pass of b875d83. Run T23 (top) ran from
-synthesis to the global route by make at 1d4afdc on three threads. Run P12 (partition) rebuilt from synthesis by make at 033f20d on eight threads, and run T26 (top) from synthesis by make at 36a4aa6 on twelve threads to its global route and fourteen for its detailed route. Run P13 (partition) rebuilt from synthesis by make at 87634f1 on twelve threads, and run T30 (top) by make from synthesis through its tree at 8c3456e and its global route at a513b27 on twelve threads, then its detailed route on fourteen threads bounded at iteration 7 (`DETAILED_ROUTE_END_ITER=7` on make's command line), its final layout and its full sign-off (`signoff run signoff/fls.toml -j 10`) and checks at a513b27. Run T31 took T30's scan database through the tree and global route at 6efaa2e on fourteen threads. The bench figures come from CI at 55f7bde. "Bench" is `signoff run
+synthesis to the global route by make at 1d4afdc on three threads. Run P12 (partition) rebuilt from synthesis by make at 033f20d on eight threads, and run T26 (top) from synthesis by make at 36a4aa6 on twelve threads to its global route and fourteen for its detailed route. Run P13 (partition) rebuilt from synthesis by make at 87634f1 on twelve threads, and run T30 (top) by make from synthesis through its tree at 8c3456e and its global route at a513b27 on twelve threads, then its detailed route on fourteen threads bounded at iteration 7 (`DETAILED_ROUTE_END_ITER=7` on make's command line), its final layout and its full sign-off (`signoff run signoff/fls.toml -j 10`) and checks at a513b27. Run T31 took T30's scan database through the tree and global route at 6efaa2e on fourteen threads. Run T32 (top) ran from T30's synthesis netlist by make from the floorplan to the global route at c4b2ecc on ten threads, its detailed route at dec7414 on fourteen bounded after iteration 12, and its final layout and views with `ECO_REPAIR=0` at ff6c891, then its full sign-off (`signoff run signoff/fls.toml -j 10`) and checks. The bench figures come from CI at 55f7bde. "Bench" is `signoff run
 --only lock,design,bench,mutants,coverage`; "signoff" is the full `signoff
 run` of the level on the named run's layout; "checks" is `make checks`, the
 project's own scripts; "stage checks" is `make stage-checks`, the layout check
@@ -70,26 +67,26 @@ for each run.
 | partition DRC, LVS, IR (functional) | clean, within 0.8% | pass, 0.434% VDD, 0.495% VSS | signoff, P10, P11, P12 and P13 |
 | partition power | | 41.69 mW | signoff, P10, P11 and P12 |
 | partition utilization | 53% | 52.8% | checks, P10, P12 and P13 |
-| SLVT share | at most 32% | 18.0% partition, 11.1% top | checks, P10, P12 and P13; checks, T30 |
-| hold buffers | under 10% of cell area | 7.1% partition (3,343); top 3.6% (3,231) | checks, P10 and P13; checks, T30 |
+| SLVT share | at most 32% | 18.0% partition, 11.1% top | checks, P10, P12 and P13; checks, T32 |
+| hold buffers | under 10% of cell area | 7.1% partition (3,343); top 3.8% (3,534) | checks, P10 and P13; checks, T32 |
 | partition insertion delay | 255 ps budget | 193.6 to 229.0 ps with the constraints' driving cell, 163.1 to 198.6 ps from the clock pin | checks and `flow/block_clock.tcl`, P10 |
-| insertion delay across the hierarchy, `func` | at most 595 ps, skew 100 ps | 461.1 to 515.4 ps, skew 54.3 ps, routed and extracted (T8: 411.1 to 834.5 ps, skew 423.4 ps) | checks (flat timing), T30 |
-| insertion delay across the hierarchy, `capture` | at most 595 ps, skew 100 ps | 499.6 to 555.6 ps, skew 56.0 ps, routed and extracted (T23 on estimated wires: 595.0 ps) | checks (flat timing), T30 |
-| insertion delay across the hierarchy, `shift` | reported | 508.1 to 562.4 ps, skew 54.3 ps, routed and extracted | checks (flat timing), T30 |
+| insertion delay across the hierarchy, `func` | at most 595 ps, skew 100 ps | 478.2 to 535.1 ps, skew 56.9 ps, routed and extracted (T8: 411.1 to 834.5 ps, skew 423.4 ps) | checks (flat timing), T32 |
+| insertion delay across the hierarchy, `capture` | at most 595 ps, skew 100 ps | 515.4 to 572.5 ps, skew 57.2 ps, routed and extracted (T23 on estimated wires: 595.0 ps) | checks (flat timing), T32 |
+| insertion delay across the hierarchy, `shift` | reported | 512.5 to 569.4 ps, skew 57.0 ps, routed and extracted | checks (flat timing), T32 |
 | scan chains | at most 400 flops | 16 of 193 or 194 in a partition; top 361 to 380 | scan stage, P10 and T8 |
 | slot share of scan flops | at most 35% a test_clk edge | 25.17% (4,619 of 18,349 scan flops), every edge one slot | checks on the routed netlists, T30 with P13 (T8 with P10: the same) |
 | capture pulses (review D2) | capture_count + 1 | exact for counts 0 to 3 on every scan flop | checks, P10 |
 | shift IR drop, partition | within its 0.8% share (1.0% at 1.25x) | 0.062% VDD, 0.068% VSS; 0.078% and 0.085% at 1.25x | checks, P10 |
-| shift IR drop, top | within its 1.6% share (2.0% at 1.25x) | 0.304% VDD, 0.311% VSS; 0.380% and 0.388% at 1.25x | checks, T30 |
-| top IR drop (functional) | within 1.6% | sign-off 2.115% VDD, 2.165% VSS (T8 regridded: 2.10% and 2.17%); 1.197% and 1.188% at the partitions' pin landings (open, sign-off's partition model) | signoff, T30; `scripts/ir_landing.py` on T30's sign-off IR folder |
+| shift IR drop, top | within its 1.6% share (2.0% at 1.25x) | 0.306% VDD, 0.309% VSS; 0.382% and 0.386% at 1.25x | checks, T32 |
+| top IR drop (functional) | within 1.6% | sign-off 2.126% VDD, 2.150% VSS (T30: 2.115% and 2.165%); 1.247% and 1.205% at the partitions' pin landings (open, sign-off's partition model) | signoff, T32; `scripts/ir_landing.py` on T32's sign-off IR folder |
 | top setup and hold after the tree | met | flat timing on estimated wires: setup -0.4 ps (`func`), -8.4 ps (`capture`), hold +2.8 ps at the fast corner in every mode (open; T26: -10.1 and -16.4 ps) | stage checks, T30 tree (8c3456e) |
-| top setup and hold, routed | met | setup -71.4 ps (`func`, 84 endpoints), -76.1 ps (`capture`); hold -1.4 ps (`capture`, SS), -1.1 ps (`capture`, FF), -27.5 ps (`shift`, scan inputs) (open; T8: -200.5, -97.1 and -192.5 ps) | signoff, T30 |
-| top timing on global routes after repair | within 60 ps to start detailed routing | setup +1.3 ps after two repair rounds (one round: -55.8 ps), hold +28.6 ps (slow) and +12.0 ps (fast) | global routing stage, T30 (a513b27) |
-| top global route overflow | none | 0; 3 on the first route and none after repair (T26: 237 and 2, cleared by a longer route); T13: 22, T11: 872, T9: 920 | global routing stage, T30 (a513b27) |
-| top port registers' clock skew | within 55.6 ps of the mean (125 ps in shift) | pass (T8: 155.0 ps in `func`, 189.6 ps in `shift`) | signoff (clocks), T30 |
-| channel width between partitions | at most 12 um | 10.80 um horizontal arm; vertical arm 119.448 um (open, review D14) | floorplan, T19 |
-| router violations, DRC, LVS | none | partition 0; top T30: 118 router violations after iteration 7 (66 Rect Only on M5 at the clock lines, 46 shorts at the unmirrored partitions' pin edges), 47 DRC markers in the judged rules (22 M5 bends, 21 M5 and 4 M6 wires whose width is an even multiple of the minimum, the clock lines' doubled width), 2 LVS shorts (open) | P10 to P13; route stage and signoff, T30 |
-| top pins over the slew limit | none | 14 at SS, worst 432.3 ps at `u_part2/hdr_data[12]` (open; T8: 487) | signoff, T30 |
+| top setup and hold, routed | met | without the ECO: setup -84.0 ps (`func`, 177 endpoints), -90.2 ps (`capture`); hold -1.8 ps (`func`, FF), -2.9 ps (`capture`, FF), -6.6 ps (`shift`, FF, scan inputs) (open; T30: -71.4 ps setup, -27.5 ps shift hold; T8: -200.5, -97.1 and -192.5 ps) | signoff, T32 |
+| top timing on global routes after repair | within 60 ps to start detailed routing | setup -29.6 ps, hold +12.6 ps (slow) and +11.6 ps (fast) (T30: +1.3 ps setup) | global routing stage, T32 (c4b2ecc) |
+| top global route overflow | none | 0; 234 on the first route, all one net, cleared by the 20-iteration route (T30: 3 and 0 after repair); T13: 22, T11: 872, T9: 920 | global routing stage, T32 (c4b2ecc) |
+| top port registers' clock skew | within 55.6 ps of the mean (125 ps in shift) | pass (T8: 155.0 ps in `func`, 189.6 ps in `shift`) | signoff (clocks), T30 and T32 |
+| channel width between partitions | at most 12 um | 10.80 um horizontal arm; vertical arm 119.016 um (open, review D14) | floorplan, T32 |
+| router violations, DRC, LVS | none | partition 0; top T32: 1 router violation after iteration 12 (a short with `u_part1`'s obstruction at its pin edge; open), DRC clean in the judged rules and LVS clean (T30: 118, 47 markers, 2 shorts) | P10 to P13; route stage and signoff, T32 |
+| top pins over the slew limit | none | 84 at SS without the ECO, worst 433.7 ps at `u_part2/hdr_data[123]` (open; T30: 14; T8: 487) | signoff, T32 |
 
 The IR drop of both workloads at both levels, at 1x and 1.25x, is tabled in
 the specification (Layers and power).
@@ -157,8 +154,16 @@ when the result is worse. On a copy of P10 with an 8 ps hold margin it added
 108 hold buffers and rerouted 216 nets with no violation in 7.9 minutes on
 four threads, but fast hold read -2.6 ps after extraction against the
 repair's estimate of +8.0 ps, so the layout was put back. It is on at the
-partition (`ECO_REPAIR=1`, no margins) and off at the top, where it has not
-yet been tried on T30's routed layout.
+partition (`ECO_REPAIR=1`, no margins) and at the top (`ECO_REPAIR=1`, func
+hold repaired to 10 ps). At the top it has not yet ended on a routed
+layout: on T30's it repaired setup from -67.6 to +0.2 ps and routed its 293
+nets clean in 28 minutes on four threads, then crashed in the router's own
+pin access (since dec7414 pin access runs as a step of its own); on T32's
+it repaired setup from -84.0 to -14.2 ps and 111 slew misses, but the route
+of its 1,022 nets read 7,596 violations after its first iteration and was
+stopped (run record: partition edges clear of the router's edge cells, ECO
+stage on). T32's final layout was therefore made with `ECO_REPAIR=0` on
+make's command line.
 
 The project's own checks cover what `signoff` does not measure. Each is shown
 failing on a bad input kept in `tests/cases/`.
@@ -190,10 +195,11 @@ failing on a bad input kept in `tests/cases/`.
 
 ## Status
 
-CI (`.ci/run`) passed in a fresh clone with an empty HOME at 6efaa2e (15
-steps passed in 6 minutes on two cores at low priority); the commit after it
-changes the README, the run records, the specification's text and the
-pending list only. The figures above come from the runs and commits named in
+CI (`.ci/run`) passed in a fresh clone with an empty HOME at dec7414 (15
+steps passed in 21 minutes on one core at low priority) and at 4858c4c (6
+minutes on two cores); the commits after dec7414 change the ECO stage's
+script (which CI does not run), the README, the run records, the
+specification's text, the pictures and the pending list. The figures above come from the runs and commits named in
 each row; the documents describe the repository at its latest commit.
 
 RTL freeze: the RTL is frozen at commit 10b38b1. From there on the RTL
@@ -246,25 +252,28 @@ route fell to 118 violations after iteration 7 and stalls there (run record:
 the clock controller's ring kept open, routed in detail).
 
 Open, each with its figure in `signoff/pending`: the top's routed timing
-(setup -71.4 ps from the link load's shift registers to partition 0's level
-registers, whose clock comes 88 ps early; hold up to -27.5 ps at four scan
-inputs in `shift`) and slew (14 pins), with no timing ECO at the top yet;
-the router's 118 violations, from the clock lines' non-default width on M5
-(0.048 um, not a width of M5's width table; since 6efaa2e the rule keeps
-double spacing at the minimum width, which run T31 took through the global
-route with no overflow and +1.7 ps of setup, not yet routed in detail) and
-from the unmirrored partitions' pin edges, DRC and LVS (2 shorts at those edges); the tree
-stage's flat setup on estimated wires (-0.4 and -8.4 ps); the vertical arm's
-width (119.448 um against 12 um, review D14); the functional IR drop, where
-sign-off ties each partition's current to one node at its pin middles (a
-'tool:' row, 2.115% and 2.165% on T30; `scripts/ir_landing.py` stands in
-and reads 1.197% and 1.188%; a denser M7 grid over the partitions that
-passes sign-off's figure costs the top the M7 tracks it routes on, run
-T20); recorded sign-off figures of the top; the ECO stage at the top, and its
-repair's estimate of the nets it changes, which read 10.6 ps better than
-their extraction on P10. Closed by run T30: the
-port registers' clock skew (sign-off's clocks check passes on T30) and
-insertion delay across the hierarchy on a routed layout (T30, extracted).
+without the ECO (setup -84.0 ps from the link load's shift registers to
+partition 0's level registers, as on T30; hold up to -6.6 ps at the scan
+inputs in `shift`, -27.5 ps on T30 before the tree stage's shift pass gave
+them 30 ps more) and slew (84 pins), which the ECO stage is to repair: on
+T32 its repair took setup to -14.2 ps, but its route of 1,022 nets read
+7,596 violations after its first iteration and was stopped; the router's
+last violation, a short with `u_part1`'s obstruction at its pin edge (T30:
+118; the clock lines' rule at minimum width and double spacing since
+6efaa2e left no Rect Only marker, and the shorts at the west partitions'
+pin edges cleared in iterations 10 and 11); the tree stage's flat setup on
+estimated wires (-0.4 and -8.4 ps on T30; T32's tree not judged); the
+vertical arm's width (119.016 um against 12 um, review D14); the functional
+IR drop, where sign-off ties each partition's current to one node at its pin
+middles (a 'tool:' row, 2.126% and 2.150% on T32; `scripts/ir_landing.py`
+stands in and reads 1.247% and 1.205%; a denser M7 grid over the partitions
+that passes sign-off's figure costs the top the M7 tracks it routes on, run
+T20); recorded sign-off figures of the top; the repair's estimate of the
+nets it changes, which read 10.6 ps better than their extraction on P10.
+Closed by run T30: the port registers' clock skew (sign-off's clocks check
+passes on T30 and T32) and insertion delay across the hierarchy on a routed
+layout. Closed by run T32: the top's DRC in the judged rules and its LVS,
+both clean, and their pending rows removed.
 
 Weaknesses found on the way and not covered by a check: the intake arbiter
 gives no per-link wait bound, and a bench probe saw links wait 260 to 290
