@@ -126,7 +126,11 @@ export HOLD_MARGIN_PS SHIFT_INPUT_HOLD_MARGIN_PS
 ECO_HOLD_MARGIN_PS ?= 0
 ECO_SETUP_MARGIN_PS ?= 0
 ECO_REPAIR ?= 1
-export ECO_HOLD_MARGIN_PS ECO_SETUP_MARGIN_PS ECO_REPAIR
+# A level may name the constraints of its other sign-off modes, in which the stage repairs hold too.
+ECO_MODE_SDC_FILES ?=
+# The bound on the ECO's detailed router iterations
+ECO_ROUTE_END_ITER ?= 10
+export ECO_HOLD_MARGIN_PS ECO_SETUP_MARGIN_PS ECO_REPAIR ECO_MODE_SDC_FILES ECO_ROUTE_END_ITER
 
 # A first pass may start detailed routing with some global overflow and some setup miss on global
 # routes, and bound the detailed router's iterations. The level's settings give them; a level that
@@ -236,10 +240,10 @@ GROUTE_VARS = VT_FLAVOURS MACROS DONT_USE_CELLS MAX_ROUTING_LAYER REPAIR_TIMING_
 ROUTE_INPUTS = $(BUILD)/7_global_route.odb $(REPAIR_INPUTS) $(PLATFORM_DIR)/rcx_patterns.rules flow/route.tcl
 ROUTE_VARS = VT_FLAVOURS MACROS DONT_USE_CELLS MAX_ROUTING_LAYER DETAILED_ROUTE_END_ITER
 STDCELL_GDS := $(foreach vt,$(VT_FLAVOURS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call vt_tag,$(vt))_220121a.gds)
-ECO_INPUTS = $(BUILD)/7_route.odb $(BUILD)/7_route.spef $(REPAIR_INPUTS) $(PLATFORM_DIR)/rcx_patterns.rules \
-  flow/eco.tcl
+ECO_INPUTS = $(BUILD)/7_route.odb $(BUILD)/7_route.spef $(BUILD)/reports/route_drc.rpt $(REPAIR_INPUTS) \
+  $(ECO_MODE_SDC_FILES) $(PLATFORM_DIR)/rcx_patterns.rules flow/eco.tcl flow/eco_notes.tcl flow/eco_mode.tcl
 ECO_VARS = VT_FLAVOURS MACROS DONT_USE_CELLS MAX_ROUTING_LAYER REPAIR_TIMING_ARGS ECO_HOLD_MARGIN_PS \
-  ECO_SETUP_MARGIN_PS ECO_REPAIR
+  ECO_SETUP_MARGIN_PS ECO_REPAIR ECO_MODE_SDC_FILES ECO_ROUTE_END_ITER
 FINAL_INPUTS = $(BUILD)/7_eco.odb $(REPAIR_INPUTS) $(TECH_LEF) $(STDCELL_LEFS) $(MACRO_LEFS) \
   $(BLOCK_LEFS) $(BLOCK_GDS) $(STDCELL_GDS) $(PLATFORM_DIR)/KLayout/asap7.lyt $(PLATFORM_DIR)/rcx_patterns.rules \
   flow/final.tcl flow/stream.py
@@ -315,10 +319,15 @@ $(BUILD)/7_global_route.odb: $(STAMPS)/groute
 $(BUILD)/7_route.odb: $(STAMPS)/route
 	$(call timed,route) $(OPENROAD) -log $(BUILD)/logs/7_route.log flow/route.tcl
 
-# The extracted parasitics come with the routed database.
-$(BUILD)/7_route.spef: $(BUILD)/7_route.odb
+# The extracted parasitics and the router's last violations come with the routed database.
+$(BUILD)/7_route.spef $(BUILD)/reports/route_drc.rpt: $(BUILD)/7_route.odb
 
+# Hold in each of the level's other modes is repaired in a session of its own, ahead of the rest.
+eco_modes = $(if $(filter 1,$(ECO_REPAIR)),$(ECO_MODE_SDC_FILES))
 $(BUILD)/7_eco.odb: $(STAMPS)/eco
+	$(foreach sdc,$(eco_modes),ECO_MODE_SDC=$(sdc) ECO_MODE_INDEX=$(if $(filter $(sdc),$(firstword $(eco_modes))),0,1) \
+	  $(call timed,eco_$(notdir $(basename $(sdc)))) $(OPENROAD) \
+	  -log $(BUILD)/logs/7_eco_$(notdir $(basename $(sdc))).log flow/eco_mode.tcl &&) true
 	$(call timed,eco) $(OPENROAD) -log $(BUILD)/logs/7_eco.log flow/eco.tcl
 
 $(BUILD)/final.odb: $(STAMPS)/final

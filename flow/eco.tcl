@@ -1,23 +1,61 @@
 # Timing ECO on the routed layout
 
 source [file dirname [info script]]/corners.tcl
+source [file dirname [info script]]/eco_notes.tcl
 
 # Read routing, parasitics and constraints
-# Placement estimates stand in for the nets that the repair makes or changes. Every other net keeps
-# its extracted parasitics, read afterwards for each corner.
-read_db $build/7_route.odb
+# With other modes to repair, their sessions (eco_mode.tcl) noted the routed layout and wrote it
+# with their hold buffers. Placement estimates stand in for the nets that the repair makes or
+# changes. Every other net keeps its extracted parasitics, read afterwards for each corner.
+set other_modes [expr {[info exists ::env(ECO_MODE_SDC_FILES)] && $::env(ECO_REPAIR) ?
+  $::env(ECO_MODE_SDC_FILES) : ""}]
+set reports $build/reports
+if {$other_modes ne ""} {
+  read_db $build/7_eco_modes.odb
+  source $build/eco_notes.tcl
+} else {
+  read_db $build/7_route.odb
+  note_layout
+}
+set block [ord::get_db_block]
+set start [clock seconds]
 set ::clock_tree_built 1
 source [file dirname [info script]]/timing.tcl
 unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
-set reports $build/reports
-estimate_parasitics -placement
-foreach corner {slow fast} {
-  read_spef -corner $corner $build/7_route.spef
+set mode_nets [dict keys [touched_nets $cells_before $nets_before]]
+read_routed_parasitics $build/7_route.spef $mode_nets
+
+# Name a mode after its constraints' file
+proc mode_name {sdc} {
+  return [lindex [split [file rootname [file tail $sdc]] _] end]
 }
-set block [ord::get_db_block]
-set start [clock seconds]
+
+# Read the router's violations on the routed layout
+# Each net that the router left in a violation is rerouted with the changed nets.
+set route_violations 0
+set violation_nets {}
+if {![file exists $reports/route_drc.rpt]} {
+  fail "no router report $reports/route_drc.rpt"
+}
+set file [open $reports/route_drc.rpt]
+foreach line [split [read $file] \n] {
+  if {[regexp {^\s*violation type:} $line]} {
+    incr route_violations
+  } elseif {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+    foreach source $sources {
+      if {[regexp {^net:(.+)$} $source -> name]} {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && ![$net isSpecial] && $name ni $violation_nets} {
+          lappend violation_nets $name
+        }
+      }
+    }
+  }
+}
+close $file
+puts "eco: $route_violations router violations on the routed layout, on nets $violation_nets"
 
 # Report slack and slew on extracted wires
 set setup_margin $::env(ECO_SETUP_MARGIN_PS)
@@ -43,14 +81,20 @@ if {[sta::worst_slack -max] < $setup_margin} {
 if {[sta::worst_slack -min] < $hold_margin} {
   lappend repairs hold
 }
+if {$mode_nets ne ""} {
+  lappend repairs "hold in [join [lmap sdc $other_modes {mode_name $sdc}] {, }]"
+}
+if {$route_violations > 0} {
+  lappend repairs route
+}
 
 # Pass the routed layout through when there is nothing to repair
 set skip ""
-if {[info exists ::env(ECO_REPAIR)] && !$::env(ECO_REPAIR)} {
+if {!$::env(ECO_REPAIR)} {
   set skip "ECO_REPAIR is 0"
 } elseif {$repairs eq ""} {
   set skip "nothing to repair: no slew or load miss, setup over $setup_margin ps, hold over\
-    $hold_margin ps"
+    $hold_margin ps in every mode, no router violation"
 }
 
 # Copy the routed layout and date the copy
@@ -69,50 +113,10 @@ if {$skip ne ""} {
 }
 puts "eco: repairing [join $repairs {, }]"
 
-# Note every cell's master and place, and every net's pins
-proc cell_key {inst} {
-  return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-}
-proc net_key {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-  }
-  foreach bterm [$net getBTerms] {
-    lappend pins [$bterm getName]
-  }
-  return [lsort $pins]
-}
-set cells_before [dict create]
-foreach inst [$block getInsts] {
-  dict set cells_before [$inst getName] [cell_key $inst]
-}
-set nets_before [dict create]
-foreach net [$block getNets] {
-  if {![$net isSpecial]} {
-    dict set nets_before [$net getName] [net_key $net]
-  }
-}
-
 # Set routing layers as the routing stage does
 set top_layer $::env(MAX_ROUTING_LAYER)
 set tech [ord::get_db_tech]
-set above_layer [[$tech findRoutingLayer [expr {[[$tech findLayer $top_layer] getRoutingLevel] + 1}]] getName]
-set_routing_layers -signal M2-$above_layer -clock M4-$top_layer
-set_global_routing_layer_adjustment M2-$top_layer 0.25
-set_global_routing_layer_adjustment $above_layer 1.0
-
-# Find new, resized and moved cells
-proc changed_cells {cells_before} {
-  set changed [dict create]
-  foreach inst [[ord::get_db_block] getInsts] {
-    set name [$inst getName]
-    if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne [cell_key $inst]} {
-      dict set changed $name $inst
-    }
-  }
-  return $changed
-}
+set_global_routing_layers
 
 # Repair slew, setup and hold on extracted wires
 global_route -start_incremental
@@ -145,8 +149,8 @@ check_placement -verbose
 global_connect
 
 # Find the nets to reroute
-# A net is rerouted when it is new, when its pins changed (a removed buffer or swapped pins leaves
-# no changed cell on it) or when it reaches a new, resized or moved cell.
+# A net is rerouted when it is new, when its pins changed or when it reaches a new, resized or
+# moved cell, and when the router left it in a violation on the routed layout.
 set changed [changed_cells $cells_before]
 set new_cells 0
 foreach name [dict keys $changed] {
@@ -154,22 +158,13 @@ foreach name [dict keys $changed] {
     incr new_cells
   }
 }
-set nets [dict create]
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {![$net isSpecial] && (![dict exists $nets_before $name]
-      || [dict get $nets_before $name] ne [net_key $net])} {
-    dict set nets $name $net
-  }
+set nets [touched_nets $cells_before $nets_before]
+set touched [dict size $nets]
+foreach name $violation_nets {
+  dict set nets $name [$block findNet $name]
 }
-foreach inst [dict values $changed] {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set nets [$net getName] $net
-    }
-  }
-}
+puts "eco: $touched nets touched by the repair, [expr {[dict size $nets] - $touched}] more in a router\
+  violation"
 
 # Return the shapes of a wire
 # Each is a list of kind, layer and corners: a wire, a patch or a box of a via. A via also gives
@@ -522,11 +517,12 @@ puts "eco: [dict size $held] other nets held, $held_shapes of their shapes as sp
 
 # Route the changed nets in detail
 # The nets over the changed cells stay in place in the router's first passes and may move in its
-# repair passes. Ten iterations bound a route that cannot end clean.
+# repair passes. ECO_ROUTE_END_ITER bounds a route that cannot end clean. The router writes its
+# violations after each iteration.
 set start [clock seconds]
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
-detailed_route -output_drc $reports/eco_drc.rpt -drc_report_iter_step 5 -verbose 1 -droute_end_iter 10 \
-  -no_pin_access
+detailed_route -output_drc $reports/eco_drc.rpt -drc_report_iter_step 1 -verbose 1 \
+  -droute_end_iter $::env(ECO_ROUTE_END_ITER) -no_pin_access
 set route_seconds [expr {[clock seconds] - $start}]
 set violations 0
 if {[file exists $reports/eco_drc.rpt]} {
@@ -582,24 +578,35 @@ foreach corner {slow fast} {
 }
 report_paths eco
 
-# Keep the routed layout where the ECO made it worse
-# The repair estimates the nets it changes from placement, and the routed nets can read several ps
-# off. A figure that ends below zero and below its value before the ECO, more slew misses or any
-# router violation sends the routed layout on unchanged.
-set worse {}
-foreach {key value} $before {
-  regexp {^(slow|fast)_(hold_)?wns_ps$} $key -> corner hold
-  set after [sta::worst_slack -corner $corner [expr {$hold eq "" ? "-max" : "-min"}]]
-  if {$after < 0 && $after < $value} {
-    lappend worse "$key [format %.1f $after]"
-  }
+# Report the figures after the ECO
+# Hold in the other modes is not timed again here; sign-off's timing check judges it.
+set after [dict create]
+foreach corner {slow fast} {
+  dict set after ${corner}_wns_ps [sta::worst_slack -corner $corner -max]
+  dict set after ${corner}_hold_wns_ps [sta::worst_slack -corner $corner -min]
 }
 set slew_after [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+set file [open $reports/eco_func_slacks.txt w]
+write_slacks $file
+write_hold_buffers $file
+close $file
+
+# Keep the routed layout where the ECO made it worse
+# The repair estimates the nets it changes from placement, and the routed nets can read several ps
+# off. A figure that ends below zero and below its value before the ECO, more slew misses or more
+# router violations than the routed layout had send the routed layout on unchanged.
+set worse {}
+foreach {key value} $before {
+  set figure [dict get $after $key]
+  if {$figure < 0 && $figure < $value} {
+    lappend worse "$key [format %.1f $figure]"
+  }
+}
 if {$slew_after > $slew_misses} {
   lappend worse "slew and load misses $slew_after"
 }
-if {$violations > 0} {
-  lappend worse "router violations $violations"
+if {$violations > $route_violations} {
+  lappend worse "router violations $violations against $route_violations"
 }
 set file [open $reports/eco_stat.txt w]
 puts $file "skipped 0"
@@ -612,6 +619,7 @@ foreach {key value} $before {
   puts $file "before_$key [format %.1f $value]"
 }
 puts $file "before_slew_misses $slew_misses"
+puts $file "before_drc_violations $route_violations"
 puts $file "changed_cells [dict size $changed]"
 puts $file "new_cells $new_cells"
 puts $file "rerouted_nets [dict size $nets]"
@@ -622,8 +630,10 @@ puts $file "drc_violations $violations"
 puts $file "repair_s $repair_seconds"
 puts $file "detailed_route_s $route_seconds"
 puts $file "slew_misses $slew_after"
-write_slacks $file
-write_hold_buffers $file
+puts $file [exec cat $reports/eco_func_slacks.txt]
+if {$other_modes ne ""} {
+  puts $file [exec cat $reports/eco_modes.txt]
+}
 close $file
 if {$worse ne ""} {
   file copy -force $build/7_route.odb $build/7_eco.odb

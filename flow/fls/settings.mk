@@ -106,6 +106,13 @@ ECO_REPAIR := 1
 # lower in capture than in func on the same ports (deq_strobe[3] at SS: +7.8 ps in func, 0.0 ps in
 # capture; cfg_data[3]: +4.9 and -1.4 ps), so the top repairs func hold to 10 ps.
 ECO_HOLD_MARGIN_PS := 10
+# Sign-off also times capture and shift. Run T32's sign-off missed hold by 2.9 ps in capture at FF
+# and by 6.6 ps in shift at FF (scan_in[64]), which func does not time, so the stage repairs hold
+# in both to the same margin.
+ECO_MODE_SDC_FILES := sdc/fls_capture.sdc sdc/fls_shift.sdc
+# The top's routed layout needed eleven iterations to end at one violation (run T32), and the ECO's
+# route of T32's 1,022 changed and free nets read 7,596 violations after its first iteration.
+ECO_ROUTE_END_ITER := 20
 
 # Clock distribution
 # The clock controller stands at the centre of the cross, in the horizontal arm between the macro
