@@ -5,6 +5,9 @@ cd "$(dirname "$0")/.."
 
 level=${1:?usage: scripts/checks.sh fls_part|fls}
 cores=${NUM_CORES:-4}
+# The top's sign-off run whose IR folder the pin-landing check reads; signoff run writes
+# build/signoff/fls unless it was given --out.
+signoff_out=${SIGNOFF_OUT:-build/signoff/fls}
 out=build/checks/$level
 mkdir -p "$out"
 failures=()
@@ -65,8 +68,8 @@ case $level in
       build/fls/final.odb build/shift_sim/fls/shift.vcd
 
     # Supply drop at the partitions' pin landings, from the top's sign-off run
-    check ir_landing_vdd python3 scripts/ir_landing.py build/signoff/fls/ir VDD 1.6
-    check ir_landing_vss python3 scripts/ir_landing.py build/signoff/fls/ir VSS 1.6
+    check ir_landing_vdd python3 scripts/ir_landing.py "$signoff_out/ir" VDD 1.6
+    check ir_landing_vss python3 scripts/ir_landing.py "$signoff_out/ir" VSS 1.6
     check ir_landing_bad_case bash -c '! python3 scripts/ir_landing.py tests/cases/ir_landing VDD 1.6'
 
     # No control output unknown after reset

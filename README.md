@@ -301,6 +301,8 @@ on eight threads, T19 on five to its global route and twelve from there, and
 T23 on three to its global route and twelve from there, and T26 on twelve to
 its global route and fourteen from there, and T30 on twelve to its global
 route and fourteen from there. `make checks` at the top reads sign-off's IR
-result from `build/signoff/fls/ir`, where `make signoff` writes it; T30's
-sign-off ran with its own `--out`, so its landing figures come from running
-`scripts/ir_landing.py` on that folder by hand.
+result from `build/signoff/fls/ir`, where `make signoff` writes it; for a
+sign-off run with its own `--out`, give that folder as `SIGNOFF_OUT`, as in
+`make LEVEL=fls checks SIGNOFF_OUT=build/signoff_t33`. The landing figures
+of T30 and T32 came from running `scripts/ir_landing.py` on their folders by
+hand.
