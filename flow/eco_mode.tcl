@@ -36,14 +36,15 @@ foreach corner {slow fast} {
   puts $file "before_${mode}_${corner}_hold_wns_ps [format %.1f $hold]"
   puts "eco_mode: $mode $corner worst hold [format %.1f $hold] ps before its repair"
 }
-set before [llength [get_cells -quiet hold*]]
+set block [ord::get_db_block]
+set before [llength [$block getInsts]]
 if {[sta::worst_slack -min] < $margin} {
   set_global_routing_layers
   global_route -start_incremental
   repair_timing -hold -hold_margin $margin
   global_route -end_incremental
 }
-set added [expr {[llength [get_cells -quiet hold*]] - $before}]
+set added [expr {[llength [$block getInsts]] - $before}]
 foreach corner {slow fast} {
   puts "eco_mode: $mode $corner worst hold [format %.1f [sta::worst_slack -corner $corner -min]] ps\
     after its repair on estimates"
