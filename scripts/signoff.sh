@@ -4,6 +4,8 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 cores=${NUM_CORES:-8}
+# Sign-off's parallel jobs; each job of the top's sign-off holds the whole layout.
+jobs=${SIGNOFF_JOBS:-$cores}
 out=build/signoff_run
 mkdir -p "$out"
 failures=()
@@ -26,11 +28,11 @@ step() {
 
 # Build the partition and its views, then judge it
 step build_fls_part make LEVEL=fls_part NUM_CORES="$cores" final abstract handoff
-step signoff_fls_part signoff run signoff/fls_part.toml -j "$cores"
+step signoff_fls_part signoff run signoff/fls_part.toml -j "$jobs"
 
 # Build the top on the routed partition, then judge it
 step build_fls make LEVEL=fls NUM_CORES="$cores" final abstract handoff
-step signoff_fls signoff run signoff/fls.toml -j "$cores"
+step signoff_fls signoff run signoff/fls.toml -j "$jobs"
 
 # Run the project's own checks at both levels
 step checks_fls_part bash scripts/checks.sh fls_part

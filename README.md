@@ -137,7 +137,7 @@ Other targets, each for `LEVEL=fls_part` (the default) or `LEVEL=fls`:
 | `ir-picture` | the drop map of a static IR result folder (`IR_DIR`) |
 | `formal` | the equivalence proofs of the surviving mutants |
 | `unit-cells` | the top's synthesized cells by unit (`LEVEL=fls`) |
-| `signoff` | rebuilds both levels from a clean checkout, runs `signoff` at each level and the own checks |
+| `signoff` | rebuilds both levels from a clean checkout, runs `signoff` at each level and the own checks; `NUM_CORES` threads for the flow and `SIGNOFF_JOBS` (default `NUM_CORES`) jobs for sign-off |
 
 Every stage reruns only when the content of its inputs or of the settings it
 reads changes. A stage's scripts must not be edited while it runs: OpenSTA
