@@ -346,6 +346,37 @@ foreach name [dict keys $free] {
 puts "eco: [llength $unwired] more nets to reroute, whose wires the global route removed\
   [lrange $unwired 0 9]"
 
+# Mark the squares within 5 um of the new guides
+array set region {}
+foreach net [dict values $nets] {
+  mark_squares region [lmap guide [$net getGuides] {
+    set box [$guide getBox]
+    list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  }] [expr {5 * $grid}] $grid
+}
+
+# Leave the nets with a non-default rule near the new guides free to move
+# Held as special wires, such nets' shapes were judged against their rule's double spacing, also
+# where the routed layout had them at the default spacing beside a pin: on run T33's first ECO route
+# 194 of the 204 violations left after iteration 4 were the spacing of a clock net with a rule (90
+# of the 211 such nets) to a supply rail or a neighbour on M1 and M2, which the router cannot move.
+# Such a net near the new guides keeps its wire and guides as a routed net, as in the route stage.
+set ndr_free 0
+dict for {name list} $shapes {
+  if {[[$block findNet $name] getNonDefaultRule] eq "NULL"} {
+    continue
+  }
+  foreach shape $list {
+    if {[on_squares region $shape $grid]} {
+      dict set free $name [lsort $list]
+      dict unset shapes $name
+      incr ndr_free
+      break
+    }
+  }
+}
+puts "eco: $ndr_free nets with a non-default rule near the new guides left free"
+
 # Keep guides only on the nets to reroute and the free nets
 # The other nets are held for the route, which must not read their guides.
 foreach net [$block getNets] {
@@ -475,13 +506,6 @@ if {$orphans eq ""} {
 # check a held wire against the rules that a new neighbour sets off at its line end. On the trial
 # the router's own DRC check of the result found no marker that the routed layout lacked.
 set start [clock seconds]
-array set region {}
-foreach net [dict values $nets] {
-  mark_squares region [lmap guide [$net getGuides] {
-    set box [$guide getBox]
-    list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
-  }] [expr {5 * $grid}] $grid
-}
 set held [dict create]
 set held_shapes 0
 dict for {name list} $shapes {
