@@ -355,28 +355,6 @@ foreach net [dict values $nets] {
   }] [expr {5 * $grid}] $grid
 }
 
-# Leave the nets with a non-default rule near the new guides free to move
-# Held as special wires, such nets' shapes were judged against their rule's double spacing, also
-# where the routed layout had them at the default spacing beside a pin: on run T33's first ECO route
-# 194 of the 204 violations left after iteration 4 were the spacing of a clock net with a rule (90
-# of the 211 such nets) to a supply rail or a neighbour on M1 and M2, which the router cannot move.
-# Such a net near the new guides keeps its wire and guides as a routed net, as in the route stage.
-set ndr_free 0
-dict for {name list} $shapes {
-  if {[[$block findNet $name] getNonDefaultRule] eq "NULL"} {
-    continue
-  }
-  foreach shape $list {
-    if {[on_squares region $shape $grid]} {
-      dict set free $name [lsort $list]
-      dict unset shapes $name
-      incr ndr_free
-      break
-    }
-  }
-}
-puts "eco: $ndr_free nets with a non-default rule near the new guides left free"
-
 # Keep guides only on the nets to reroute and the free nets
 # The other nets are held for the route, which must not read their guides.
 foreach net [$block getNets] {
@@ -505,8 +483,15 @@ if {$orphans eq ""} {
 # both odd grows by one unit, since the router reads a special wire as a path. The router does not
 # check a held wire against the rules that a new neighbour sets off at its line end. On the trial
 # the router's own DRC check of the result found no marker that the routed layout lacked.
+# A held net with a non-default rule leaves its rule for the route. Its held shapes beside a pin
+# stand at the default spacing, as the route stage left them, and were judged against the rule's
+# double spacing: on run T33's first ECO route, 194 of the 204 violations left after iteration 4
+# were such spacings of clock nets with a rule (90 of the 211) to a supply rail or a neighbour on
+# M1 and M2, and 202 of 468 after iteration 1 again when those nets were left routed rather than
+# held. The rule comes back with the wire.
 set start [clock seconds]
 set held [dict create]
+set held_rules [dict create]
 set held_shapes 0
 dict for {name list} $shapes {
   set net [$block findNet $name]
@@ -517,6 +502,10 @@ dict for {name list} $shapes {
   $wire detach
   $net setSpecial
   dict set held $name $wire
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    dict set held_rules $name [$net getNonDefaultRule]
+    $net setNonDefaultRule NULL
+  }
   set swire [odb::dbSWire_create $net ROUTED]
   foreach shape $list {
     if {![on_squares region $shape $grid]} {
@@ -536,7 +525,8 @@ dict for {name list} $shapes {
     incr held_shapes
   }
 }
-puts "eco: [dict size $held] other nets held, $held_shapes of their shapes as special wires, after\
+puts "eco: [dict size $held] other nets held ([dict size $held_rules] with a non-default rule left for\
+  the route), $held_shapes of their shapes as special wires, after\
   [expr {[clock seconds] - $start}] s"
 
 # Route the changed nets in detail
@@ -569,6 +559,9 @@ dict for {name wire} $held {
   $wire attach $net
   if {[$net getWire] eq $wire} {
     incr restored
+  }
+  if {[dict exists $held_rules $name]} {
+    $net setNonDefaultRule [dict get $held_rules $name]
   }
 }
 set moved {}
@@ -650,6 +643,7 @@ puts $file "rerouted_nets [dict size $nets]"
 puts $file "free_nets [dict size $free]"
 puts $file "free_nets_moved [llength $moved]"
 puts $file "held_nets [dict size $held]"
+puts $file "held_nets_rule_left [dict size $held_rules]"
 puts $file "drc_violations $violations"
 puts $file "repair_s $repair_seconds"
 puts $file "detailed_route_s $route_seconds"

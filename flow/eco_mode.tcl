@@ -49,9 +49,9 @@ foreach corner {slow fast} {
   puts "eco_mode: $mode $corner worst hold [format %.1f [sta::worst_slack -corner $corner -min]] ps\
     after its repair on estimates"
 }
-puts $file "${mode}_hold_buffers $added"
+puts $file "${mode}_new_cells $added"
 close $file
-puts "eco_mode: $added hold buffers in $mode"
+puts "eco_mode: $added cells added in $mode"
 
 # Save
 write_db $build/7_eco_modes.odb

@@ -148,22 +148,24 @@ ends with a hold repair in shift mode (`flow/shift_hold.tcl`), and the top's
 global route must end without overflow and within 60 ps of setup, or the
 stage stops before detailed routing. The `eco` stage repairs slew, setup and
 hold misses on the extracted routed layout and reroutes only the nets that
-the repair changes, holding every other net's wires. With nothing to repair
-it passes the routed database through, and it puts the routed layout back
-when the result is worse. On a copy of P10 with an 8 ps hold margin it added
-108 hold buffers and rerouted 216 nets with no violation in 7.9 minutes on
-four threads, but fast hold read -2.6 ps after extraction against the
-repair's estimate of +8.0 ps, so the layout was put back. It is on at the
-partition (`ECO_REPAIR=1`, no margins) and at the top (`ECO_REPAIR=1`, func
-hold repaired to 10 ps). At the top it has not yet ended on a routed
-layout: on T30's it repaired setup from -67.6 to +0.2 ps and routed its 293
-nets clean in 28 minutes on four threads, then crashed in the router's own
-pin access (since dec7414 pin access runs as a step of its own); on T32's
-it repaired setup from -84.0 to -14.2 ps and 111 slew misses, but the route
-of its 1,022 nets read 7,596 violations after its first iteration and was
-stopped (run record: partition edges clear of the router's edge cells, ECO
-stage on). T32's final layout was therefore made with `ECO_REPAIR=0` on
-make's command line.
+the repair changes, holding every other net's wires. A level may name the
+constraints of its other sign-off modes (`ECO_MODE_SDC_FILES`; the top
+names `capture` and `shift`): each gets a session of its own
+(`flow/eco_mode.tcl`) that repairs hold against them before the func
+repair, since clearing the timer's constraints within one session ended two
+trials on the partition. Nets that the route stage left in a violation are
+rerouted with the changed ones. Nets with a non-default rule near the new
+routes stay routed nets rather than held ones, since held as fixed shapes
+their pin connections were judged against the rule's double spacing. With
+nothing to repair the stage passes the routed database through, and it puts
+the routed layout back when a figure reads worse or the router leaves more
+violations than the route stage did. It is on at the partition
+(`ECO_REPAIR=1`, no margins) and at the top (`ECO_REPAIR=1`, hold repaired
+to 10 ps in every mode, the route bounded at 20 iterations). On a copy of
+P10 with an 8 ps hold margin it added 108 hold buffers and rerouted 216 nets
+with no violation in 7.9 minutes on four threads, but fast hold read -2.6 ps
+after extraction against the repair's estimate of +8.0 ps, so the layout
+was put back. At the top, see the run records of T32 and T33.
 
 The project's own checks cover what `signoff` does not measure. Each is shown
 failing on a bad input kept in `tests/cases/`.
