@@ -435,29 +435,46 @@ proc track_patterns {block} {
 }
 set patterns [track_patterns $block]
 set twins [dict create]
+set near_twins [dict create]
 foreach inst [$block getInsts] {
   if {![dict exists $changed [$inst getName]] && ![[$inst getMaster] isBlock]} {
     set key [access_key $inst $patterns]
     if {![dict exists $twins $key]} {
       dict set twins $key $inst
     }
+    set key [list [[$inst getMaster] getName] [$inst getOrient]]
+    if {![dict exists $near_twins $key]} {
+      dict set near_twins $key $inst
+    }
   }
 }
+# A changed cell without a twin takes the points of an unchanged cell of its master and
+# orientation at other offsets to the tracks. Pin access as a step of its own, on the routed
+# layout, moves the points of pins that their own routed vias block: on run T33 it was run for 7
+# cells without a twin, and about 200 violations at the pins of clock nets (M1 and M2 spacing to
+# the supply rails, 27 nm from a VDD rail) stayed in every attempt, held or routed, with or without
+# their rule. Only a cell whose master and orientation no unchanged cell has leaves it to pin access.
+set near {}
 set orphans {}
-foreach inst [dict values $changed] {
-  if {![dict exists $twins [access_key $inst $patterns]]} {
-    lappend orphans [$inst getName]
+set twin_of [dict create]
+dict for {name inst} $changed {
+  if {[dict exists $twins [access_key $inst $patterns]]} {
+    dict set twin_of $name [dict get $twins [access_key $inst $patterns]]
+  } elseif {[dict exists $near_twins [list [[$inst getMaster] getName] [$inst getOrient]]]} {
+    dict set twin_of $name [dict get $near_twins [list [[$inst getMaster] getName] [$inst getOrient]]]
+    lappend near $name
+  } else {
+    lappend orphans $name
   }
 }
 # Copy the twins' access points, or find every cell's where a changed cell has no twin
 # The router's own pin access inside detailed_route, run with the other nets held as special nets,
 # crashed as it wrote the access points back (dbITerm::setAccessPoint, on run T30's ECO with 8
 # cells without a twin, with and without the twins' points copied). Pin access as a step of its
-# own, before the nets are held, ran clean on T30's routed top in 4 minutes on four threads, and
-# the route then takes its points.
+# own, before the nets are held, ran clean on T30's routed top in 4 minutes on four threads.
 if {$orphans eq ""} {
-  foreach inst [dict values $changed] {
-    set twin [dict get $twins [access_key $inst $patterns]]
+  dict for {name inst} $changed {
+    set twin [dict get $twin_of $name]
     $inst setPinAccessIdx [$twin getPinAccessIdx]
     foreach iterm [$inst getITerms] {
       $iterm clearPrefAccessPoints
@@ -466,10 +483,11 @@ if {$orphans eq ""} {
       }
     }
   }
-  puts "eco: [dict size $changed] changed cells take a twin's access points"
+  puts "eco: [dict size $changed] changed cells take a twin's access points, [llength $near] of them\
+    from a cell at other track offsets [lrange $near 0 9]"
 } else {
-  puts "eco: [llength $orphans] changed cells have no twin [lrange $orphans 0 9], so pin access\
-    covers every cell"
+  puts "eco: [llength $orphans] changed cells have no cell of their master and orientation\
+    [lrange $orphans 0 9], so pin access covers every cell"
   set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
   pin_access
 }
