@@ -467,6 +467,34 @@ dict for {name inst} $changed {
     lappend orphans $name
   }
 }
+# Put a resized cell whose master and orientation no unchanged cell has back to its master
+# On run T33 two resized cells had such a master, a gate and a placement buffer. The old master is
+# kept only where it is no wider than the new one, so that it fits where the new one was placed.
+set reverted {}
+foreach name $orphans {
+  set inst [dict get $changed $name]
+  if {![dict exists $cells_before $name]} {
+    continue
+  }
+  set old [[ord::get_db] findMaster [lindex [dict get $cells_before $name] 0]]
+  if {$old eq "NULL" || [$old getWidth] > [[$inst getMaster] getWidth]} {
+    continue
+  }
+  $inst swapMaster $old
+  set key [access_key $inst $patterns]
+  set near_key [list [$old getName] [$inst getOrient]]
+  if {[dict exists $twins $key]} {
+    dict set twin_of $name [dict get $twins $key]
+  } elseif {[dict exists $near_twins $near_key]} {
+    dict set twin_of $name [dict get $near_twins $near_key]
+    lappend near $name
+  } else {
+    continue
+  }
+  lappend reverted $name
+}
+set orphans [lmap name $orphans {expr {$name in $reverted ? [continue] : $name}}]
+puts "eco: [llength $reverted] resized cells put back to their master [lrange $reverted 0 9]"
 # Copy the twins' access points, or find every cell's where a changed cell has no twin
 # The router's own pin access inside detailed_route, run with the other nets held as special nets,
 # crashed as it wrote the access points back (dbITerm::setAccessPoint, on run T30's ECO with 8
