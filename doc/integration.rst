@@ -10,11 +10,14 @@ formats and port timing, and the Quthing-FLS specification gives the design
 behind them.
 
 The block is not signed off. The partition is signed off on its own, on the
-layout of run P10. The top reached GDS in run T8, built on P10's views, and
-its full sign-off run failed eight checks, which are listed under Open items
-with their figures. Every top-level figure in this guide was measured on T8
-unless another run is named, and none of them is signed off. The hand-off views
-described below were written from the final databases of P10 and T8.
+layout of run P13 (and P10 before it). The top's latest routed layout, run
+T32, built on P13's views, fails sign-off on slack, electrical, routing, ir
+and record, which are listed under Open items with their figures; its DRC
+and LVS are clean. Top-level figures in this guide come from T8 unless
+another run is named, and none of them is signed off. The hand-off views
+described below were written from the final databases of P10 and T8, and
+``make handoff`` writes them again from the final databases that a build
+holds.
 
 
 Outline and pins
@@ -627,65 +630,41 @@ keeps it open.
    * - Item
      - Figure
    * - Top timing
-     - T8 full sign-off: setup -200.5 ps in ``func`` at SS (517 endpoints)
-       and -219.9 ps in ``capture``. Hold -46.3 ps in ``func`` at FF (377
-       endpoints), -97.1 ps in ``capture`` at FF (1,199) and -192.5 ps in
-       ``shift`` at SS (175, scan inputs to their chains' first flops),
-       output hold -1.4 ps on ``pick_link[34]``. T8 was not repaired after
-       its tree. Flat timing of T8 across both levels fails setup and hold
-       in every mode. On global routes after repair, T9 read -61.3 ps of
-       setup and -6.1 ps of hold (6,808 hold buffers, 7.3%) and T11 -93.0
-       and -33.0 ps (7,415, 8.0%).
+     - T32 full sign-off, without the ECO stage: setup -84.0 ps in
+       ``func`` at SS (177 endpoints, the link load's shift registers to
+       partition 0's level registers) and -90.2 ps in ``capture``; hold
+       -1.8 ps in ``func`` at FF (``deq_strobe[25]``), -2.9 ps in
+       ``capture`` at FF and -6.6 ps in ``shift`` at FF (``scan_in[64]``).
+       The ECO stage on T32's layout (run T33) read -63.6 ps of setup and
+       -9.7 ps of fast hold after its route, with 5 router shorts, and put
+       the routed layout back. T8 read -200.5, -97.1 and -192.5 ps.
    * - Slew
-     - T8: 487 pins over the 320 ps limit at SS (129 at TT, 92 at FF),
-       worst 555.7 ps at ``scan_en_leaf_buffer_67_7/A``. T9's repair on
-       global routes mended 122 misses with 143 buffers. On T19's global
-       routes, 374 partition input pins read over 320 ps (230 headers of
-       the southern partitions, up to 759.1 ps, and 144 table write pins);
-       the partition's Liberty view sets no limit there, so the flow's
-       repair does not see them. In a trial on T19's global route database
-       with a limit of 320 ps on the whole design, the flow's slew repair
-       took them to none with 738 buffers, and setup from -25.9 to
-       -48.9 ps on those routes. The top's constraints set that limit on
-       the whole design since f3bc615, and run T23 was built with it.
-   * - Port register skew
-     - T8: up to 155.0 ps from the mean in ``func`` at SS (160 of 674
-       registers, limit 55.6 ps), latest the backpressure flops at the
-       block's edges, and 189.6 ps in ``shift`` (limit 125 ps), the link
-       status flops
+     - T32: 84 pins over the 320 ps limit at SS (44 at TT, 35 at FF), worst
+       433.7 ps at ``u_part2/hdr_data[123]``, on the header wires to the
+       southern partitions; 56 after T33's ECO route, put back. T8: 487.
    * - Insertion delay and skew
-     - T8: 834.5 ps at the latest top flop against 595 ps, skew 423.4 ps
-       against 100 ps. T23's tree on estimated wires: 553.5 ps in ``func``
-       and 595.0 ps in ``capture`` (on the limit), skew 40.2 and 41.3 ps.
-       Open until a routed layout of the designed distribution is
-       extracted.
+     - Closed on T32's extracted layout: 478.2 to 535.1 ps in ``func``,
+       515.4 to 572.5 ps in ``capture`` and 512.5 to 569.4 ps in ``shift``,
+       skew at most 57.2 ps (limits 595 ps and 100 ps). T8: 834.5 ps and
+       423.4 ps.
+   * - Port register skew
+     - Closed: sign-off's clocks check passes on T30 and T32 (T8: 155.0 ps
+       in ``func``, 189.6 ps in ``shift``).
    * - IR drop
-     - T8: 2.10% ``VDD`` at partition 2's centre (72.1, 71.1 um) and 2.82%
-       ``VSS`` on the cell row at y = 147.96 um below multicast macro 0,
-       whose rail had no via stack to the M5 straps there, against 1.6%.
-       With the via stacks, sign-off read 2.10% and 2.17% on T8's layout
-       regridded, again with signoff 1.6d. Sign-off ties each partition's
-       current to one node at its pins' middles; at the pins' landings
-       (``scripts/ir_landing.py``) the drop is 1.222% and 1.182%. M7 pairs
-       every 5.4 um over the partitions read 1.285% and 0.854% in sign-off,
-       but took the M7 tracks that the top routes on over the partitions
-       (287 global overflows in run T20), so the grid stays.
+     - T32: sign-off reads 2.126% ``VDD`` at partition 2's centre node and
+       2.150% ``VSS`` at partition 0's, against 1.6%. Sign-off ties each
+       partition's current to one node at its pins' middles; at the pins'
+       landings (``scripts/ir_landing.py``) the drop is 1.247% and 1.205%.
+       M7 pairs every 5.4 um over the partitions read 1.285% and 0.854% in
+       sign-off, but took the M7 tracks that the top routes on over the
+       partitions (287 global overflows in run T20), so the grid stays.
    * - Routing
-     - T8: 129 rule violations from the detailed router stopped after its
-       iteration 5 (87 shorts on M6, 24 cut spacings on V6, 3 M7 spacings
-       at ``VDD``), most on a clock repeater line across partition 2 that
-       the tree stage now routes along the channels. The router itself
-       counted 98 (59 shorts on M6). T9's detailed route was at 44
-       violations after iteration 7 and had not ended.
-   * - LVS
-     - T8: 3 shorted groups, ``VDD`` with ``net686``, ``net17080`` with
-       ``net699``, and ``VSS`` with ``clock_repeater_net_10``,
-       ``mcr_group[68]`` and ``net677``. All lie at the router's violations,
-       over partition 2 and at partition 1's west edge.
-   * - DRC
-     - T8: 2 V6 spacing markers at (63.12, 54.45) and (68.37, 54.45) um,
-       on the repeater line over partition 2. The deck ran on 232 of the
-       block's 1,160 windows.
+     - T32: 1 router violation after iteration 12, a top M6 wire short with
+       ``u_part1``'s obstruction at its pin edge (x 258.984 um, y
+       167.49 um). T8: 129.
+   * - LVS and DRC
+     - Closed on T32: LVS clean and no marker in the deck's judged rules
+       (T8: 3 shorted groups and 2 V6 spacing markers).
    * - Recorded sign-off figures
      - None of the top yet. They are recorded from the first top run whose
        timing, routing and IR drop pass.

@@ -452,6 +452,16 @@ macros.
      - 0 (234 first route, all one net, cleared by the 20-iteration route)
      - 1 router violation after iteration 12 (29,933 after 0, 403 after 3, 31 after 10); DRC and LVS clean
      - 16,141
+   * - T33
+     - fls
+     - T32's routed layout; ECO stage at 3353743 to 4be4617 (hold in capture and shift in sessions of their own, router violations rerouted, held nets without their rule, no pin access), fourteen threads, five attempts
+     - ECO route: 5 router violations, so the stage put T32's routed layout back; final layout as T32's, sign-off not run again
+     - -63.6 func after the ECO's route (-14.2 on the repair's estimates; -84.0 before)
+     - -2,104.6 func after the ECO's route
+     - -9.7 fast, func, after the ECO's route
+     - -
+     - ECO route: 2,227 after iteration 0, 19 after 3, 5 after 12 to 17 (pin access on the routed layout: 204 after 4, stalled)
+     - 16,141
 
 The records in this folder are titled by their runs: partition placement
 (P1 to P5), partition trial route (P6), partition route with both corners
@@ -472,7 +482,8 @@ global route routed again (T28, T29), and both levels rebuilt again with
 the clock controller's ring kept open and the top routed in detail, with
 the clock lines at minimum width through the global route (P13, T30,
 T31), and the partition edges clear of the router's edge cells with the
-ECO stage on at the top (T32).
+ECO stage on at the top (T32), and the ECO stage on T32's routed layout
+(T33).
 T5's timing is after the tree with estimated wires, and its overflow is that
 of a separate global route of the tree's database. T6's timing is on its
 global routes, T7's after repair on its first global route (its hold at the

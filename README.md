@@ -24,8 +24,11 @@ time at the top. Sign-off ends SIGNOFF FAIL with 23 checks passed: drc and
 lvs fail only on their pending rows, now removed, and routing (1 short),
 slack (setup -84.0 ps, hold up to -6.6 ps), electrical (84 pins over the
 slew limit), ir (the 'tool:' row) and record stay open. The ECO stage,
-which is to repair the timing and slew misses, repaired them on T32's layout
-but its route did not converge and was stopped. Insertion across both
+which is to repair the timing and slew misses, ran on T32's routed layout
+as run T33: its route now ends in 15 minutes, but with 5 shorts at the
+partitions' pin edges against the routed layout's 1, and with setup at
+-63.6 ps once extracted, so the stage put the routed layout back and T32's
+figures stand. Insertion across both
 levels, extracted, ends 22 ps or more inside its 595 ps limit with at most
 57.2 ps of skew in every mode.
 
@@ -44,7 +47,7 @@ T14 (33be703 tree, d5c65f4 global route) and T15 (7951470 tree, 68a9b70
 global route) took T13's scan database. Run P11 (partition) rebuilt from synthesis at
 1ca2167. Run T19 (top) ran from synthesis to the tree stage at 1ca2167 and
 its global route with the clearing pass of b875d83. Run T23 (top) ran from
-synthesis to the global route by make at 1d4afdc on three threads. Run P12 (partition) rebuilt from synthesis by make at 033f20d on eight threads, and run T26 (top) from synthesis by make at 36a4aa6 on twelve threads to its global route and fourteen for its detailed route. Run P13 (partition) rebuilt from synthesis by make at 87634f1 on twelve threads, and run T30 (top) by make from synthesis through its tree at 8c3456e and its global route at a513b27 on twelve threads, then its detailed route on fourteen threads bounded at iteration 7 (`DETAILED_ROUTE_END_ITER=7` on make's command line), its final layout and its full sign-off (`signoff run signoff/fls.toml -j 10`) and checks at a513b27. Run T31 took T30's scan database through the tree and global route at 6efaa2e on fourteen threads. Run T32 (top) ran from T30's synthesis netlist by make from the floorplan to the global route at c4b2ecc on ten threads, its detailed route at dec7414 on fourteen bounded after iteration 12, and its final layout and views with `ECO_REPAIR=0` at ff6c891, then its full sign-off (`signoff run signoff/fls.toml -j 10`) and checks. The bench figures come from CI at 55f7bde. "Bench" is `signoff run
+synthesis to the global route by make at 1d4afdc on three threads. Run P12 (partition) rebuilt from synthesis by make at 033f20d on eight threads, and run T26 (top) from synthesis by make at 36a4aa6 on twelve threads to its global route and fourteen for its detailed route. Run P13 (partition) rebuilt from synthesis by make at 87634f1 on twelve threads, and run T30 (top) by make from synthesis through its tree at 8c3456e and its global route at a513b27 on twelve threads, then its detailed route on fourteen threads bounded at iteration 7 (`DETAILED_ROUTE_END_ITER=7` on make's command line), its final layout and its full sign-off (`signoff run signoff/fls.toml -j 10`) and checks at a513b27. Run T31 took T30's scan database through the tree and global route at 6efaa2e on fourteen threads. Run T32 (top) ran from T30's synthesis netlist by make from the floorplan to the global route at c4b2ecc on ten threads, its detailed route at dec7414 on fourteen bounded after iteration 12, and its final layout and views with `ECO_REPAIR=0` at ff6c891, then its full sign-off (`signoff run signoff/fls.toml -j 10`) and checks. Run T33 ran the ECO stage alone on T32's routed layout by make, on fourteen threads, in five attempts from 3353743 to 4be4617; its figures are the stage's own report (`build/fls/reports/eco_stat.txt`). The bench figures come from CI at 55f7bde. "Bench" is `signoff run
 --only lock,design,bench,mutants,coverage`; "signoff" is the full `signoff
 run` of the level on the named run's layout; "checks" is `make checks`, the
 project's own scripts; "stage checks" is `make stage-checks`, the layout check
@@ -80,13 +83,13 @@ for each run.
 | shift IR drop, top | within its 1.6% share (2.0% at 1.25x) | 0.306% VDD, 0.309% VSS; 0.382% and 0.386% at 1.25x | checks, T32 |
 | top IR drop (functional) | within 1.6% | sign-off 2.126% VDD, 2.150% VSS (T30: 2.115% and 2.165%); 1.247% and 1.205% at the partitions' pin landings (open, sign-off's partition model) | signoff, T32; `scripts/ir_landing.py` on T32's sign-off IR folder |
 | top setup and hold after the tree | met | flat timing on estimated wires: setup -0.4 ps (`func`), -8.4 ps (`capture`), hold +2.8 ps at the fast corner in every mode (open; T26: -10.1 and -16.4 ps) | stage checks, T30 tree (8c3456e) |
-| top setup and hold, routed | met | without the ECO: setup -84.0 ps (`func`, 177 endpoints), -90.2 ps (`capture`); hold -1.8 ps (`func`, FF), -2.9 ps (`capture`, FF), -6.6 ps (`shift`, FF, scan inputs) (open; T30: -71.4 ps setup, -27.5 ps shift hold; T8: -200.5, -97.1 and -192.5 ps) | signoff, T32 |
+| top setup and hold, routed | met | without the ECO: setup -84.0 ps (`func`, 177 endpoints), -90.2 ps (`capture`); hold -1.8 ps (`func`, FF), -2.9 ps (`capture`, FF), -6.6 ps (`shift`, FF, scan inputs) (open; T30: -71.4 ps setup, -27.5 ps shift hold; T8: -200.5, -97.1 and -192.5 ps); the ECO's routed trial read -63.6 ps of setup and -9.7 ps of fast hold and was put back | signoff, T32; ECO stage, T33 (4be4617) |
 | top timing on global routes after repair | within 60 ps to start detailed routing | setup -29.6 ps, hold +12.6 ps (slow) and +11.6 ps (fast) (T30: +1.3 ps setup) | global routing stage, T32 (c4b2ecc) |
 | top global route overflow | none | 0; 234 on the first route, all one net, cleared by the 20-iteration route (T30: 3 and 0 after repair); T13: 22, T11: 872, T9: 920 | global routing stage, T32 (c4b2ecc) |
 | top port registers' clock skew | within 55.6 ps of the mean (125 ps in shift) | pass (T8: 155.0 ps in `func`, 189.6 ps in `shift`) | signoff (clocks), T30 and T32 |
 | channel width between partitions | at most 12 um | 10.80 um horizontal arm; vertical arm 119.016 um (open, review D14) | floorplan, T32 |
 | router violations, DRC, LVS | none | partition 0; top T32: 1 router violation after iteration 12 (a short with `u_part1`'s obstruction at its pin edge; open), DRC clean in the judged rules and LVS clean (T30: 118, 47 markers, 2 shorts) | P10 to P13; route stage and signoff, T32 |
-| top pins over the slew limit | none | 84 at SS without the ECO, worst 433.7 ps at `u_part2/hdr_data[123]` (open; T30: 14; T8: 487) | signoff, T32 |
+| top pins over the slew limit | none | 84 at SS without the ECO, worst 433.7 ps at `u_part2/hdr_data[123]` (open; T30: 14; T8: 487); 56 after the ECO's routed trial, put back | signoff, T32; ECO stage, T33 (4be4617) |
 
 The IR drop of both workloads at both levels, at 1x and 1.25x, is tabled in
 the specification (Layers and power).
@@ -100,7 +103,8 @@ and `signoff run --release` at each level.
 Plan its time: from an empty build folder the partition takes 23 minutes
 to its views on twelve threads (P13), and the top 25 minutes to its global
 route on twelve threads, 79 minutes of detailed routing on fourteen bounded
-at iteration 7, and 9 minutes for its final layout and views (T30).
+at iteration 7, and 9 minutes for its final layout and views (T30); the ECO stage took 22
+minutes on T32's routed layout on fourteen threads (T33, attempt e).
 Sign-off of the partition took 21 minutes on three threads (P13), and of the
 top 31 minutes at `-j 10` (T30).
 
@@ -154,9 +158,12 @@ names `capture` and `shift`): each gets a session of its own
 (`flow/eco_mode.tcl`) that repairs hold against them before the func
 repair, since clearing the timer's constraints within one session ended two
 trials on the partition. Nets that the route stage left in a violation are
-rerouted with the changed ones. Nets with a non-default rule near the new
-routes stay routed nets rather than held ones, since held as fixed shapes
-their pin connections were judged against the rule's double spacing. With
+rerouted with the changed ones. Held nets leave their non-default rule for
+the route and get it back after. A changed cell takes the access points of
+an unchanged cell of its master and orientation, and a resized cell whose
+new master no unchanged cell shares goes back to its old master, since pin
+access run on the routed layout moved the points of connected pins and left
+about 200 violations at the clock nets' pins (run T33). With
 nothing to repair the stage passes the routed database through, and it puts
 the routed layout back when a figure reads worse or the router leaves more
 violations than the route stage did. It is on at the partition
@@ -165,7 +172,9 @@ to 10 ps in every mode, the route bounded at 20 iterations). On a copy of
 P10 with an 8 ps hold margin it added 108 hold buffers and rerouted 216 nets
 with no violation in 7.9 minutes on four threads, but fast hold read -2.6 ps
 after extraction against the repair's estimate of +8.0 ps, so the layout
-was put back. At the top, see the run records of T32 and T33.
+was put back. At the top, see the run records (partition edges clear of
+the router's edge cells, ECO stage on; the ECO stage on T32's routed
+layout).
 
 The project's own checks cover what `signoff` does not measure. Each is shown
 failing on a bad input kept in `tests/cases/`.
@@ -197,12 +206,12 @@ failing on a bad input kept in `tests/cases/`.
 
 ## Status
 
-CI (`.ci/run`) passed in a fresh clone with an empty HOME at dec7414 (15
-steps passed in 21 minutes on one core at low priority) and at 4858c4c (6
-minutes on two cores); the commits after dec7414 change the ECO stage's
-script (which CI does not run), the README, the run records, the
-specification's text, the pictures and the pending list. The figures above come from the runs and commits named in
-each row; the documents describe the repository at its latest commit.
+CI (`.ci/run`) passed in a fresh clone with an empty HOME at a91c26f (15
+steps passed in 19 minutes on one core at low priority) and at 3353743 (6
+minutes on two cores); the commits after a91c26f change the ECO stage's
+script (which CI does not run), the README, the run records and the pending
+list. The figures above come from the runs and commits named in each row;
+the documents describe the repository at its latest commit.
 
 RTL freeze: the RTL is frozen at commit 10b38b1. From there on the RTL
 changes only for a reason from a report, a review or a failing test, named
@@ -258,8 +267,14 @@ without the ECO (setup -84.0 ps from the link load's shift registers to
 partition 0's level registers, as on T30; hold up to -6.6 ps at the scan
 inputs in `shift`, -27.5 ps on T30 before the tree stage's shift pass gave
 them 30 ps more) and slew (84 pins), which the ECO stage is to repair: on
-T32 its repair took setup to -14.2 ps, but its route of 1,022 nets read
-7,596 violations after its first iteration and was stopped; the router's
+T32's layout (run T33) its repair read -14.2 ps on estimates and its route
+ended in 15 minutes, but extracted it read -63.6 ps of setup, -9.7 ps of
+fast hold and 56 slew misses, with 5 router shorts, and was put back; the
+last setup endpoint of its repair and the slew misses lie on the header
+wires to the southern partitions, which the flow buffers through the
+vertical arm where the specification plans a straight unbuffered M7 run,
+and the worst path after it has its capture register clocked 113 ps before
+its launch register (run record: the ECO stage on T32's routed layout); the router's
 last violation, a short with `u_part1`'s obstruction at its pin edge (T30:
 118; the clock lines' rule at minimum width and double spacing since
 6efaa2e left no Rect Only marker, and the shorts at the west partitions'
