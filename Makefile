@@ -102,12 +102,6 @@ CLOCK_LINE_UM ?=
 CLOCK_CONTROL_RING_UM ?=
 export CLOCK_CONTROL_BOX CLOCK_CONTROL_CELLS CLOCK_ROOT_CELLS CLOCK_TAP_UM CLOCK_LINE_UM CLOCK_CONTROL_RING_UM
 
-# A level may keep the nets at some block pins out of repair, with their port buffers of one master
-# (place.tcl).
-DIRECT_NET_PINS ?=
-DIRECT_NET_DRIVER ?=
-export DIRECT_NET_PINS DIRECT_NET_DRIVER
-
 # A level that names its shift constraints gets a hold repair in shift mode after the tree.
 SHIFT_SDC_FILE ?=
 export SHIFT_SDC_FILE
@@ -226,8 +220,7 @@ PDN_INPUTS = $(BUILD)/2_floorplan.odb $(BLOCK_LIBS) flow/load.tcl flow/checks.tc
 PDN_VARS = VT_FLAVOURS MACROS MACRO_HALO
 PLACE_INPUTS = $(BUILD)/3_pdn.odb $(SDC_INPUTS) $(KIT_LIBS) $(BLOCK_LIBS) $(PLATFORM_DIR)/setRC.tcl \
   flow/load.tcl flow/checks.tcl flow/timing.tcl flow/place.tcl $(if $(CLOCK_CONTROL_BOX),flow/clock_fence.tcl)
-PLACE_VARS = VT_FLAVOURS MACROS PLACE_DENSITY CLOCK_CONTROL_BOX CLOCK_CONTROL_CELLS CLOCK_CONTROL_RING_UM \
-  DIRECT_NET_PINS DIRECT_NET_DRIVER
+PLACE_VARS = VT_FLAVOURS MACROS PLACE_DENSITY CLOCK_CONTROL_BOX CLOCK_CONTROL_CELLS CLOCK_CONTROL_RING_UM
 
 SCAN_INPUTS = $(BUILD)/4_place.odb $(SDC_INPUTS) $(KIT_LIBS) $(PLATFORM_DIR)/setRC.tcl flow/load.tcl flow/clock.tcl \
   flow/checks.tcl flow/timing.tcl flow/scan.tcl
