@@ -266,7 +266,10 @@ Next
 
 - Header nets to the southern partitions: unbuffered from placement on,
   with a port buffer sized for 150 um of M7 (above); this is the last
-  setup endpoint of the repair and the cause of the slew misses.
+  setup endpoint of the repair and the cause of the slew misses. Run T34
+  tried it to the global route and read 550 ps of slew at those pins
+  (run record: header wires to the southern partitions kept out of
+  repair).
 - The link load's level registers: their clock comes 113 ps before the
   shift registers that feed them; balance that branch to the launch side or
   give the decode a register stage, with this report as the reason.

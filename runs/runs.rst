@@ -462,6 +462,16 @@ macros.
      - -
      - ECO route: 2,227 after iteration 0, 19 after 3, 5 after 12 to 17 (pin access on the routed layout: 204 after 4, stalled)
      - 16,141
+   * - T34
+     - fls
+     - T32's synthesis netlist; 7c3d744 floorplan to global route with the header wires to the southern partitions kept out of repair and x4 port buffers, fourteen threads
+     - global route; rejected (550 ps of slew at those header pins), reverted
+     - -16.8 on global routes (T32: -29.6)
+     - -56.2 on global routes
+     - +7.2 fast on global routes
+     - 0 (233 first route)
+     - -
+     - 16,141
 
 The records in this folder are titled by their runs: partition placement
 (P1 to P5), partition trial route (P6), partition route with both corners
@@ -483,7 +493,8 @@ the clock controller's ring kept open and the top routed in detail, with
 the clock lines at minimum width through the global route (P13, T30,
 T31), and the partition edges clear of the router's edge cells with the
 ECO stage on at the top (T32), and the ECO stage on T32's routed layout
-(T33).
+(T33), and the header wires to the southern partitions kept out of repair
+(T34).
 T5's timing is after the tree with estimated wires, and its overflow is that
 of a separate global route of the tree's database. T6's timing is on its
 global routes, T7's after repair on its first global route (its hold at the
