@@ -47,7 +47,7 @@ T14 (33be703 tree, d5c65f4 global route) and T15 (7951470 tree, 68a9b70
 global route) took T13's scan database. Run P11 (partition) rebuilt from synthesis at
 1ca2167. Run T19 (top) ran from synthesis to the tree stage at 1ca2167 and
 its global route with the clearing pass of b875d83. Run T23 (top) ran from
-synthesis to the global route by make at 1d4afdc on three threads. Run P12 (partition) rebuilt from synthesis by make at 033f20d on eight threads, and run T26 (top) from synthesis by make at 36a4aa6 on twelve threads to its global route and fourteen for its detailed route. Run P13 (partition) rebuilt from synthesis by make at 87634f1 on twelve threads, and run T30 (top) by make from synthesis through its tree at 8c3456e and its global route at a513b27 on twelve threads, then its detailed route on fourteen threads bounded at iteration 7 (`DETAILED_ROUTE_END_ITER=7` on make's command line), its final layout and its full sign-off (`signoff run signoff/fls.toml -j 10`) and checks at a513b27. Run T31 took T30's scan database through the tree and global route at 6efaa2e on fourteen threads. Run T32 (top) ran from T30's synthesis netlist by make from the floorplan to the global route at c4b2ecc on ten threads, its detailed route at dec7414 on fourteen bounded after iteration 12, and its final layout and views with `ECO_REPAIR=0` at ff6c891, then its full sign-off (`signoff run signoff/fls.toml -j 10`) and checks. Run T33 ran the ECO stage alone on T32's routed layout by make, on fourteen threads, in five attempts from 3353743 to 4be4617; its figures are the stage's own report (`build/fls/reports/eco_stat.txt`). The bench figures come from CI at 55f7bde. "Bench" is `signoff run
+synthesis to the global route by make at 1d4afdc on three threads. Run P12 (partition) rebuilt from synthesis by make at 033f20d on eight threads, and run T26 (top) from synthesis by make at 36a4aa6 on twelve threads to its global route and fourteen for its detailed route. Run P13 (partition) rebuilt from synthesis by make at 87634f1 on twelve threads, and run T30 (top) by make from synthesis through its tree at 8c3456e and its global route at a513b27 on twelve threads, then its detailed route on fourteen threads bounded at iteration 7 (`DETAILED_ROUTE_END_ITER=7` on make's command line), its final layout and its full sign-off (`signoff run signoff/fls.toml -j 10`) and checks at a513b27. Run T31 took T30's scan database through the tree and global route at 6efaa2e on fourteen threads. Run T32 (top) ran from T30's synthesis netlist by make from the floorplan to the global route at c4b2ecc on ten threads, its detailed route at dec7414 on fourteen bounded after iteration 12, and its final layout and views with `ECO_REPAIR=0` at ff6c891, then its full sign-off (`signoff run signoff/fls.toml -j 10`) and checks. Run T33 ran the ECO stage alone on T32's routed layout by make, on fourteen threads, in five attempts from 3353743 to 4be4617; its figures are the stage's own report (`build/fls/reports/eco_stat.txt`). Run T34 ran from T32's synthesis netlist by make from the floorplan to the global route at 7c3d744 on fourteen threads, in a build folder of its own. The bench figures come from CI at 55f7bde. "Bench" is `signoff run
 --only lock,design,bench,mutants,coverage`; "signoff" is the full `signoff
 run` of the level on the named run's layout; "checks" is `make checks`, the
 project's own scripts; "stage checks" is `make stage-checks`, the layout check
@@ -84,7 +84,7 @@ for each run.
 | top IR drop (functional) | within 1.6% | sign-off 2.126% VDD, 2.150% VSS (T30: 2.115% and 2.165%); 1.247% and 1.205% at the partitions' pin landings (open, sign-off's partition model) | signoff, T32; `scripts/ir_landing.py` on T32's sign-off IR folder |
 | top setup and hold after the tree | met | flat timing on estimated wires: setup -0.4 ps (`func`), -8.4 ps (`capture`), hold +2.8 ps at the fast corner in every mode (open; T26: -10.1 and -16.4 ps) | stage checks, T30 tree (8c3456e) |
 | top setup and hold, routed | met | without the ECO: setup -84.0 ps (`func`, 177 endpoints), -90.2 ps (`capture`); hold -1.8 ps (`func`, FF), -2.9 ps (`capture`, FF), -6.6 ps (`shift`, FF, scan inputs) (open; T30: -71.4 ps setup, -27.5 ps shift hold; T8: -200.5, -97.1 and -192.5 ps); the ECO's routed trial read -63.6 ps of setup and -9.7 ps of fast hold and was put back | signoff, T32; ECO stage, T33 (4be4617) |
-| top timing on global routes after repair | within 60 ps to start detailed routing | setup -29.6 ps, hold +12.6 ps (slow) and +11.6 ps (fast) (T30: +1.3 ps setup) | global routing stage, T32 (c4b2ecc) |
+| top timing on global routes after repair | within 60 ps to start detailed routing | setup -29.6 ps, hold +12.6 ps (slow) and +11.6 ps (fast) (T30: +1.3 ps setup; T34, header wires kept out of repair and rejected: -16.8 ps) | global routing stage, T32 (c4b2ecc); T34 (7c3d744) |
 | top global route overflow | none | 0; 234 on the first route, all one net, cleared by the 20-iteration route (T30: 3 and 0 after repair); T13: 22, T11: 872, T9: 920 | global routing stage, T32 (c4b2ecc) |
 | top port registers' clock skew | within 55.6 ps of the mean (125 ps in shift) | pass (T8: 155.0 ps in `func`, 189.6 ps in `shift`) | signoff (clocks), T30 and T32 |
 | channel width between partitions | at most 12 um | 10.80 um horizontal arm; vertical arm 119.016 um (open, review D14) | floorplan, T32 |
@@ -206,11 +206,10 @@ failing on a bad input kept in `tests/cases/`.
 
 ## Status
 
-CI (`.ci/run`) passed in a fresh clone with an empty HOME at a91c26f (15
-steps passed in 19 minutes on one core at low priority) and at 3353743 (6
-minutes on two cores); the commits after a91c26f change the ECO stage's
-script (which CI does not run), the README, the run records and the pending
-list. The figures above come from the runs and commits named in each row;
+CI (`.ci/run`) passed in a fresh clone with an empty HOME at 7c3d744 (15
+steps passed in 7 minutes with `NUM_CORES=1` at low priority), a91c26f (19
+minutes, the same) and 3353743 (6 minutes on two cores); the commits after 7c3d744 revert
+its placement change and change the README and the run records. The figures above come from the runs and commits named in each row;
 the documents describe the repository at its latest commit.
 
 RTL freeze: the RTL is frozen at commit 10b38b1. From there on the RTL
@@ -272,8 +271,11 @@ ended in 15 minutes, but extracted it read -63.6 ps of setup, -9.7 ps of
 fast hold and 56 slew misses, with 5 router shorts, and was put back; the
 last setup endpoint of its repair and the slew misses lie on the header
 wires to the southern partitions, which the flow buffers through the
-vertical arm where the specification plans a straight unbuffered M7 run,
-and the worst path after it has its capture register clocked 113 ps before
+vertical arm where the specification plans a straight unbuffered M7 run
+(kept out of repair in run T34, they read -16.8 ps of setup on global
+routes against T32's -29.6 ps but about 550 ps of slew at their pins, so
+they are repaired as before; run record: header wires to the southern
+partitions kept out of repair), and the worst path after it has its capture register clocked 113 ps before
 its launch register (run record: the ECO stage on T32's routed layout); the router's
 last violation, a short with `u_part1`'s obstruction at its pin edge (T30:
 118; the clock lines' rule at minimum width and double spacing since
