@@ -15,7 +15,7 @@ The block is **not signed off**. The partition is: `signoff run
 signoff/fls_part.toml` ends SIGNOFF PASS with 29 checks passed on run P13, a
 clean rebuild by make from synthesis at 87634f1 whose global route and
 detailed route repeat P12's byte for byte and count for count, and `make
-LEVEL=fls_part checks` passes on it. The top's latest run, T32, was
+LEVEL=fls_part checks` passes on it. The top's latest routed layout, run T32, was
 rebuilt by make from its floorplan at c4b2ecc and routed in detail at
 dec7414, bounded after iteration 12, on P13's views. Its detailed router
 ended with 1 violation (T30: 118), and on its routed layout, taken to the
