@@ -82,10 +82,15 @@ Decision
 ========
 
 Rejected as it stands, and reverted (10e15ec): the wires are repaired as
-before. Not yet read: the global route of these nets, which at 44 fF is
-about twice the straight run, whether by its layers or by a detour. The
-next step is to read that route and to give the wires the straight M7
-track that the specification plans before they are kept out of repair.
+before. The global router's guides of the worst net, ``net1729`` from the
+port buffer ``input1729`` (x 57.6 um, y 288.1 um) to ``u_part2/hdr_valid[6]``,
+span x 5.13 to 58.71 um and y 137.94 to 288.42 um on M2 (115.7 um) and M3
+(153.3 um), with nothing on M7: the net leaves the straight run over
+partition 0 and runs down the 0.9 um strip of the west margin on M3. So the
+wire is long and on the thin layers because of the global router's layer
+choice, not the port buffer. The next step is to give these nets M7 over
+the northern partitions in the global route before they are kept out of
+repair.
 Pictures of T34's global route, made by ``make pictures`` on its
 database: cells by unit, the clock tree, and the congestion map by layer
 (no overflow on any layer; M7 54.0% of its tracks taken or blocked).
