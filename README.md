@@ -273,8 +273,9 @@ last setup endpoint of its repair and the slew misses lie on the header
 wires to the southern partitions, which the flow buffers through the
 vertical arm where the specification plans a straight unbuffered M7 run
 (kept out of repair in run T34, they read -16.8 ps of setup on global
-routes against T32's -29.6 ps but about 550 ps of slew at their pins, so
-they are repaired as before; run record: header wires to the southern
+routes against T32's -29.6 ps but about 550 ps of slew at their pins,
+where the global router took the worst of them down the west margin on M2
+and M3 instead of M7, so they are repaired as before; run record: header wires to the southern
 partitions kept out of repair), and the worst path after it has its capture register clocked 113 ps before
 its launch register (run record: the ECO stage on T32's routed layout); the router's
 last violation, a short with `u_part1`'s obstruction at its pin edge (T30:
