@@ -62,7 +62,8 @@ module fls
   logic                tbl_valid;
   logic [10:0]         tbl_dest;
   logic [LINKS-1:0]    tbl_bitmap;
-  logic [3:0]          shift;
+  logic [DEPTH_W-1:0]  shift_position;
+  logic [DEPTH_W-1:0]  shift_above;
   logic                write_active;
   logic [1:0]          write_macro;
   logic [ROW_W-1:0]    write_row;
@@ -241,7 +242,8 @@ module fls
     .unicast_increment (unicast_increment),
     .multicast_bitmap  (mc_bitmap),
     .link_up           (link_up),
-    .shift             (shift),
+    .shift_position    (shift_position),
+    .shift_above       (shift_above),
     .part_level        (part_level),
     .part_eligible     (part_eligible),
     .eligible          (eligible)
@@ -280,7 +282,8 @@ module fls
     .tbl_valid           (tbl_valid),
     .tbl_dest            (tbl_dest),
     .tbl_bitmap          (tbl_bitmap),
-    .shift               (shift),
+    .shift_position      (shift_position),
+    .shift_above         (shift_above),
     .write_active        (write_active),
     .write_macro         (write_macro),
     .write_row           (write_row),

@@ -13,7 +13,8 @@ module fls_config
   output logic                tbl_valid,
   output logic [10:0]         tbl_dest,
   output logic [LINKS-1:0]    tbl_bitmap,
-  output logic [3:0]          shift,
+  output logic [DEPTH_W-1:0]  shift_position,
+  output logic [DEPTH_W-1:0]  shift_above,
   output logic                write_active,
   output logic [1:0]          write_macro,
   output logic [ROW_W-1:0]    write_row,
@@ -49,12 +50,20 @@ module fls_config
   assign accept = cfg_valid & cfg_ready;
 
   // Take the level shift straight from the port, so that it applies from the
-  // cycle after its handshake.
+  // cycle after its handshake. It is stored decoded, so that the level logic
+  // of every link starts at a register: position bit k is set when the shift
+  // is k, and above bit d when depth bit d lies at or above shift + LEVEL_W.
   always_ff @(posedge clk) begin
     if (reset) begin
-      shift <= '0;
+      for (int depth_bit = 0; depth_bit < DEPTH_W; depth_bit++) begin
+        shift_position[depth_bit] <= depth_bit == 0;
+        shift_above[depth_bit] <= depth_bit >= LEVEL_W;
+      end
     end else if (accept && cfg_data[31] && cfg_data[30:27] == 4'(OPCODE_SHIFT)) begin
-      shift <= cfg_data[3:0];
+      for (int depth_bit = 0; depth_bit < DEPTH_W; depth_bit++) begin
+        shift_position[depth_bit] <= 5'(depth_bit) == 5'(cfg_data[3:0]);
+        shift_above[depth_bit] <= 5'(depth_bit) >= 5'(cfg_data[3:0]) + 5'(LEVEL_W);
+      end
     end
   end
 

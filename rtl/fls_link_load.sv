@@ -9,7 +9,8 @@ module fls_link_load
   input  logic [LINKS-1:0][3:0]               unicast_increment,
   input  logic [MC_PORTS-1:0][LINKS-1:0]      multicast_bitmap,
   input  logic [LINKS-1:0]                    link_up,
-  input  logic [3:0]                          shift,
+  input  logic [DEPTH_W-1:0]                  shift_position,
+  input  logic [DEPTH_W-1:0]                  shift_above,
   output logic [PARTS-1:0][LINKS*LEVEL_W-1:0] part_level,
   output logic [PARTS-1:0][LINKS-1:0]         part_eligible,
   output logic [LINKS-1:0]                    eligible
@@ -22,13 +23,17 @@ module fls_link_load
   logic [LEVEL_W-1:0][DEPTH_W-1:0] position;
   logic [DEPTH_W-1:0]              above;
 
-  // Decode the shift once for all links. Level bit b takes depth bit
+  // Spread the decoded shift to all links. Level bit b takes depth bit
   // b + shift, and any depth bit at or above shift + 4 clamps the level.
   for (genvar depth_bit = 0; depth_bit < DEPTH_W; depth_bit++) begin : gen_shift
     for (genvar bit_index = 0; bit_index < LEVEL_W; bit_index++) begin : gen_level_bit
-      assign position[bit_index][depth_bit] = 5'(depth_bit) == 5'(bit_index) + 5'(shift);
+      if (depth_bit >= bit_index) begin : gen_taken
+        assign position[bit_index][depth_bit] = shift_position[depth_bit - bit_index];
+      end else begin : gen_below
+        assign position[bit_index][depth_bit] = 1'b0;
+      end
     end
-    assign above[depth_bit] = 5'(depth_bit) >= 5'(shift) + 5'(LEVEL_W);
+    assign above[depth_bit] = shift_above[depth_bit];
   end
 
   for (genvar link = 0; link < LINKS; link++) begin : gen_link
