@@ -326,3 +326,27 @@ if {[info exists ::env(CHANNEL_MOUTH_UM)] && $::env(CHANNEL_MOUTH_UM) > 0} {
     puts "floorplan: soft blockage at the channel's mouth, $region um"
   }
 }
+
+# Keep the side margins beside the partitions free of cells
+# A cell in the edge margin beside a partition reaches the rest of the die only along that margin,
+# since the partitions leave no horizontal layer over them. Run T32's placement put 39 buffers
+# there; one of them (x 395.8 um, y 94.6 um), on a net to link 24's dequeue register in the
+# vertical arm, was routed straight across partition 3 on M6, and its 234 overflows made the
+# global route stage route again with 20 iterations, which moved about 140 header wires of the
+# southern partitions off M7 onto M3 and M5 detours down the margins and the arm (run T34: 216
+# such wires after that route, 77 after the first). A hard blockage covers each side margin beside
+# a partition, outside the band where the side pins gather (pins.tcl: the horizontal arm and one
+# arm height either side of it).
+set south_box [[dict get $partitions u_part2] getBBox]
+set north_box [[dict get $partitions u_part0] getBBox]
+set east_box [[dict get $partitions u_part1] getBBox]
+set side_arm [expr {[$north_box yMin] - [$south_box yMax]}]
+set band_low [expr {[$south_box yMax] - $side_arm}]
+set band_high [expr {[$north_box yMin] + $side_arm}]
+foreach {x0 x1} [list [$die xMin] [$south_box xMin] [$east_box xMax] [$die xMax]] {
+  foreach {y0 y1} [list [$south_box yMin] $band_low $band_high [$north_box yMax]] {
+    set region [lmap value [list $x0 $y0 $x1 $y1] {expr {double($value) / $dbu}}]
+    create_blockage -region $region
+    puts "floorplan: side margin blockage $region um"
+  }
+}
