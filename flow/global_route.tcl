@@ -83,6 +83,25 @@ foreach corner {slow fast} {
 # A level that skips this leaves timing to the ECO stage on extracted wires, which saves a second
 # global route.
 if {$repair} {
+  # Let repair see the direct wires
+  # Placement left the nets at DIRECT_NET_PINS out of repair, so that no buffer took them off their
+  # straight run over a partition (place.tcl). On global routes the repair reads the layers that
+  # they run on: a wire that keeps to its straight M7 run stays unbuffered, and one that the router
+  # took round may get a buffer where it misses its slew limit.
+  if {[info exists ::env(DIRECT_NET_PINS)] && $::env(DIRECT_NET_PINS) ne ""} {
+    set direct_nets {}
+    foreach pin [get_pins $::env(DIRECT_NET_PINS)] {
+      set net [[sta::sta_to_db_pin $pin] getNet]
+      if {$net ne "NULL" && [$net isDoNotTouch]} {
+        lappend direct_nets [$net getName]
+      }
+    }
+    if {[llength $direct_nets] > 0} {
+      unset_dont_touch [get_nets $direct_nets]
+    }
+    puts "route: [llength $direct_nets] direct nets given back to repair"
+  }
+
   # Repair slew and load on routed wires
   # The scan output buffers sit at their ports, far from the chains' last flops, and only the routed
   # wires show their input slew. Routed wires read a little worse again once extracted: on run P8

@@ -35,6 +35,40 @@ foreach port [all_inputs -no_clocks] {
   puts "place: buffered port [get_full_name $port]"
 }
 
+# Keep the direct wires unbuffered
+# The headers of the southern partitions run on M7 over the northern ones, about 150 um from their
+# port buffers, and cannot be buffered on the way (specification, Pin sides). Left to repair, such a
+# net took a buffer in the vertical arm, about 70 um off the straight run: on run T33, 206 ps from
+# hdr_valid[56] to u_part3's pin against the 100 ps that its budget leaves, and the slew misses at
+# the partitions' header inputs. Each net at a pin of DIRECT_NET_PINS is left out of repair, and
+# a port buffer that drives it becomes DIRECT_NET_DRIVER.
+if {[info exists ::env(DIRECT_NET_PINS)] && $::env(DIRECT_NET_PINS) ne ""} {
+  set driver_master [[ord::get_db] findMaster $::env(DIRECT_NET_DRIVER)]
+  if {$driver_master eq "NULL"} {
+    fail "no master $::env(DIRECT_NET_DRIVER)"
+  }
+  set direct_nets {}
+  set resized 0
+  foreach pin [get_pins $::env(DIRECT_NET_PINS)] {
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal] && ![[$inst getMaster] isBlock]
+          && [string match BUF* [[$inst getMaster] getName]]} {
+        $inst swapMaster $driver_master
+        incr resized
+      }
+    }
+    lappend direct_nets [$net getName]
+  }
+  set_dont_touch [get_nets $direct_nets]
+  puts "place: [llength $direct_nets] direct nets left out of repair, $resized port buffers made\
+    $::env(DIRECT_NET_DRIVER)"
+}
+
 # Keep the clock controller's box free (clock_fence.tcl)
 if {[info exists ::env(CLOCK_CONTROL_BOX)] && $::env(CLOCK_CONTROL_BOX) ne ""} {
   source [file dirname [info script]]/clock_fence.tcl

@@ -96,6 +96,13 @@ ROUTE_REPAIR_ROUNDS := 2
 # partitions run (global_route.tcl), so the top gives M7 its full capacity.
 ROUTE_LAYER_ADJUSTMENTS := M7 0
 
+# Header wires to the southern partitions
+# They run straight on M7 over the northern partitions from their port buffers, unbuffered
+# (specification, Pin sides), with a x4 port buffer for the 150 um (specification, Partition port
+# budgets). Repair had buffered them through the vertical arm (run T33).
+DIRECT_NET_PINS := u_part2/hdr_* u_part3/hdr_*
+DIRECT_NET_DRIVER := BUFx4f_ASAP7_75t_L
+
 # Timing ECO at the top
 # The ECO stage reroutes only the nets that it changes and holds every other net (flow/eco.tcl). On
 # run T30's routed top it repaired slew at 43 nets and setup from -67.6 to +0.2 ps on extracted
