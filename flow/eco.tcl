@@ -307,6 +307,35 @@ dict for {name list} $shapes {
   }
 }
 
+# Leave the nets beside rerouted block pins free to move
+# A rerouted net that ends at a partition pin reaches it at the partition's edge, between the held
+# wires of the next pins. On run T33 the route left 4 shorts of such a net (net21782 at u_part0's
+# east edge, with the partition's obstruction and with part_level[88], the held net of the next
+# pin) from its 8th to its 20th iteration. A net with a shape on M4 to M6 within 1 um of such a
+# pin keeps its wire and its guides as a free net, so the router may move it.
+array set pin_squares {}
+foreach net [dict values $nets] {
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      set box [$iterm getBBox]
+      mark_squares pin_squares [list [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]] $grid $grid
+    }
+  }
+}
+set edge_layers [lmap name {M4 M5 M6} {$tech findLayer $name}]
+set edge_free 0
+dict for {name list} $shapes {
+  foreach shape $list {
+    if {[lindex $shape 0] ne "via" && [lindex $shape 1] in $edge_layers && [on_squares pin_squares $shape $grid]} {
+      dict set free $name [lsort $list]
+      dict unset shapes $name
+      incr edge_free
+      break
+    }
+  }
+}
+puts "eco: $edge_free nets beside rerouted block pins left free"
+
 # Remove the wires of the nets to reroute
 foreach net [dict values $nets] {
   set wire [$net getWire]
