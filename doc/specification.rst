@@ -229,6 +229,15 @@ once and the result saturates at 0 and 1,023. The level of a link is
 ``min(15, depth >> shift)``, where ``shift`` is a 4-bit value set by
 configuration. A shift of 10 or more gives level 0 everywhere.
 
+The configuration decoder stores the shift decoded: a one-hot position of 10
+bits (bit k set for a shift of k) and a thermometer of 10 clamp bits (bit d
+set where depth bit d lies at or above ``shift + 4``), 20 flops loaded from
+the port in the handshake's cycle, so a new shift applies from the cycle after
+its handshake. Each link's level logic then starts at a register. With the
+4-bit register and the decode behind it, run T32's sign-off read -84.0 ps of
+setup in ``func`` from that register to the level registers, 95 of its 177
+failing endpoints.
+
 A level output register beside each partition's pins holds the 64 levels and
 the 64-bit eligibility vector, 320 bits for each partition. The long wire from
 the counters in the centre then ends at that register, and the partition sees
