@@ -334,19 +334,38 @@ if {[info exists ::env(CHANNEL_MOUTH_UM)] && $::env(CHANNEL_MOUTH_UM) > 0} {
 # vertical arm, was routed straight across partition 3 on M6, and its 234 overflows made the
 # global route stage route again with 20 iterations, which moved about 140 header wires of the
 # southern partitions off M7 onto M3 and M5 detours down the margins and the arm (run T34: 216
-# such wires after that route, 77 after the first). A hard blockage covers each side margin beside
-# a partition, outside the band where the side pins gather (pins.tcl: the horizontal arm and one
-# arm height either side of it).
+# such wires after that route, 77 after the first). Each row beside a partition, outside the band
+# where the side pins gather (pins.tcl: the horizontal arm and one arm height either side of it),
+# therefore spans only the partitions' columns, so the side margins there hold no site, endcap or
+# tap. A hard placement blockage there left the endcaps outside the rows' legal sites.
 set south_box [[dict get $partitions u_part2] getBBox]
 set north_box [[dict get $partitions u_part0] getBBox]
 set east_box [[dict get $partitions u_part1] getBBox]
 set side_arm [expr {[$north_box yMin] - [$south_box yMax]}]
 set band_low [expr {[$south_box yMax] - $side_arm}]
 set band_high [expr {[$north_box yMin] + $side_arm}]
-foreach {x0 x1} [list [$die xMin] [$south_box xMin] [$east_box xMax] [$die xMax]] {
-  foreach {y0 y1} [list [$south_box yMin] $band_low $band_high [$north_box yMax]] {
-    set region [lmap value [list $x0 $y0 $x1 $y1] {expr {double($value) / $dbu}}]
-    create_blockage -region $region
-    puts "floorplan: side margin blockage $region um"
+set west_edge [$south_box xMin]
+set east_edge [$east_box xMax]
+set cut 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMax] <= [$south_box yMin] || [$box yMin] >= [$north_box yMax] ||
+      ([$box yMin] >= $band_low && [$box yMax] <= $band_high)} {
+    continue
   }
+  set site [$row getSite]
+  set width [$site getWidth]
+  lassign [$row getOrigin] x y
+  set low [expr {max($x, $west_edge)}]
+  set high [expr {min($x + [$row getSiteCount] * $width, $east_edge)}]
+  if {($low - $x) % $width != 0 || ($high - $low) % $width != 0} {
+    fail "row [$row getName] does not meet the partitions' edges on its sites"
+  }
+  set name [$row getName]
+  set orient [$row getOrient]
+  set direction [$row getDirection]
+  odb::dbRow_destroy $row
+  odb::dbRow_create $block $name $site $low $y $orient $direction [expr {($high - $low) / $width}] $width
+  incr cut
 }
+puts "floorplan: $cut rows beside the partitions cut back to the partitions' columns"
