@@ -1131,14 +1131,15 @@ limit.
 
 The first estimate for the top's logic was about 16,000 cells, and the top's
 sign-off ``cells`` is twice that. The synthesized top has 40,674 cells (run
-T7) and still passes the size check. The multicast unit takes about 60% of
+T7), 40,496 with the level shift stored decoded (run T35), and still passes
+the size check. The multicast unit takes about 60% of
 them, most in the eight lane queues and the read scheduler, which the
 throughput of the multicast design needs (D1, D3). The 64 depth counters and
 their levels take most of the rest.
 
 The table below splits the top's synthesized netlist by unit. It was made by
-``scripts/unit_cells.tcl`` at commit 10c2614, whose synthesis inputs are
-those of run T7. The script tags each cell with its unit in the RTL and then
+``scripts/unit_cells.tcl`` at commit 8333147, whose synthesis inputs are
+those of run T35. The script tags each cell with its unit in the RTL and then
 runs the flow's synthesis script unchanged. Flops, macros and partition
 instances keep their tags, so their counts are exact. The combinational cells
 are created anew by the flat mapping, so each is counted with the unit whose
@@ -1158,47 +1159,47 @@ includes the four multicast macros, which take 11,007.5 um² of Liberty area.
      - Flops
      - Area (um²)
    * - ``u_multicast``
-     - 24,139
+     - 24,214
      - 2,585
-     - 13,813.2
+     - 13,837.9
    * - ``u_multicast.u_lane``, 8 instances
-     - 11,111
+     - 11,161
      - 2,056
-     - 1,407.5
+     - 1,407.8
    * - ``u_multicast.u_scheduler``
-     - 3,611
+     - 3,687
      - 213
-     - 422.3
+     - 431.0
    * - ``u_multicast.u_ram``, 4 instances
-     - 122
+     - 85
      - 0
-     - 11,015.8
+     - 11,014.2
    * - Own logic of ``u_multicast``
-     - 4,797
+     - 4,676
      - 316
-     - 547.1
+     - 552.9
    * - Shared by the parts of ``u_multicast``
-     - 4,498
+     - 4,605
      - 0
-     - 420.5
+     - 432.1
    * - ``u_link_load``
-     - 10,905
+     - 10,724
      - 2,048
-     - 1,531.4
+     - 1,550.6
    * - ``u_pick_path``
-     - 3,220
+     - 3,253
      - 640
-     - 448.5
+     - 449.8
    * - ``u_config``
-     - 1,099
-     - 400
-     - 175.8
+     - 1,147
+     - 416
+     - 183.5
    * - ``u_link_status``
-     - 479
+     - 478
      - 267
      - 90.4
    * - ``u_clocks``
-     - 117
+     - 114
      - 24
      - 16.3
    * - ``u_core_reset``
@@ -1206,9 +1207,9 @@ includes the four multicast macros, which take 11,007.5 um² of Liberty area.
      - 3
      - 0.9
    * - Shared by units
-     - 377
+     - 468
      - 0
-     - 19.9
+     - 25.1
    * - Top's own logic
      - 143
      - 2
@@ -1218,16 +1219,17 @@ includes the four multicast macros, which take 11,007.5 um² of Liberty area.
      - 0
      - 0.0
    * - Total
-     - 40,487
-     - 5,969
-     - 16,104.5
+     - 40,549
+     - 5,985
+     - 16,162.6
 
-The script's run gave 40,487 cells and 16,104.5 um², 0.5% and 0.2% below
-run T7, and the same figures when it was repeated. A plain run of the flow's
-synthesis at the same commit gave 40,672 cells, and repeated syntheses of the
-same inputs have given between 40,644 and 40,804, so the difference is of
-the order of that spread. The flop count, 5,969, is the same in the script's
-run, the plain run and run T7.
+The script's run at 8333147 gave 40,549 cells and 16,162.6 um², against
+40,496 cells and 16,150.5 um² from the flow's synthesis of the same inputs
+(run T35), 0.1% apart; the flop count, 5,985, is the same in both. At
+10c2614, with the level shift stored as 4 bits (run T7's inputs), the script
+gave 40,487 cells and 16,104.5 um², the flow 40,672, and repeated syntheses
+of those inputs between 40,644 and 40,804, with 5,969 flops in every run; the
+decoded shift's 16 flops went to ``u_config``.
 
 The testbench's runs on the frozen RTL (CI at 55f7bde) measure 8 headers a cycle,
 an uncontended latency of 8 cycles and a level loop of 5 cycles. The other
