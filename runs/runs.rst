@@ -472,6 +472,16 @@ macros.
      - 0 (233 first route)
      - -
      - 16,141
+   * - T35
+     - fls
+     - 7f005a9 RTL (decoded level shift); 8333147 synthesis to global route (no rows in the side margins beside the partitions, header wires kept out of repair until the global route), twelve threads
+     - global route
+     - -0.1 on global routes
+     - -0.1 on global routes
+     - +11.9 fast on global routes
+     - 0 (11 first route)
+     - -
+     - 16,150
 
 The records in this folder are titled by their runs: partition placement
 (P1 to P5), partition trial route (P6), partition route with both corners
@@ -494,7 +504,7 @@ the clock lines at minimum width through the global route (P13, T30,
 T31), and the partition edges clear of the router's edge cells with the
 ECO stage on at the top (T32), and the ECO stage on T32's routed layout
 (T33), and the header wires to the southern partitions kept out of repair
-(T34).
+(T34), and the decoded level shift with side margins without rows (T35).
 T5's timing is after the tree with estimated wires, and its overflow is that
 of a separate global route of the tree's database. T6's timing is on its
 global routes, T7's after repair on its first global route (its hold at the
