@@ -33,11 +33,6 @@ foreach {layers adjustment} $::env(ROUTE_LAYER_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layers $adjustment
 }
 
-# Apply the level's own region adjustments
-if {[file exists [file dirname [info script]]/$::env(LEVEL)/global_route.tcl]} {
-  source [file dirname [info script]]/$::env(LEVEL)/global_route.tcl
-}
-
 # Limits of a first pass
 # A level may go on to detailed routing with some global overflow and some setup miss
 # (settings.mk); by default no overflow and 30 ps.
