@@ -120,3 +120,53 @@ on any layer; M7 54.7% of its tracks taken or blocked).
 .. image:: ../doc/images/fls_t35_clock.png
 
 .. image:: ../doc/images/fls_t35_congestion.png
+
+Detailed route, ECO and final layout
+====================================
+
+``make LEVEL=fls NUM_CORES=14 BUILD=/var/cache/quthing-fls/t35/fls final
+abstract`` at 8333147 (worktree), after the global route above. The
+detailed route, bounded after iteration 12, took 118 minutes and left 14
+violations (T32: 1)::
+
+   25,928 / 5,490 / 4,935 / 324 / 85 / 56 / 56 / 54 / 51 / 51 / 34 / 28 / 14
+
+The ECO stage on that routed layout (``build/fls/reports/eco_stat.txt``,
+figures on extracted wires)::
+
+   eco_mode: capture slow worst hold -10.2 ps before its repair
+   eco_mode: shift slow worst hold -26.0 ps before its repair
+   eco: 14 router violations on the routed layout, on nets net15639 net14647 net196 net14643 net19928
+   eco: slow worst setup -27.9 ps, hold -15.8 ps before the ECO
+   eco: 92 slew and load misses before the ECO
+   eco: 593 nets beside rerouted block pins left free
+   eco: 253 cells new, resized or moved (227 new), 517 nets to reroute, 1050 free nets over them, after 111 s
+   eco: detailed route in 1118 s, 2 violations, 0 rerouted nets without wire, 52 of 1050 free nets moved, 51562 of 51562 held nets with their own wires
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before the ECO
+     - After the ECO
+   * - Setup, slow (ps)
+     - -27.9
+     - -7.1 (TNS -26.1)
+   * - Hold, slow / fast (ps)
+     - -15.8 / -11.4
+     - +18.2 / +8.4
+   * - Slew and load misses
+     - 92
+     - 42
+   * - Router violations
+     - 14
+     - 2
+   * - Hold buffers (share of cell area)
+     - 3,746 (4.1%)
+     - 3,823 (4.1%)
+
+The stage kept its layout (2 violations against 14). Both violations lie on
+M6 at ``u_part2``'s east pin edge (x 139.968 um): a spacing of ``net14643``
+at y 32.45 um and a short of ``net14647`` at y 67.52 um, both nets that the
+route stage had left in a violation there. The final stage and the views
+(three corners, a session each) followed.
