@@ -170,3 +170,34 @@ M6 at ``u_part2``'s east pin edge (x 139.968 um): a spacing of ``net14643``
 at y 32.45 um and a short of ``net14647`` at y 67.52 um, both nets that the
 route stage had left in a violation there. The final stage and the views
 (three corners, a session each) followed.
+
+Sign-off
+========
+
+``signoff run signoff/fls.toml -j 12 --out build/signoff_t35`` on T35's
+final layout ends SIGNOFF FAIL with 24 checks passed, DRC and LVS clean.
+Its lines on the open checks, shortened::
+
+   OPEN  slack   setup/func/SS: -0.007141 ns, served_q[0] to u_multicast.u_scheduler.gen_choose[1].payload_q[11]; 4 of 16277 endpoints miss
+                 setup/capture/SS: -0.015098 ns, the same path; 13 of 22245 endpoints miss
+                 hold/capture/FF: -0.000347 ns, hdr_data[851] to u_part2/hdr_data[83]; 3 miss
+                 hold/shift/SS: -0.000227 ns, bp_stop[5] to u_link_load.gen_link[5].stopped_q; 1 misses
+   OPEN  electrical  slew/func/SS: 42 pins over; worst u_part3/hdr_data[89] 0.4099 ns (at most 0.32)
+   OPEN  routing rules/Metal_Spacing/M6: u_part2 and net14643 at 139.994 32.464 um
+                 rules/Short/M6: u_part2 and net14647 at 139.962 67.536 um
+   OPEN  ir      the 'tool:' row
+   FAIL  levels  fls_part: signoff_p13/report.json says PASS, but changed since: rtl/fls_config.sv, rtl/fls_link_load.sv, rtl/fls.sv
+   OPEN  record
+
+Against T32 (setup -84.0 ps on 177 endpoints, 84 slew misses), the shift
+register's paths are gone; what is left is the multicast scheduler's loop
+(served_q to payload, -7.1 ps), sub-picosecond hold misses that the ECO's
+10 ps margin on estimates did not keep once extracted, and the header
+wires' slew. The levels check fails on the partition's report date, not on
+the partition: the three files named are top units. The project's own
+checks (``make checks``) were not run on T35.
+
+Next: avoid the global route stage's second route of 20 iterations, which
+moves the header wires off M7 (the side columns' closure only moved them
+into the arm, run T36); run the partition's sign-off again so that levels
+reads it; repair the last setup and hold with margin in the ECO.

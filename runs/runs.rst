@@ -475,11 +475,21 @@ macros.
    * - T35
      - fls
      - 7f005a9 RTL (decoded level shift); 8333147 synthesis to global route (no rows in the side margins beside the partitions, header wires kept out of repair until the global route), twelve threads
-     - global route
-     - -0.1 on global routes
-     - -0.1 on global routes
-     - +11.9 fast on global routes
+     - GDS, full sign-off (ECO kept)
+     - -15.1 (capture; func -7.1)
+     - -
+     - -0.35 (capture, FF)
      - 0 (11 first route)
+     - 2 router violations; DRC and LVS clean
+     - 16,150
+   * - T36
+     - fls
+     - T35's tree; ec84925 global route with the side columns beside the partitions closed on M2 to M6, two threads
+     - global route; rejected (detours moved into the arm), reverted
+     - -14.3 on global routes
+     - -157.6 on global routes
+     - +3.8 fast on global routes
+     - 0
      - -
      - 16,150
 
@@ -504,7 +514,7 @@ the clock lines at minimum width through the global route (P13, T30,
 T31), and the partition edges clear of the router's edge cells with the
 ECO stage on at the top (T32), and the ECO stage on T32's routed layout
 (T33), and the header wires to the southern partitions kept out of repair
-(T34), and the decoded level shift with side margins without rows (T35).
+(T34), and the decoded level shift with side margins without rows (T35), and the side columns closed in the global route (T36).
 T5's timing is after the tree with estimated wires, and its overflow is that
 of a separate global route of the tree's database. T6's timing is on its
 global routes, T7's after repair on its first global route (its hold at the

@@ -9,28 +9,29 @@ load counters, the multicast table, configuration and link status. The block
 runs at 900 MHz in the ASAP7 kit with 36 SRAM macros and shifts its scan chains
 in four staggered slots of the test clock.
 
-![Top after the global route of run T32, cells coloured by unit, partitions and multicast macros as outlines, the clock controller in blue at the centre](doc/images/fls_t32_units.png)
+![Top after the global route of run T35, cells coloured by unit, partitions and multicast macros as outlines, the clock controller in blue at the centre](doc/images/fls_t35_units.png)
 
 The block is **not signed off**. The partition is: `signoff run
 signoff/fls_part.toml` ends SIGNOFF PASS with 29 checks passed on run P13, a
-clean rebuild by make from synthesis at 87634f1 whose global route and
-detailed route repeat P12's byte for byte and count for count, and `make
-LEVEL=fls_part checks` passes on it. The top's latest routed layout, run T32, was
-rebuilt by make from its floorplan at c4b2ecc and routed in detail at
-dec7414, bounded after iteration 12, on P13's views. Its detailed router
-ended with 1 violation (T30: 118), and on its routed layout, taken to the
-final stage without the ECO, sign-off's DRC and LVS are clean for the first
-time at the top. Sign-off ends SIGNOFF FAIL with 23 checks passed: drc and
-lvs fail only on their pending rows, now removed, and routing (1 short),
-slack (setup -84.0 ps, hold up to -6.6 ps), electrical (84 pins over the
-slew limit), ir (the 'tool:' row) and record stay open. The ECO stage,
-which is to repair the timing and slew misses, ran on T32's routed layout
-as run T33: its route now ends in 15 minutes, but with 5 shorts at the
-partitions' pin edges against the routed layout's 1, and with setup at
--63.6 ps once extracted, so the stage put the routed layout back and T32's
-figures stand. Insertion across both
-levels, extracted, ends 22 ps or more inside its 595 ps limit with at most
-57.2 ps of skew in every mode.
+clean rebuild by make from synthesis at 87634f1, and `make LEVEL=fls_part
+checks` passes on it. The top's latest layout is run T35: the RTL change of
+7f005a9 (the level shift stored decoded, so each link's level logic starts at
+a register), rebuilt by make from synthesis at 8333147 on P13's views, with
+no rows in the side margins beside the partitions, routed in detail bounded
+after iteration 12 (14 violations) and taken through the ECO stage, which
+kept its layout (2 violations). Its full sign-off (`signoff run
+signoff/fls.toml -j 12`, at e871e3f with T35's build) ends SIGNOFF FAIL with
+24 checks passed, DRC and LVS clean: slack (setup -7.1 ps in `func` on 4
+endpoints and -15.1 ps in `capture` on 13, all in the multicast scheduler;
+hold -0.35 ps in `capture` at FF and -0.23 ps in `shift` at SS), electrical
+(42 header pins of the southern partitions over the slew limit, worst 409.9
+ps), routing (2 M6 violations at `u_part2`'s east pin edge), ir (the
+'tool:' row) and record stay open, and levels fails because P13's sign-off
+predates the top's RTL change (the partition's own files did not change;
+its sign-off has not been run again). T32's figures (setup -84.0 ps, 84
+slew misses) are the layout before; `make checks` was not run on T35.
+The figures in this README come from the runs that each row names; the
+rows not updated for T35 still name T32.
 
 ## Targets and results
 
@@ -47,7 +48,7 @@ T14 (33be703 tree, d5c65f4 global route) and T15 (7951470 tree, 68a9b70
 global route) took T13's scan database. Run P11 (partition) rebuilt from synthesis at
 1ca2167. Run T19 (top) ran from synthesis to the tree stage at 1ca2167 and
 its global route with the clearing pass of b875d83. Run T23 (top) ran from
-synthesis to the global route by make at 1d4afdc on three threads. Run P12 (partition) rebuilt from synthesis by make at 033f20d on eight threads, and run T26 (top) from synthesis by make at 36a4aa6 on twelve threads to its global route and fourteen for its detailed route. Run P13 (partition) rebuilt from synthesis by make at 87634f1 on twelve threads, and run T30 (top) by make from synthesis through its tree at 8c3456e and its global route at a513b27 on twelve threads, then its detailed route on fourteen threads bounded at iteration 7 (`DETAILED_ROUTE_END_ITER=7` on make's command line), its final layout and its full sign-off (`signoff run signoff/fls.toml -j 10`) and checks at a513b27. Run T31 took T30's scan database through the tree and global route at 6efaa2e on fourteen threads. Run T32 (top) ran from T30's synthesis netlist by make from the floorplan to the global route at c4b2ecc on ten threads, its detailed route at dec7414 on fourteen bounded after iteration 12, and its final layout and views with `ECO_REPAIR=0` at ff6c891, then its full sign-off (`signoff run signoff/fls.toml -j 10`) and checks. Run T33 ran the ECO stage alone on T32's routed layout by make, on fourteen threads, in five attempts from 3353743 to 4be4617; its figures are the stage's own report (`build/fls/reports/eco_stat.txt`). Run T34 ran from T32's synthesis netlist by make from the floorplan to the global route at 7c3d744 on fourteen threads, in a build folder of its own. The bench figures come from CI at 55f7bde. "Bench" is `signoff run
+synthesis to the global route by make at 1d4afdc on three threads. Run P12 (partition) rebuilt from synthesis by make at 033f20d on eight threads, and run T26 (top) from synthesis by make at 36a4aa6 on twelve threads to its global route and fourteen for its detailed route. Run P13 (partition) rebuilt from synthesis by make at 87634f1 on twelve threads, and run T30 (top) by make from synthesis through its tree at 8c3456e and its global route at a513b27 on twelve threads, then its detailed route on fourteen threads bounded at iteration 7 (`DETAILED_ROUTE_END_ITER=7` on make's command line), its final layout and its full sign-off (`signoff run signoff/fls.toml -j 10`) and checks at a513b27. Run T31 took T30's scan database through the tree and global route at 6efaa2e on fourteen threads. Run T32 (top) ran from T30's synthesis netlist by make from the floorplan to the global route at c4b2ecc on ten threads, its detailed route at dec7414 on fourteen bounded after iteration 12, and its final layout and views with `ECO_REPAIR=0` at ff6c891, then its full sign-off (`signoff run signoff/fls.toml -j 10`) and checks. Run T33 ran the ECO stage alone on T32's routed layout by make, on fourteen threads, in five attempts from 3353743 to 4be4617; its figures are the stage's own report (`build/fls/reports/eco_stat.txt`). Run T34 ran from T32's synthesis netlist by make from the floorplan to the global route at 7c3d744 on fourteen threads, in a build folder of its own. Run T35 ran by make from synthesis to the global route at 8333147 on twelve threads and its detailed route, ECO stage, final layout and views at 8333147 on fourteen, in a build folder of its own, then its full sign-off (`signoff run signoff/fls.toml -j 12`); `make checks` was not run on it. Run T36 took T35's tree through the global route stage at ec84925 on two threads (rejected, reverted). The bench figures come from CI at 55f7bde. "Bench" is `signoff run
 --only lock,design,bench,mutants,coverage`; "signoff" is the full `signoff
 run` of the level on the named run's layout; "checks" is `make checks`, the
 project's own scripts; "stage checks" is `make stage-checks`, the layout check
@@ -83,13 +84,13 @@ for each run.
 | shift IR drop, top | within its 1.6% share (2.0% at 1.25x) | 0.306% VDD, 0.309% VSS; 0.382% and 0.386% at 1.25x | checks, T32 |
 | top IR drop (functional) | within 1.6% | sign-off 2.126% VDD, 2.150% VSS (T30: 2.115% and 2.165%); 1.247% and 1.205% at the partitions' pin landings (open, sign-off's partition model) | signoff, T32; `scripts/ir_landing.py` on T32's sign-off IR folder |
 | top setup and hold after the tree | met | flat timing on estimated wires: setup -0.4 ps (`func`), -8.4 ps (`capture`), hold +2.8 ps at the fast corner in every mode (open; T26: -10.1 and -16.4 ps) | stage checks, T30 tree (8c3456e) |
-| top setup and hold, routed | met | without the ECO: setup -84.0 ps (`func`, 177 endpoints), -90.2 ps (`capture`); hold -1.8 ps (`func`, FF), -2.9 ps (`capture`, FF), -6.6 ps (`shift`, FF, scan inputs) (open; T30: -71.4 ps setup, -27.5 ps shift hold; T8: -200.5, -97.1 and -192.5 ps); the ECO's routed trial read -63.6 ps of setup and -9.7 ps of fast hold and was put back | signoff, T32; ECO stage, T33 (4be4617) |
-| top timing on global routes after repair | within 60 ps to start detailed routing | setup -29.6 ps, hold +12.6 ps (slow) and +11.6 ps (fast) (T30: +1.3 ps setup; T34, header wires kept out of repair and rejected: -16.8 ps) | global routing stage, T32 (c4b2ecc); T34 (7c3d744) |
-| top global route overflow | none | 0; 234 on the first route, all one net, cleared by the 20-iteration route (T30: 3 and 0 after repair); T13: 22, T11: 872, T9: 920 | global routing stage, T32 (c4b2ecc) |
+| top setup and hold, routed | met | T35 with its ECO: setup -7.1 ps (`func`, 4 endpoints), -15.1 ps (`capture`, 13); hold -0.35 ps (`capture`, FF), -0.23 ps (`shift`, SS) (open; T32 without the ECO: -84.0 and -90.2 ps setup, -6.6 ps shift hold; T8: -200.5, -97.1 and -192.5 ps) | signoff, T35 |
+| top timing on global routes after repair | within 60 ps to start detailed routing | setup -0.1 ps, hold +20.5 ps (slow) and +11.9 ps (fast) (T32: -29.6 ps) | global routing stage, T35 (8333147) |
+| top global route overflow | none | 0; 11 on the first route, 2 after its repair, cleared by the 20-iteration route (T32: 234, all one net) | global routing stage, T35 (8333147) |
 | top port registers' clock skew | within 55.6 ps of the mean (125 ps in shift) | pass (T8: 155.0 ps in `func`, 189.6 ps in `shift`) | signoff (clocks), T30 and T32 |
 | channel width between partitions | at most 12 um | 10.80 um horizontal arm; vertical arm 119.016 um (open, review D14) | floorplan, T32 |
-| router violations, DRC, LVS | none | partition 0; top T32: 1 router violation after iteration 12 (a short with `u_part1`'s obstruction at its pin edge; open), DRC clean in the judged rules and LVS clean (T30: 118, 47 markers, 2 shorts) | P10 to P13; route stage and signoff, T32 |
-| top pins over the slew limit | none | 84 at SS without the ECO, worst 433.7 ps at `u_part2/hdr_data[123]` (open; T30: 14; T8: 487); 56 after the ECO's routed trial, put back | signoff, T32; ECO stage, T33 (4be4617) |
+| router violations, DRC, LVS | none | partition 0; top T35: 14 router violations after iteration 12, 2 after the ECO (M6 at `u_part2`'s east pin edge; open), DRC and LVS clean (T32: 1 violation, DRC and LVS clean) | P10 to P13; route and ECO stages and signoff, T35 |
+| top pins over the slew limit | none | 42 at SS, worst 409.9 ps at `u_part3/hdr_data[89]` (open; T32: 84; T8: 487) | signoff, T35 |
 
 The IR drop of both workloads at both levels, at 1x and 1.25x, is tabled in
 the specification (Layers and power).
