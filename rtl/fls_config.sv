@@ -124,13 +124,13 @@ module fls_config
     assign buffer[index*PAYLOAD_W +: PAYLOAD_W] = word_q;
   end
 
-  // issue a reachability write
+  // Issue a reachability write. Words are taken until the cycle before the
+  // reset reaches this decoder, so the write strobes that carry a taken last
+  // word on to the tables have no reset: a packet whose last word was taken
+  // is written whatever the reset does next. In reset the decoded word is
+  // invalid, so every strobe is low from the second edge of any reset.
   always_ff @(posedge clk) begin
-    if (reset) begin
-      tbl_valid <= 1'b0;
-    end else begin
-      tbl_valid <= data_word & last_word & ~row_packet;
-    end
+    tbl_valid <= data_word & last_word & ~row_packet;
     tbl_dest <= fields[10:0];
     tbl_bitmap <= {word[1:0], buffer[BUFFER_W-1 -: 2*PAYLOAD_W]};
   end
@@ -139,14 +139,10 @@ module fls_config
   // until then, because the next packet's first data word cannot shift in before.
   assign write_request = data_word & last_word & row_packet;
 
+  // The strobes have no reset, for the reason given at the reachability write.
   always_ff @(posedge clk) begin
-    if (reset) begin
-      write_pending <= 1'b0;
-      write_active <= 1'b0;
-    end else begin
-      write_pending <= write_request;
-      write_active <= write_pending;
-    end
+    write_pending <= write_request;
+    write_active <= write_pending;
     if (write_request) begin
       write_macro <= fields[1:0];
       write_row <= fields[11:4];

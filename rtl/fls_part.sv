@@ -90,14 +90,12 @@ module fls_part
   end
 
   // Decode the table write bank on entry to keep a decoder off the scheduler
-  // path in the next cycle.
+  // path in the next cycle. The write strobe has no reset, so that a write
+  // issued just before or during a reset still reaches the bank; the tables
+  // are not reset.
   always_ff @(posedge clk) begin
     for (int b = 0; b < BANKS; b++) begin
-      if (reset) begin
-        write_bank[b] <= 1'b0;
-      end else begin
-        write_bank[b] <= tbl_valid && tbl_dest[2:0] == 3'(b);
-      end
+      write_bank[b] <= tbl_valid && tbl_dest[2:0] == 3'(b);
     end
     write_row <= tbl_dest[10:3];
     write_bitmap <= tbl_bitmap;
