@@ -360,6 +360,11 @@ straight into the intake FIFOs.
      - 750
      - Scan chain outputs, carrying data in ``shift`` only
 
+A header accepted in cycle c-1 or later sees a write on ``tbl_valid`` in
+cycle c, and one accepted earlier sees the old or the new entry.
+``tbl_valid`` is high at most once in four cycles. With ``rst_sync_n`` low
+in cycles Y to Z-1, ``hdr_ready`` is low in cycles Y+1 to Z+1.
+
 In the fields of width 2, 8, 12, 16 and 24, lane l uses bit l, bits 4l+3 to
 4l, 6l+5 to 6l, 8l+7 to 8l and 12l+11 to 12l. The top's
 ``hdr_valid[16p+i]``, ``hdr_data[24(16p+i)+23:24(16p+i)]`` and
@@ -592,9 +597,11 @@ sees the state of w cycles later.
    * - Unicast or dropped header accepted in cycle h, no conflict, no queue
      - Pick valid at the port in cycle h+8 (limit h+9)
    * - Pick valid at the port in cycle T
-     - Its link's depth rises at the end of cycle T-1
+     - Its link's depth rises at the end of cycle T-1. A drop raises no
+       counter.
    * - Multicast output valid at the port in cycle P
-     - The depth of every link in its bitmap rises at the end of cycle P
+     - Its bitmap is masked with ``bp_stop`` of cycle P-2. The depth of
+       every link in its bitmap rises at the end of cycle P.
    * - ``deq_strobe[i]`` high in cycle t
      - Depth of link i falls at the end of cycle t+1
    * - Header accepted in cycle h, no conflict, no queue
@@ -611,7 +618,8 @@ sees the state of w cycles later.
    * - Last data word of a table write taken in cycle c
      - Seen by all headers accepted in cycle c+1 or later
    * - Opcode 3 header taken in cycle c
-     - The new shift is used by all headers accepted in cycle c+1 or later
+     - The new shift is used by all headers accepted in cycle c+1 or later.
+       A header accepted in cycle c or earlier may use either shift.
 
 The count loop follows from these rows. A pick made by a selector in cycle d
 is at the port in cycle d+3 and is in the levels that every selector uses from
@@ -688,10 +696,9 @@ Collisions and order
      - The partial packet is dropped and the new header starts a packet.
    * - Unknown opcode, or data word outside a packet
      - The words are discarded up to the next header word.
-   * - Unicast headers of one link to one destination
+   * - Unicast and dropped headers of one link to one bank (``dest[2:0]``)
      - They leave in order. Two in one cycle leave with the older on the
-       lower lane. All other orders of picks and multicast outputs are
-       free.
+       lower lane. All other orders are free.
 
 Resets
 ------
@@ -707,7 +714,7 @@ edge before, and let it first be high again at the edge that ends cycle r.
      - Outcome
    * - Core reset, ready
      - ``hdr_ready`` and ``cfg_ready`` are low from cycle t+3 until they rise
-       again, at the latest in cycle r+4. No header or configuration word is
+       again in cycle r+4. No header or configuration word is
        taken while the logic behind the port is in reset.
    * - Core reset, traffic in flight
      - Headers and multicast requests in flight are dropped without any
@@ -715,18 +722,21 @@ edge before, and let it first be high again at the edge that ends cycle r.
        the reset ends.
    * - Core reset, state
      - Counters, levels, shift, credits and start positions return to their
-       reset values. Table contents remain. The link status domain keeps
+       reset values. Table contents remain, and every packet whose last
+       word was taken is written. The link status domain keeps
        running.
    * - First cycle after a core reset
      - A header or configuration word offered in the first cycle with ready
        high is taken. The configuration decoder discards words up to the
        first header word. Links read as down until the core sees a fresh
-       link status sample, so the first picks may be drops.
+       link status sample, taken on an ``ls_clk`` edge after ``rst_n`` rose,
+       so the first picks may be drops.
    * - Link status reset alone
      - The core's link-up vector is clear at most three ``clk`` cycles after
        ``ls_rst_n`` is sampled low, whether ``ls_clk`` runs or not. Headers
        are still taken. A unicast header accepted after that gives a drop,
-       and a multicast output has an empty bitmap.
+       and a multicast output has an empty bitmap. A low pulse that no
+       ``clk`` edge samples may leave the vector as it is.
    * - First cycles after a link status reset
      - Links stay down until the core sees a fresh sample taken after
        ``ls_rst_n`` rose. With ``ls_clk`` stopped they stay down.

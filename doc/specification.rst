@@ -192,7 +192,8 @@ links 6 to 11 of each partition went 260 to 290 cycles without a pick. Waits
 under load have no specified bound, and the testbench does not check for one.
 You should not rely on a per-link wait bound.
 
-Unicast headers of one link to one destination leave in order. All other
+Unicast and dropped headers of one link to one bank (``dest[2:0]``) leave in
+order. Two in one cycle leave with the older on the lower lane. All other
 orders are free.
 
 The block is guaranteed to sustain 8 headers a cycle for traffic that meets
