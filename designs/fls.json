@@ -75,7 +75,7 @@
       "+test=d3_group_burst",
       "+test=d5_hot_dest",
       "+test=d6_conflicts_cfg",
-      "+test=d10_cfg_framing",
+      "+test=d10_cfg_framing,cfg_reset",
       "+test=resets",
       "+test=errors",
       "+test=ties",

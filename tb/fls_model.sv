@@ -340,7 +340,6 @@ package fls_model_pkg;
       core_reset_from = at;
       core_reset_to = NEVER;
       core_reset_active = 1;
-      cfg_in_packet = 0;
       shift_from = NEVER;
       for (int link = 0; link < LINKS; link++)
         foreach (pending[link][index])
@@ -413,6 +412,11 @@ package fls_model_pkg;
     // Open a cycle
     function void begin_cycle(int at);
       cycle = at;
+
+      // Drop a partial packet three cycles after the reset edge, not at it,
+      // because cfg_ready stays high for two more cycles and their words count.
+      if (at == core_reset_from + 3)
+        cfg_in_packet = 0;
       if (at >= shift_from) begin
         shift_now = shift_next;
         shift_from = NEVER;

@@ -99,6 +99,7 @@ module fls_tb;
   bit [63:0] bp_fixed = '0;
   bit [63:0] bp_random = '0;
   int        deq_permille = 0;
+  bit        cfg_on_ready = 1'b0;
   int        fixed_dest [64];
   int        dest_pool [$];
   int        alternate_pool [$];
@@ -124,6 +125,8 @@ module fls_tb;
   int        held_off_prints = 0;
   int        first_cycle_words = -1;
   int        first_ready_cycle = -1;
+  int        cfg_taken = 0;
+  int        cfg_taken_cycle = -1;
 
   // core reset window as seen by the bench
   int        reset_from = 0;
@@ -307,12 +310,15 @@ module fls_tb;
       window_cycles++;
     end
 
-    // configuration words, or one idle cycle with noise on cfg_data
+    // Configuration words, or one idle cycle with noise on cfg_data. With
+    // cfg_on_ready set, a word is offered only in cycles with cfg_ready high.
     if (cfg_queue.size() > 0 && cfg_queue[0][32]) begin
       cfg_valid = 1'b0;
       cfg_data = cfg_queue[0][31:0];
       void'(cfg_queue.pop_front());
-    end else if (cfg_queue.size() > 0) begin
+    end else if (cfg_queue.size() > 0 && cfg_on_ready && !cfg_ready)
+      cfg_valid = 1'b0;
+    else if (cfg_queue.size() > 0) begin
       cfg_valid = 1'b1;
       cfg_data = cfg_queue[0][31:0];
       if (cfg_ready && checking) begin
@@ -320,6 +326,8 @@ module fls_tb;
           first_cycle_words = (cycle == first_ready_cycle) ? 1 : 0;
         model.cfg_word(cfg_queue[0][31:0], cycle);
         void'(cfg_queue.pop_front());
+        cfg_taken++;
+        cfg_taken_cycle = cycle;
       end
     end else
       cfg_valid = 1'b0;
@@ -444,6 +452,13 @@ module fls_tb;
     ls_rst_n = 1'b0;
     reset_from = 0;
     reset_to = NEVER;
+
+    // reset a block that an earlier test of the run left running
+    if (cycle >= 0) begin
+      reset_from = cycle;
+      model.core_reset_assert(cycle);
+      model.ls_reset_assert(cycle);
+    end
     tick(10);
     rst_n = 1'b1;
     ls_rst_n = 1'b1;
@@ -2056,8 +2071,148 @@ module fls_tb;
     group_pool = groups;
   endtask
 
+  // Table writes whose words straddle a core reset at the edge that ends
+  // cycle t. cfg_ready stays high through t+2, so a packet whose last word is
+  // taken in t, t+1 or t+2 is written and kept, and one whose last word would
+  // fall in t+3 is cut and leaves the old contents.
+  task automatic run_cfg_reset();
+    int index;
+    bring_up('1);
+    wait_links();
+    cfg_on_ready = 1'b1;
+    index = 0;
+    for (int length = 1; length <= 3; length += 2)
+      for (int last = 0; last <= 3; last++) begin
+        reach_across_reset(index, length, last);
+        row_across_reset(index, length, last);
+        index++;
+      end
+    cfg_on_ready = 1'b0;
+    drain();
+  endtask
+
+  // Reset in the cycle that puts the last word of the packet just queued in
+  // t+last, then check in t+3 which of its words were taken and when
+  task automatic packet_across_reset(string name, int words, int length, int last);
+    int taken_before;
+    int reset_cycle;
+    int expected_words;
+    int expected_cycle;
+    taken_before = cfg_taken;
+    reset_cycle = cycle + words - last;
+    tick(reset_cycle - cycle);
+    core_reset(length);
+    if (cycle < reset_cycle + 3)
+      tick(reset_cycle + 3 - cycle);
+    expected_words = (last <= 2) ? words : words - 1;
+    expected_cycle = reset_cycle + ((last <= 2) ? last : 2);
+    $display("cfg_reset: %s, %0d-cycle reset in cycle %0d, %0d of %0d words taken, the last in cycle %0d", name,
+             length, reset_cycle, cfg_taken - taken_before, words, cfg_taken_cycle);
+    if (cfg_taken - taken_before != expected_words || cfg_taken_cycle != expected_cycle)
+      bench_error($sformatf("%s: %0d words taken, the last in cycle %0d, not %0d in cycle %0d", name,
+                            cfg_taken - taken_before, cfg_taken_cycle, expected_words, expected_cycle));
+
+    // let the rest of a cut packet go, then wait for fresh link status
+    while (!cfg_ready)
+      tick();
+    cfg_wait();
+    wait_links();
+  endtask
+
+  function automatic string straddle_name(string kind, int last);
+    if (last <= 2)
+      return $sformatf("%s, last word in t+%0d", kind, last);
+    return $sformatf("%s, cut before its last word", kind);
+  endfunction
+
+  // Move one reachability entry from one link to another across the reset,
+  // then look it up from every partition
+  task automatic reach_across_reset(int index, int length, int last);
+    int entry;
+    int old_link;
+    int new_link;
+    int expected;
+    int source;
+    int sent;
+    entry = 1200 + 9 * index;
+    old_link = $urandom % 64;
+    new_link = (old_link + 1 + $urandom % 63) % 64;
+    write_reach(entry, 64'd1 << old_link);
+    cfg_wait();
+    write_reach(entry, 64'd1 << new_link);
+    packet_across_reset(straddle_name("reachability", last), 4, length, last);
+
+    expected = (last <= 2) ? new_link : old_link;
+    sent = cycle;
+    for (int partition = 0; partition < 4; partition++)
+      send(16 * partition + (3 * index + partition) % 16, entry, 0);
+    tick(24);
+    for (int partition = 0; partition < 4; partition++) begin
+      source = 16 * partition + (3 * index + partition) % 16;
+      if (model.last_pick_cycle[source] <= sent || model.last_pick_link[source] != expected)
+        bench_error($sformatf("entry %0d from link %0d: pick link %0d, not %0d (old %0d, new %0d)", entry, source,
+                              model.last_pick_link[source], expected, old_link, new_link));
+    end
+  endtask
+
+  // Rewrite one multicast row across the reset with every bit inverted, then
+  // read all four of its groups
+  task automatic row_across_reset(int index, int length, int last);
+    int macro;
+    int row;
+    int source;
+    int outputs;
+    bit [255:0] old_data;
+    bit [255:0] new_data;
+    bit [63:0] expected;
+    macro = index % 4;
+    row = 100 + index;
+    for (int word = 0; word < 8; word++)
+      new_data[32 * word +: 32] = $urandom;
+    old_data = ~new_data;
+    write_row(macro, row, old_data);
+    cfg_wait();
+    write_row(macro, row, new_data);
+    packet_across_reset(straddle_name("multicast row", last), 10, length, last);
+
+    outputs = model.multicast_total;
+    for (int lane = 0; lane < 4; lane++)
+      send(16 * lane + (5 * index + lane) % 16, {row[7:0], lane[1:0], macro[1:0]}, 1);
+    tick(30);
+    if (model.multicast_total - outputs != 4)
+      bench_error($sformatf("row %0d of macro %0d gave %0d multicast outputs, not 4", row, macro,
+                            model.multicast_total - outputs));
+    for (int lane = 0; lane < 4; lane++) begin
+      source = 16 * lane + (5 * index + lane) % 16;
+      expected = (last <= 2) ? new_data[64 * lane +: 64] : old_data[64 * lane +: 64];
+      if (model.last_multicast[source] != expected)
+        bench_error($sformatf("group %0d of row %0d, macro %0d: bitmap %h, not %h", lane, row, macro,
+                              model.last_multicast[source], expected));
+    end
+  endtask
+
+  task automatic run_test(string name);
+    case (name)
+      "workload": run_workload();
+      "latency":  run_latency();
+      "loop":     run_loop();
+      "d1_mc_partition": run_d1();
+      "d3_group_burst": run_d3();
+      "d5_hot_dest": run_d5();
+      "d6_conflicts_cfg": run_d6();
+      "d10_cfg_framing": run_d10();
+      "resets":   run_resets();
+      "errors":   run_errors();
+      "ties":     run_ties();
+      "mc_load":  run_mc_load();
+      "cfg_reset": run_cfg_reset();
+      default:    bench_error($sformatf("unknown test %s", name));
+    endcase
+  endtask
+
   // Main
   initial begin
+    int first;
     void'($value$plusargs("test=%s", test_name));
     if ($value$plusargs("seed=%d", seed))
       void'($urandom(seed));
@@ -2071,21 +2226,14 @@ module fls_tb;
       deq_more[link] = 0;
     end
     $display("run %s clk period %0.3f ns", test_name, period_ns);
-    case (test_name)
-      "workload": run_workload();
-      "latency":  run_latency();
-      "loop":     run_loop();
-      "d1_mc_partition": run_d1();
-      "d3_group_burst": run_d3();
-      "d5_hot_dest": run_d5();
-      "d6_conflicts_cfg": run_d6();
-      "d10_cfg_framing": run_d10();
-      "resets":   run_resets();
-      "errors":   run_errors();
-      "ties":     run_ties();
-      "mc_load":  run_mc_load();
-      default:    bench_error($sformatf("unknown test %s", test_name));
-    endcase
+
+    // run the tests of a comma-separated list in turn
+    first = 0;
+    for (int position = 0; position <= test_name.len(); position++)
+      if (position == test_name.len() || test_name[position] == ",") begin
+        run_test(test_name.substr(first, position - 1));
+        first = position + 1;
+      end
     $display("summary: %0d cycles, %0d headers accepted (%0d multicast), %0d picks (%0d dropped), %0d multicast outputs (%0d empty), %0d dropped by reset, %0d exact and %0d relaxed pick checks",
              cycle, model.accepted_total, model.accepted_multicast, model.picks_total, model.picks_dropped,
              model.multicast_total, model.multicast_empty, model.reset_dropped, model.exact_checks, model.relaxed_checks);
