@@ -125,6 +125,7 @@ module fls_tb;
   int        held_off_prints = 0;
   int        first_cycle_words = -1;
   int        first_ready_cycle = -1;
+  int        handshake_cycle [64];
   int        cfg_taken = 0;
   int        cfg_taken_cycle = -1;
 
@@ -300,6 +301,7 @@ module fls_tb;
         model.accept_header(link, offer_header[link], cycle);
         offering[link] = 1'b0;
         next_offer[link] = cycle + offer_period;
+        handshake_cycle[link] = cycle;
         accepted_this_cycle++;
       end
     end
@@ -2191,6 +2193,72 @@ module fls_tb;
     end
   endtask
 
+  // Multicast from all links of partition 0 and some of partition 1 on
+  // uniformly random groups, the other links unicast on random destinations,
+  // every link at one header in 8 cycles. The run is not in the bench's list
+  // yet, because the RTL still falls short of 8 headers a cycle here; start it
+  // alone with +test=mc_split.
+  task automatic run_mc_split();
+    int others [2] = '{4, 6};
+    cycle_limit = 40000;
+    bring_up('1);
+    fill_tables();
+    wait_links();
+    foreach (others[index])
+      split_rate(others[index], 4000);
+  endtask
+
+  // Write every reachability entry and every multicast row with random bitmaps
+  task automatic fill_tables();
+    bit [255:0] data;
+    dest_pool.delete();
+    group_pool.delete();
+    for (int dest = 0; dest < 2048; dest++) begin
+      write_reach(dest, random_bitmap());
+      dest_pool.push_back(dest);
+    end
+    for (int row = 0; row < 1024; row++) begin
+      for (int lane = 0; lane < 4; lane++)
+        data[64 * lane +: 64] = sparse_bitmap();
+      write_row(row % 4, row / 4, data);
+    end
+    for (int group = 0; group < 4096; group++)
+      group_pool.push_back(group);
+    $display("mc_split: writing all 2048 reachability entries and 1024 multicast rows, %0d words", cfg_queue.size());
+    cfg_wait();
+  endtask
+
+  function automatic bit all_handshakes_since(int from);
+    foreach (handshake_cycle[link])
+      if (handshake_cycle[link] <= from)
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // Measure one split from the cycle every link has had its first handshake
+  task automatic split_rate(int others, int window);
+    real rate;
+    int started;
+    $display("mc_split: links 0 to %0d multicast, %0.2f headers a cycle, the other %0d links unicast", 15 + others,
+             real'(16 + others) / 8.0, 48 - others);
+    multicast_links = 64'h0000_0000_0000_ffff | (((64'd1 << others) - 1) << 16);
+    deq_permille = 125;
+    traffic_on('1);
+    started = cycle;
+    while (!all_handshakes_since(started))
+      tick();
+    $display("mc_split: every link took its first header by cycle %0d", cycle);
+    measure(window, rate);
+    $display("mc_split: %0d headers in %0d cycles, multicast outputs %0.3f a cycle (%0d cycles with four)",
+             window_accepted, window_cycles, real'(window_multicast_out) / real'(window_cycles), window_full_multicast);
+    // Round the figure down, so that a rate just short of 8 never prints as 8.000.
+    $display("FIGURE mc_split_16_%0d_headers_per_cycle %0.3f", others, $floor(rate * 1000.0) / 1000.0);
+    if (rate < 8.0)
+      bench_error($sformatf("mc_split 16 and %0d accepted %0d headers in %0d cycles, %0.4f a cycle, below 8", others,
+                            window_accepted, window_cycles, rate));
+    drain();
+  endtask
+
   task automatic run_test(string name);
     case (name)
       "workload": run_workload();
@@ -2206,6 +2274,7 @@ module fls_tb;
       "ties":     run_ties();
       "mc_load":  run_mc_load();
       "cfg_reset": run_cfg_reset();
+      "mc_split": run_mc_split();
       default:    bench_error($sformatf("unknown test %s", name));
     endcase
   endtask
@@ -2222,6 +2291,7 @@ module fls_tb;
       offer_header[link] = '0;
       next_offer[link] = 0;
       tag_next[link] = 8'(link * 37);
+      handshake_cycle[link] = -1;
       fixed_dest[link] = -1;
       deq_more[link] = 0;
     end
