@@ -80,3 +80,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain flops and the chains are stitched after placement"
+
+# Runs at the partition's own ports
+[[extra_bench]]
+top = "fls_part_tb"
+files = ["tb/fls_part_tb.sv"]
+plusargs = ["+test=tbl_reset"]
