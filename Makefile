@@ -290,9 +290,10 @@ $(STAMPS)/final: $(FINAL_INPUTS) FORCE
 # Each corner's timing view is written in a session of its own with only that corner's Liberty,
 # because with several corners loaded every view takes the slow corner's clock-to-output.
 ABSTRACT_SOURCE ?= final
+export VIEW_INPUT_SLEWS_PS ?= 10 40 80 160 320
 ABSTRACT_INPUTS = $(BUILD)/$(ABSTRACT_SOURCE).odb $(if $(filter final,$(ABSTRACT_SOURCE)),$(BUILD)/final.spef) \
-  $(SDC_INPUTS) $(PLATFORM_DIR)/setRC.tcl flow/checks.tcl flow/abstract.tcl
-ABSTRACT_VARS = VT_FLAVOURS MACROS ABSTRACT_SOURCE
+  $(SDC_INPUTS) $(PLATFORM_DIR)/setRC.tcl flow/checks.tcl flow/abstract.tcl flow/slew_views.py
+ABSTRACT_VARS = VT_FLAVOURS MACROS ABSTRACT_SOURCE VIEW_INPUT_SLEWS_PS
 CORNER_SS := slow
 CORNER_TT := typ
 CORNER_FF := fast

@@ -18,10 +18,10 @@ read_db $build/$::env(ABSTRACT_SOURCE).odb
 puts "abstract: $design from $::env(ABSTRACT_SOURCE).odb at the $corner corner"
 set routed [file exists $build/$::env(ABSTRACT_SOURCE).spef]
 
-# Read constraints without the clock driver
+# Read constraints without input drivers
 # write_timing_model counts the clock port's driving cell into every arc, about 25 ps on the kit,
-# so the views are written from constraints that give the clock port no driver.
-set ::skip_clock_driver 1
+# and a data input's driving cell would fix the slew that the sweep below sets.
+set ::skip_input_drivers 1
 if {$routed} {
   set ::clock_tree_built 1
 }
@@ -39,8 +39,22 @@ if {$routed} {
   estimate_parasitics -placement
 }
 
-# Write the timing view
-write_timing_model -library_name ${design}_$corner $build/${design}_$corner.lib
+# Write the timing view at each input slew
+# write_timing_model gives every input constraint as one value at the session's slew, so the view
+# is written at each slew up to the kit cells' limit of 320 ps and the values are merged into
+# tables on the input's slew, with that limit as each data input's max_transition.
+set sweep {}
+foreach slew $::env(VIEW_INPUT_SLEWS_PS) {
+  set_input_transition $slew [all_inputs -no_clocks]
+  set view $build/${design}_${corner}_slew$slew.lib
+  write_timing_model -library_name ${design}_$corner $view
+  lappend sweep $slew $view
+}
+set limit [lindex $::env(VIEW_INPUT_SLEWS_PS) end]
+puts [exec python3 [file dirname [info script]]/slew_views.py $build/${design}_$corner.lib $limit {*}$sweep]
+foreach {slew view} $sweep {
+  file delete $view
+}
 puts "abstract: wrote $build/${design}_$corner.lib"
 
 # Write the layout view

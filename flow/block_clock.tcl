@@ -4,10 +4,10 @@ source [file dirname [info script]]/load.tcl
 # Read the routed block
 read_db $build/final.odb
 
-# Read constraints without the clock driver
+# Read constraints without input drivers
 # A level above drives the block's clock pin from its own buffer, so the arrivals count from the
 # pin. With the constraints' driving cell they read about 30 ps later (run P10).
-set ::skip_clock_driver 1
+set ::skip_input_drivers 1
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
 set_propagated_clock [all_clocks]

@@ -37,11 +37,9 @@ set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram_256x64]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram_256x64]
 
 # Drive inputs and load outputs
-# A timing view counts a clock port's driver into every arc, so the flow sets
-# skip_clock_driver while it writes the views.
-if {[info exists ::skip_clock_driver]} {
-    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
-} else {
+# A timing view would count an input's driving cell into its arcs, so the flow sets
+# skip_input_drivers while it writes the views and sets each input's slew itself.
+if {![info exists ::skip_input_drivers]} {
     set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 }
 set_load 5 [all_outputs]
