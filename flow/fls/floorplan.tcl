@@ -307,6 +307,21 @@ dict for {name inst} $partitions {
     {expr {double($value) / $dbu}}]
 }
 
+# Keep the first M7 track beside each partition's side edges free
+# A via down from an M7 wire on the first track outside a side edge puts its M6 enclosure within
+# spacing of the partition's M6 obstruction. Both router violations of run T38 and every one that
+# its ECO routes added were of this kind, so an M7 obstruction one track pitch wide lines each side
+# edge and takes the tracks that lie within spacing of it.
+set m7 [[ord::get_db_tech] findLayer M7]
+set strip [expr {round(0.064 * $dbu)}]
+dict for {name inst} $partitions {
+  set box [$inst getBBox]
+  foreach {x0 x1} [list [expr {[$box xMin] - $strip}] [$box xMin] [$box xMax] [expr {[$box xMax] + $strip}]] {
+    odb::dbObstruction_create $block $m7 $x0 [$box yMin] $x1 [$box yMax]
+  }
+}
+puts "floorplan: M7 kept free for [expr {double($strip) / $dbu}] um beside the partitions' side edges"
+
 # Keep the channel's mouths free of cells
 # Where the channel between the macro columns opens into the horizontal arm, the macros' read data
 # and the configuration buffers' nets turn round the macros' corners, and the global route of run
