@@ -90,6 +90,12 @@ step_fails floorplan_bad_case check_floorplan build/fls_part/4_place.odb flow/fl
 step reset_xcheck bash scripts/reset_xcheck.sh
 step_fails reset_xcheck_bad_case bash scripts/reset_xcheck.sh tests/cases/reset_xcheck/early_release.f
 
+# Merge the timing views of an input slew sweep, and refuse a sweep whose views differ elsewhere
+cases=tests/cases/slew_views
+step slew_views python3 flow/slew_views.py "$out/slew_views.lib" 320 10 $cases/view_10.lib 320 $cases/view_320.lib
+step_fails slew_views_bad_case python3 flow/slew_views.py "$out/slew_views_bad.lib" 320 10 $cases/view_10.lib \
+  320 $cases/bad_view_320.lib
+
 # Prove the surviving mutants equivalent, and that the proofs can fail
 step formal bash formal/prove.sh
 step_fails formal_bad_intake bash formal/prove.sh control_intake
