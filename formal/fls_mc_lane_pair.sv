@@ -8,20 +8,20 @@ module fls_mc_lane_pair
   input logic [GROUP_W-1:0] request_group,
   input logic [SRC_W-1:0]   request_src,
   input logic [TAG_W-1:0]   request_tag,
-  input logic [1:0]         served
+  input logic [MC_MACROS-1:0] served
 );
 
   logic                    first_step;
   logic                    original_credit;
   logic                    mutant_credit;
-  logic [1:0]              original_valid;
-  logic [1:0]              mutant_valid;
-  logic [1:0][GROUP_W-1:0] original_group;
-  logic [1:0][GROUP_W-1:0] mutant_group;
-  logic [1:0][SRC_W-1:0]   original_src;
-  logic [1:0][SRC_W-1:0]   mutant_src;
-  logic [1:0][TAG_W-1:0]   original_tag;
-  logic [1:0][TAG_W-1:0]   mutant_tag;
+  logic [MC_MACROS-1:0]              original_valid;
+  logic [MC_MACROS-1:0]              mutant_valid;
+  logic [MC_MACROS-1:0][GROUP_W-1:0] original_group;
+  logic [MC_MACROS-1:0][GROUP_W-1:0] mutant_group;
+  logic [MC_MACROS-1:0][SRC_W-1:0]   original_src;
+  logic [MC_MACROS-1:0][SRC_W-1:0]   mutant_src;
+  logic [MC_MACROS-1:0][TAG_W-1:0]   original_tag;
+  logic [MC_MACROS-1:0][TAG_W-1:0]   mutant_tag;
 
   // both queues on the same inputs
   fls_mc_lane u_original (
@@ -32,10 +32,10 @@ module fls_mc_lane_pair
     .request_src   (request_src),
     .request_tag   (request_tag),
     .served        (served),
-    .front_valid   (original_valid),
-    .front_group   (original_group),
-    .front_src     (original_src),
-    .front_tag     (original_tag),
+    .head_valid    (original_valid),
+    .head_group    (original_group),
+    .head_src      (original_src),
+    .head_tag      (original_tag),
     .credit        (original_credit)
   );
 
@@ -47,25 +47,39 @@ module fls_mc_lane_pair
     .request_src   (request_src),
     .request_tag   (request_tag),
     .served        (served),
-    .front_valid   (mutant_valid),
-    .front_group   (mutant_group),
-    .front_src     (mutant_src),
-    .front_tag     (mutant_tag),
+    .head_valid    (mutant_valid),
+    .head_group    (mutant_group),
+    .head_src      (mutant_src),
+    .head_tag      (mutant_tag),
     .credit        (mutant_credit)
   );
 
   // start both copies from one state
-  fls_initial_step u_first (
-    .active (first_step)
-  );
-
   always_comb begin
     if (first_step) begin
-      assume (u_original.valid == u_mutant.valid);
-      assume (u_original.entry == u_mutant.entry);
+      assume (u_original.view_valid == u_mutant.view_valid);
+      assume (u_original.store_valid == u_mutant.store_valid);
       assume (u_original.served_q == u_mutant.served_q);
       assume (u_original.pending == u_mutant.pending);
       assume (original_credit == mutant_credit);
+      for (int macro = 0; macro < MC_MACROS; macro++) begin
+        for (int index = 0; index < 2; index++) begin
+          if (u_original.view_valid[macro][index]) begin
+            assume (u_original.view_entry[macro][index] == u_mutant.view_entry[macro][index]);
+          end
+        end
+      end
+      for (int slot = 0; slot < MC_LANE_SLOTS - 2; slot++) begin
+        if (u_original.store_valid[slot]) begin
+          assume (u_original.store_macro[slot] == u_mutant.store_macro[slot]);
+          assume (u_original.store_entry[slot] == u_mutant.store_entry[slot]);
+          for (int other = 0; other < MC_LANE_SLOTS - 2; other++) begin
+            if (u_original.store_valid[other]) begin
+              assume (u_original.store_older[slot][other] == u_mutant.store_older[slot][other]);
+            end
+          end
+        end
+      end
     end
   end
 
@@ -73,11 +87,11 @@ module fls_mc_lane_pair
   always_comb begin
     assert (original_credit == mutant_credit);
     assert (original_valid == mutant_valid);
-    for (int index = 0; index < 2; index++) begin
-      if (original_valid[index]) begin
-        assert (original_group[index] == mutant_group[index]);
-        assert (original_src[index] == mutant_src[index]);
-        assert (original_tag[index] == mutant_tag[index]);
+    for (int macro = 0; macro < MC_MACROS; macro++) begin
+      if (original_valid[macro]) begin
+        assert (original_group[macro] == mutant_group[macro]);
+        assert (original_src[macro] == mutant_src[macro]);
+        assert (original_tag[macro] == mutant_tag[macro]);
       end
     end
   end
@@ -85,12 +99,26 @@ module fls_mc_lane_pair
   // Hold the valid entries equal, which makes the comparison inductive.
   // Entries whose valid bit is low may differ.
   always_comb begin
-    assert (u_original.valid == u_mutant.valid);
+    assert (u_original.view_valid == u_mutant.view_valid);
+    assert (u_original.store_valid == u_mutant.store_valid);
     assert (u_original.served_q == u_mutant.served_q);
     assert (u_original.pending == u_mutant.pending);
-    for (int slot = 0; slot < MC_LANE_SLOTS; slot++) begin
-      if (u_original.valid[slot]) begin
-        assert (u_original.entry[slot] == u_mutant.entry[slot]);
+    for (int macro = 0; macro < MC_MACROS; macro++) begin
+      for (int index = 0; index < 2; index++) begin
+        if (u_original.view_valid[macro][index]) begin
+          assert (u_original.view_entry[macro][index] == u_mutant.view_entry[macro][index]);
+        end
+      end
+    end
+    for (int slot = 0; slot < MC_LANE_SLOTS - 2; slot++) begin
+      if (u_original.store_valid[slot]) begin
+        assert (u_original.store_macro[slot] == u_mutant.store_macro[slot]);
+        assert (u_original.store_entry[slot] == u_mutant.store_entry[slot]);
+        for (int other = 0; other < MC_LANE_SLOTS - 2; other++) begin
+          if (u_original.store_valid[other]) begin
+            assert (u_original.store_older[slot][other] == u_mutant.store_older[slot][other]);
+          end
+        end
       end
     end
   end

@@ -1,6 +1,6 @@
-# Multicast scheduler reads of empty fronts
+# Multicast scheduler reads of empty heads
 # formal/prove.sh reads the gold and gate of formal/fls_mc_scheduler_reads.sv
-# first. The skip list names the nets that carry the fields of empty fronts,
+# first. The skip list names the nets that carry the fields of empty heads,
 # which may differ, so they are left unmatched. Each other net is proved from
 # the matched nets that feed it, and a register from their values one step
 # earlier. Every register loads in every step of that proof, so the result holds

@@ -2,36 +2,54 @@
 module fls_mc_lane
   import fls_pkg::*;
 (
-  input  logic                    clk,
-  input  logic                    reset,
-  input  logic                    request_valid,
-  input  logic [GROUP_W-1:0]      request_group,
-  input  logic [SRC_W-1:0]        request_src,
-  input  logic [TAG_W-1:0]        request_tag,
-  input  logic [1:0]              served,
-  output logic [1:0]              front_valid,
-  output logic [1:0][GROUP_W-1:0] front_group,
-  output logic [1:0][SRC_W-1:0]   front_src,
-  output logic [1:0][TAG_W-1:0]   front_tag,
-  output logic                    credit
+  input  logic                            clk,
+  input  logic                            reset,
+  input  logic                            request_valid,
+  input  logic [GROUP_W-1:0]              request_group,
+  input  logic [SRC_W-1:0]                request_src,
+  input  logic [TAG_W-1:0]                request_tag,
+  input  logic [MC_MACROS-1:0]            served,
+  output logic [MC_MACROS-1:0]            head_valid,
+  output logic [MC_MACROS-1:0][GROUP_W-1:0] head_group,
+  output logic [MC_MACROS-1:0][SRC_W-1:0] head_src,
+  output logic [MC_MACROS-1:0][TAG_W-1:0] head_tag,
+  output logic                            credit
 );
 
-  localparam int REQUEST_W = GROUP_W + SRC_W + TAG_W;
+  // A queued request without its macro, which the queue holding it implies
+  localparam int REQUEST_W = GROUP_W - 2 + SRC_W + TAG_W;
+  localparam int STORE_SLOTS = MC_LANE_SLOTS - 2;
   localparam int COUNT_W = $clog2(MC_LANE_SLOTS + 1);
 
-  logic [MC_LANE_SLOTS-1:0]                valid;
-  logic [MC_LANE_SLOTS-1:0][REQUEST_W-1:0] entry;
-  logic [MC_LANE_SLOTS+1:0]                valid_after;
-  logic [MC_LANE_SLOTS+1:0][REQUEST_W-1:0] entry_after;
-  logic [1:0]                              served_q;
-  logic [MC_LANE_SLOTS-1:0]                kept;
-  logic [MC_LANE_SLOTS-1:0]                append;
-  logic                                    returning;
-  logic [COUNT_W-1:0]                      pending;
+  logic [MC_MACROS-1:0][1:0]                view_valid;
+  logic [MC_MACROS-1:0][1:0][REQUEST_W-1:0] view_entry;
+  logic [STORE_SLOTS-1:0]                   store_valid;
+  logic [STORE_SLOTS-1:0][1:0]              store_macro;
+  logic [STORE_SLOTS-1:0][REQUEST_W-1:0]    store_entry;
+  logic [STORE_SLOTS-1:0][STORE_SLOTS-1:0]  store_older;
+  logic [MC_MACROS-1:0]                     served_q;
+  logic [REQUEST_W-1:0]                     request;
+  logic [1:0]                               request_macro;
+  logic [MC_MACROS-1:0]                     room;
+  logic [MC_MACROS-1:0]                     stored;
+  logic [MC_MACROS-1:0][STORE_SLOTS-1:0]    oldest;
+  logic [MC_MACROS-1:0]                     move;
+  logic [MC_MACROS-1:0]                     bypass;
+  logic [MC_MACROS-1:0][REQUEST_W-1:0]      moved_entry;
+  logic [STORE_SLOTS-1:0]                   leaving;
+  logic [STORE_SLOTS-1:0]                   free;
+  logic [STORE_SLOTS-1:0]                   write;
+  logic                                     to_store;
+  logic                                     returning;
+  logic [COUNT_W-1:0]                       pending;
+  logic [COUNT_W-1:0]                       served_count;
 
-  // Register the served entries and drop them in the next cycle, which keeps
-  // the scheduler's decision off the wide queue update. Until then the
-  // fronts skip them.
+  assign request = {request_group[GROUP_W-1:2], request_src, request_tag};
+  assign request_macro = request_group[1:0];
+
+  // Register the served heads and drop them in the next cycle, which keeps
+  // the scheduler's decision off the queue update. Until then each head skips
+  // to the second entry of its macro.
   always_ff @(posedge clk) begin
     if (reset) begin
       served_q <= '0;
@@ -40,61 +58,63 @@ module fls_mc_lane
     end
   end
 
-  assign valid_after = {2'b00, valid};
-  assign entry_after = {{2*REQUEST_W{1'b0}}, entry};
+  // present the oldest entry of each macro not yet served
+  for (genvar macro = 0; macro < MC_MACROS; macro++) begin : gen_head
+    logic [REQUEST_W-1:0] shown;
 
-  // Only the two oldest entries can be served. Entry 0 stays when only entry 1
-  // leaves, and every other entry moves down by the number served.
+    assign head_valid[macro] = served_q[macro] ? view_valid[macro][1] : view_valid[macro][0];
+    assign shown = served_q[macro] ? view_entry[macro][1] : view_entry[macro][0];
+    assign {head_group[macro][GROUP_W-1:2], head_src[macro], head_tag[macro]} = shown;
+    assign head_group[macro][1:0] = 2'(macro);
+  end
+
+  // Find the oldest stored entry of each macro. Slot i is older than slot j
+  // where store_older[i][j] is set.
   always_comb begin
-    for (int slot = 0; slot < MC_LANE_SLOTS; slot++) begin
-      if (slot == 0 && !served_q[0]) begin
-        kept[slot] = valid_after[0];
-      end else if (served_q[0] && served_q[1]) begin
-        kept[slot] = valid_after[slot + 2];
-      end else if (served_q[0] || served_q[1]) begin
-        kept[slot] = valid_after[slot + 1];
-      end else begin
-        kept[slot] = valid_after[slot];
+    for (int macro = 0; macro < MC_MACROS; macro++) begin
+      for (int slot = 0; slot < STORE_SLOTS; slot++) begin
+        oldest[macro][slot] = store_valid[slot] && store_macro[slot] == 2'(macro);
+        for (int other = 0; other < STORE_SLOTS; other++) begin
+          if (other != slot && store_valid[other] && store_macro[other] == 2'(macro)
+              && store_older[other][slot]) begin
+            oldest[macro][slot] = 1'b0;
+          end
+        end
+      end
+      stored[macro] = |oldest[macro];
+    end
+  end
+
+  // Refill each macro's two view entries from the store, or straight from
+  // the request when the store holds nothing older for that macro.
+  always_comb begin
+    leaving = '0;
+    for (int macro = 0; macro < MC_MACROS; macro++) begin
+      room[macro] = !(view_valid[macro][1] && !served_q[macro]);
+      move[macro] = room[macro] && stored[macro];
+      bypass[macro] = room[macro] && !stored[macro] && request_valid && request_macro == 2'(macro);
+      moved_entry[macro] = '0;
+      for (int slot = 0; slot < STORE_SLOTS; slot++) begin
+        if (oldest[macro][slot]) begin
+          moved_entry[macro] = moved_entry[macro] | store_entry[slot];
+        end
+      end
+      if (move[macro]) begin
+        leaving = leaving | oldest[macro];
       end
     end
   end
 
-  // present the two oldest entries not yet served
-  for (genvar index = 0; index < 2; index++) begin : gen_front
-    if (index == 0) begin : gen_first
-      always_comb begin
-        if (!served_q[0]) begin
-          front_valid[index] = valid_after[0];
-          {front_group[index], front_src[index], front_tag[index]} = entry_after[0];
-        end else if (!served_q[1]) begin
-          front_valid[index] = valid_after[1];
-          {front_group[index], front_src[index], front_tag[index]} = entry_after[1];
-        end else begin
-          front_valid[index] = valid_after[2];
-          {front_group[index], front_src[index], front_tag[index]} = entry_after[2];
-        end
-      end
-    end else begin : gen_second
-      always_comb begin
-        if (served_q[0] && served_q[1]) begin
-          front_valid[index] = valid_after[3];
-          {front_group[index], front_src[index], front_tag[index]} = entry_after[3];
-        end else if (served_q[0] || served_q[1]) begin
-          front_valid[index] = valid_after[2];
-          {front_group[index], front_src[index], front_tag[index]} = entry_after[2];
-        end else begin
-          front_valid[index] = valid_after[1];
-          {front_group[index], front_src[index], front_tag[index]} = entry_after[1];
-        end
-      end
-    end
-  end
+  // store the request in the lowest free slot, which may be one just left
+  assign to_store = request_valid && !(|bypass);
+  assign free = ~store_valid | leaving;
 
-  // append behind the last kept entry
   always_comb begin
-    append[0] = request_valid & ~kept[0];
-    for (int slot = 1; slot < MC_LANE_SLOTS; slot++) begin
-      append[slot] = request_valid & ~kept[slot] & kept[slot - 1];
+    logic taken;
+    taken = !to_store;
+    for (int slot = 0; slot < STORE_SLOTS; slot++) begin
+      write[slot] = !taken && free[slot];
+      taken = taken || free[slot];
     end
   end
 
@@ -108,37 +128,91 @@ module fls_mc_lane
     end
   end
 
-  // credits guarantee a free slot
+  // credits guarantee a free slot, and only shown heads are served
   always_ff @(posedge clk) begin
-    if (reset_seen && !reset && request_valid) begin
-      assert (!kept[MC_LANE_SLOTS-1]);
+    if (reset_seen && !reset) begin
+      assert (!to_store || (|free));
+      assert ((served & ~head_valid) == '0);
     end
   end
 `endif
 
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      valid <= '0;
-    end else begin
-      valid <= kept | append;
+  // shift each view past its served entry and append behind the last kept one
+  for (genvar macro = 0; macro < MC_MACROS; macro++) begin : gen_view
+    logic [1:0]           kept;
+    logic                 incoming;
+    logic [REQUEST_W-1:0] incoming_entry;
+
+    assign kept = served_q[macro] ? {1'b0, view_valid[macro][1]} : view_valid[macro];
+    assign incoming = move[macro] | bypass[macro];
+    assign incoming_entry = move[macro] ? moved_entry[macro] : request;
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        view_valid[macro] <= '0;
+      end else begin
+        view_valid[macro] <= kept | {incoming & kept[0], incoming & ~kept[0]};
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (incoming && !kept[0]) begin
+        view_entry[macro][0] <= incoming_entry;
+      end else if (served_q[macro]) begin
+        view_entry[macro][0] <= view_entry[macro][1];
+      end
+      if (incoming && kept[0]) begin
+        view_entry[macro][1] <= incoming_entry;
+      end
     end
   end
 
-  for (genvar slot = 0; slot < MC_LANE_SLOTS; slot++) begin : gen_slot
+  // Keep the store's age order. A written slot is younger than every other.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      store_valid <= '0;
+    end else begin
+      store_valid <= (store_valid & ~leaving) | write;
+    end
+  end
+
+  for (genvar slot = 0; slot < STORE_SLOTS; slot++) begin : gen_store
     always_ff @(posedge clk) begin
-      if (append[slot]) begin
-        entry[slot] <= {request_group, request_src, request_tag};
-      end else if (slot == 0 && !served_q[0]) begin
-        entry[slot] <= entry_after[0];
-      end else if (served_q[0] && served_q[1]) begin
-        entry[slot] <= entry_after[slot + 2];
-      end else if (served_q[0] || served_q[1]) begin
-        entry[slot] <= entry_after[slot + 1];
+      if (write[slot]) begin
+        store_macro[slot] <= request_macro;
+        store_entry[slot] <= request;
+      end
+    end
+
+    for (genvar other = 0; other < STORE_SLOTS; other++) begin : gen_age
+      if (other < slot) begin : gen_lower
+        logic older_q;
+
+        always_ff @(posedge clk) begin
+          if (write[slot]) begin
+            older_q <= 1'b0;
+          end else if (write[other]) begin
+            older_q <= 1'b1;
+          end
+        end
+
+        assign store_older[slot][other] = older_q;
+      end else if (other > slot) begin : gen_upper
+        assign store_older[slot][other] = !store_older[other][slot];
+      end else begin : gen_self
+        assign store_older[slot][other] = 1'b0;
       end
     end
   end
 
   // return one credit a cycle and owe the rest
+  always_comb begin
+    served_count = '0;
+    for (int macro = 0; macro < MC_MACROS; macro++) begin
+      served_count = served_count + COUNT_W'(served_q[macro]);
+    end
+  end
+
   assign returning = (|served_q) | (pending != '0);
 
   always_ff @(posedge clk) begin
@@ -146,7 +220,7 @@ module fls_mc_lane
       pending <= '0;
       credit <= 1'b0;
     end else begin
-      pending <= pending + COUNT_W'(served_q[0]) + COUNT_W'(served_q[1]) - COUNT_W'(returning);
+      pending <= pending + served_count - COUNT_W'(returning);
       credit <= returning;
     end
   end

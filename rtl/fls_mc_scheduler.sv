@@ -4,13 +4,13 @@ module fls_mc_scheduler
 (
   input  logic [CLOCK_SLOTS-1:0]                   slot_clock,
   input  logic                                     reset,
-  input  logic [TOP_LANES-1:0][1:0]                front_valid,
-  input  logic [TOP_LANES-1:0][1:0][GROUP_W-1:0]   front_group,
-  input  logic [TOP_LANES-1:0][1:0][SRC_W-1:0]     front_src,
-  input  logic [TOP_LANES-1:0][1:0][TAG_W-1:0]     front_tag,
+  input  logic [TOP_LANES-1:0][MC_MACROS-1:0]              head_valid,
+  input  logic [TOP_LANES-1:0][MC_MACROS-1:0][GROUP_W-1:0] head_group,
+  input  logic [TOP_LANES-1:0][MC_MACROS-1:0][SRC_W-1:0]   head_src,
+  input  logic [TOP_LANES-1:0][MC_MACROS-1:0][TAG_W-1:0]   head_tag,
   input  logic                                     write_active,
   input  logic [1:0]                               write_macro,
-  output logic [TOP_LANES-1:0][1:0]                served,
+  output logic [TOP_LANES-1:0][MC_MACROS-1:0]              served,
   output logic [MC_MACROS-1:0]                     read_valid,
   output logic [MC_MACROS-1:0][ROW_W-1:0]          read_row,
   output logic [MC_PORTS-1:0]                      fetch_valid,
@@ -23,28 +23,30 @@ module fls_mc_scheduler
   // column, source link and tag of a request
   localparam int PAYLOAD_W = 2 + LINK_W + TAG_W;
 
-  logic [TOP_LANES-1:0][1:0][PAYLOAD_W-1:0] payload;
-  logic [TOP_LANES-1:0][1:0][MC_MACROS-1:0] row_equal;
-  logic [TOP_LANES-1:0][1:0]                same_row;
-  logic [TOP_LANES-1:0][1:0]                hit;
-  logic [TOP_LANES-1:0][1:0][MC_MACROS-1:0] candidate;
-  logic [TOP_LANES-1:0]                     has_hit;
-  logic [TOP_LANES-1:0][PAYLOAD_W-1:0]      hit_payload;
-  logic [TOP_LANES-1:0][1:0]                hit_served;
-  logic [TOP_LANES-1:0][2:0]                rank;
-  logic [TOP_LANES-1:0]                     rank_served;
-  logic [MC_MACROS-1:0][TOP_LANES-1:0][1:0] primary_taken;
-  logic [MC_MACROS-1:0]                     blocked;
-  logic [MC_MACROS-1:0]                     open_row;
-  logic [MC_MACROS-1:0][ROW_W-1:0]          row;
-  logic [MC_MACROS-1:0]                     pending;
-  logic [MC_MACROS-1:0][PAYLOAD_W-1:0]      pending_payload;
-  logic [2:0]                               idle_count;
-  logic [3:0]                               hit_count;
-  logic                                     fits;
-  logic                                     upper_half;
-  logic                                     upper_turn;
-  logic [TOP_LANES-1:0]                     own_turn;
+  logic [TOP_LANES-1:0][MC_MACROS-1:0][PAYLOAD_W-1:0] payload;
+  logic [TOP_LANES-1:0][MC_MACROS-1:0]                same_row;
+  logic [TOP_LANES-1:0][MC_MACROS-1:0]                hit;
+  logic [TOP_LANES-1:0][MC_MACROS-1:0]                candidate;
+  logic [TOP_LANES-1:0][MC_MACROS-1:0]                hit_pick;
+  logic [TOP_LANES-1:0]                               has_hit;
+  logic [TOP_LANES-1:0][PAYLOAD_W-1:0]                hit_payload;
+  logic [TOP_LANES-1:0][1:0]                          hit_macro;
+  logic [TOP_LANES-1:0][2:0]                          rank;
+  logic [TOP_LANES-1:0]                               rank_served;
+  logic [MC_MACROS-1:0][TOP_LANES-1:0]                primary_taken;
+  logic [MC_MACROS-1:0]                               blocked;
+  logic [MC_MACROS-1:0]                               open_row;
+  logic [MC_MACROS-1:0][ROW_W-1:0]                    row;
+  logic [MC_MACROS-1:0]                               pending;
+  logic [MC_MACROS-1:0][PAYLOAD_W-1:0]                pending_payload;
+  logic [1:0]                                         hit_turn;
+  logic [MC_MACROS-1:0]                               hit_start;
+  logic [2:0]                                         idle_count;
+  logic [3:0]                                         hit_count;
+  logic                                               fits;
+  logic                                               upper_half;
+  logic                                               upper_turn;
+  logic [TOP_LANES-1:0]                               own_turn;
 
   // A macro written in this cycle is not read. Its pending primary and the
   // requests for its open row wait one cycle.
@@ -52,37 +54,50 @@ module fls_mc_scheduler
     assign blocked[macro] = write_active && write_macro == 2'(macro);
   end
 
-  // Compare every front entry with the open row of its macro. A match rides
-  // on the read of that row in this cycle and is called a hit.
-  for (genvar lane = 0; lane < TOP_LANES; lane++) begin : gen_front
-    for (genvar index = 0; index < 2; index++) begin : gen_index
-      logic [1:0] macro;
-
-      assign macro = front_group[lane][index][1:0];
-      assign payload[lane][index] = {front_group[lane][index][3:2],
-                                     2'(lane / LANES), front_src[lane][index],
-                                     front_tag[lane][index]};
-
-      // compare with every open row and pick the result by macro
-      for (genvar other = 0; other < MC_MACROS; other++) begin : gen_row
-        assign row_equal[lane][index][other] = open_row[other]
-                                             && front_group[lane][index][GROUP_W-1:4] == row[other];
-      end
-
-      assign same_row[lane][index] = row_equal[lane][index][macro];
-      assign hit[lane][index] = front_valid[lane][index] & same_row[lane][index] & ~blocked[macro];
-
-      for (genvar other = 0; other < MC_MACROS; other++) begin : gen_macro
-        assign candidate[lane][index][other] = front_valid[lane][index] && macro == 2'(other)
-                                             && !same_row[lane][index];
-      end
+  // Compare each lane's head for a macro with that macro's open row. A match
+  // rides on the read of that row in this cycle and is called a hit.
+  for (genvar lane = 0; lane < TOP_LANES; lane++) begin : gen_head
+    for (genvar macro = 0; macro < MC_MACROS; macro++) begin : gen_macro
+      assign payload[lane][macro] = {head_group[lane][macro][3:2], 2'(lane / LANES),
+                                     head_src[lane][macro], head_tag[lane][macro]};
+      assign same_row[lane][macro] = open_row[macro]
+                                   && head_group[lane][macro][GROUP_W-1:4] == row[macro];
+      assign hit[lane][macro] = head_valid[lane][macro] & same_row[lane][macro] & ~blocked[macro];
+      assign candidate[lane][macro] = head_valid[lane][macro] & ~same_row[lane][macro];
     end
 
-    // take the older hit of the lane
+    // take one hit of the lane, the macros in rotation
+    fls_rotate_pick #(
+      .WIDTH    (MC_MACROS),
+      .DOWNWARD (1'b0)
+    ) u_hit_pick (
+      .request    (hit[lane]),
+      .start_mask (hit_start),
+      .grant      (hit_pick[lane]),
+      .after_mask ()
+    );
+
     assign has_hit[lane] = |hit[lane];
-    assign hit_served[lane][0] = hit[lane][0] & rank_served[lane];
-    assign hit_served[lane][1] = hit[lane][1] & ~hit[lane][0] & rank_served[lane];
-    assign hit_payload[lane] = hit[lane][0] ? payload[lane][0] : payload[lane][1];
+
+    // Select the hit's payload and macro from flat copies, as below.
+    always_comb begin : gather_hit
+      logic [MC_MACROS*PAYLOAD_W-1:0] payload_bits;
+      logic [MC_MACROS-1:0] pick_bits;
+      logic [PAYLOAD_W-1:0] picked_payload;
+      logic [1:0] picked_macro;
+      payload_bits = payload[lane];
+      pick_bits = hit_pick[lane];
+      picked_payload = '0;
+      picked_macro = '0;
+      for (int macro = 0; macro < MC_MACROS; macro++) begin
+        if (pick_bits[macro]) begin
+          picked_payload = picked_payload | payload_bits[macro*PAYLOAD_W +: PAYLOAD_W];
+          picked_macro = picked_macro | 2'(macro);
+        end
+      end
+      hit_payload[lane] = picked_payload;
+      hit_macro[lane] = picked_macro;
+    end
   end
 
   // Ports without a pending primary serve hits, one lane each. When all hits
@@ -120,13 +135,18 @@ module fls_mc_scheduler
   always_ff @(posedge slot_clock[0]) begin
     if (reset) begin
       upper_turn <= 1'b0;
+      hit_turn <= '0;
     end else begin
       upper_turn <= !upper_turn;
+      hit_turn <= hit_turn + 2'd1;
     end
   end
 
-  // Choose a new primary per macro among the entries that miss its open row,
-  // the older entry of a lane first and the lanes in rotation.
+  // start each lane's hit search at the macro of this cycle's turn
+  assign hit_start = {MC_MACROS{1'b1}} << hit_turn;
+
+  // Choose a new primary per macro among the lanes' heads that miss its open
+  // row, the lanes in rotation.
   for (genvar macro = 0; macro < MC_MACROS; macro++) begin : gen_choose
     logic [TOP_LANES-1:0]    request;
     logic [TOP_LANES-1:0]    grant;
@@ -141,10 +161,10 @@ module fls_mc_scheduler
     logic [PAYLOAD_W-1:0]    payload_q;
 
     for (genvar lane = 0; lane < TOP_LANES; lane++) begin : gen_lane
-      assign request[lane] = candidate[lane][0][macro] | candidate[lane][1][macro];
-      assign primary_taken[macro][lane][0] = grant[lane] & candidate[lane][0][macro];
-      assign primary_taken[macro][lane][1] = grant[lane] & ~candidate[lane][0][macro];
+      assign request[lane] = candidate[lane][macro];
     end
+
+    assign primary_taken[macro] = grant;
 
     fls_rotate_pick #(
       .WIDTH    (TOP_LANES),
@@ -158,24 +178,20 @@ module fls_mc_scheduler
 
     assign found = |grant;
 
-    // Select the chosen row and payload. The loops index flat copies of the
+    // Select the chosen row and payload. The loop indexes flat copies of the
     // arrays, because Icarus cannot index an inner dimension with a loop
     // variable, and the reset check runs in Icarus.
     always_comb begin : gather_chosen
-      logic [2*TOP_LANES-1:0] taken_bits;
-      logic [2*TOP_LANES*GROUP_W-1:0] group_bits;
-      logic [2*TOP_LANES*PAYLOAD_W-1:0] payload_bits;
-      taken_bits = primary_taken[macro];
-      group_bits = front_group;
+      logic [TOP_LANES*MC_MACROS*GROUP_W-1:0] group_bits;
+      logic [TOP_LANES*MC_MACROS*PAYLOAD_W-1:0] payload_bits;
+      group_bits = head_group;
       payload_bits = payload;
       chosen_row = '0;
       chosen_payload = '0;
       for (int lane = 0; lane < TOP_LANES; lane++) begin
-        for (int index = 0; index < 2; index++) begin
-          if (taken_bits[2*lane+index]) begin
-            chosen_row = chosen_row | group_bits[(2*lane+index)*GROUP_W+4 +: GROUP_W-4];
-            chosen_payload = chosen_payload | payload_bits[(2*lane+index)*PAYLOAD_W +: PAYLOAD_W];
-          end
+        if (grant[lane]) begin
+          chosen_row = chosen_row | group_bits[(MC_MACROS*lane+macro)*GROUP_W+4 +: GROUP_W-4];
+          chosen_payload = chosen_payload | payload_bits[(MC_MACROS*lane+macro)*PAYLOAD_W +: PAYLOAD_W];
         end
       end
     end
@@ -215,9 +231,8 @@ module fls_mc_scheduler
 
   // free the served entries
   for (genvar lane = 0; lane < TOP_LANES; lane++) begin : gen_served
-    always_comb begin
-      served[lane] = hit_served[lane];
-      served[lane] = served[lane] | primary_taken[0][lane] | primary_taken[1][lane] | primary_taken[2][lane] | primary_taken[3][lane];
+    for (genvar macro = 0; macro < MC_MACROS; macro++) begin : gen_macro
+      assign served[lane][macro] = primary_taken[macro][lane] | (hit_pick[lane][macro] & rank_served[lane]);
     end
   end
 
@@ -239,12 +254,8 @@ module fls_mc_scheduler
       end
     end
 
-    // take a served hit for this port, from flat copies as above
-    always_comb begin : gather_hit
-      logic [2*TOP_LANES-1:0] hit_bits;
-      logic [2*TOP_LANES*GROUP_W-1:0] group_bits;
-      hit_bits = hit;
-      group_bits = front_group;
+    // take a served hit for this port
+    always_comb begin
       take_valid = 1'b0;
       take_payload = '0;
       take_macro = '0;
@@ -252,7 +263,7 @@ module fls_mc_scheduler
         if (rank_served[lane] && (fits ? rank[lane] == idle_below : lane % MC_PORTS == port)) begin
           take_valid = 1'b1;
           take_payload = take_payload | hit_payload[lane];
-          take_macro = take_macro | (hit_bits[2*lane] ? group_bits[(2*lane)*GROUP_W +: 2] : group_bits[(2*lane+1)*GROUP_W +: 2]);
+          take_macro = take_macro | hit_macro[lane];
         end
       end
     end

@@ -22,11 +22,11 @@ module fls_multicast
 
   localparam int COLUMNS = MC_ROW_W / LINKS;
 
-  logic [TOP_LANES-1:0][1:0]              front_valid;
-  logic [TOP_LANES-1:0][1:0][GROUP_W-1:0] front_group;
-  logic [TOP_LANES-1:0][1:0][SRC_W-1:0]   front_src;
-  logic [TOP_LANES-1:0][1:0][TAG_W-1:0]   front_tag;
-  logic [TOP_LANES-1:0][1:0]              served;
+  logic [TOP_LANES-1:0][MC_MACROS-1:0]              head_valid;
+  logic [TOP_LANES-1:0][MC_MACROS-1:0][GROUP_W-1:0] head_group;
+  logic [TOP_LANES-1:0][MC_MACROS-1:0][SRC_W-1:0]   head_src;
+  logic [TOP_LANES-1:0][MC_MACROS-1:0][TAG_W-1:0]   head_tag;
+  logic [TOP_LANES-1:0][MC_MACROS-1:0]              served;
   logic [MC_MACROS-1:0]                   read_valid;
   logic [MC_MACROS-1:0][ROW_W-1:0]        read_row;
   logic [MC_MACROS-1:0][MC_ROW_W-1:0]     read_data;
@@ -47,10 +47,10 @@ module fls_multicast
       .request_src   (mcr_src[lane]),
       .request_tag   (mcr_tag[lane]),
       .served        (served[lane]),
-      .front_valid   (front_valid[lane]),
-      .front_group   (front_group[lane]),
-      .front_src     (front_src[lane]),
-      .front_tag     (front_tag[lane]),
+      .head_valid    (head_valid[lane]),
+      .head_group    (head_group[lane]),
+      .head_src      (head_src[lane]),
+      .head_tag      (head_tag[lane]),
       .credit        (mcr_credit[lane])
     );
   end
@@ -59,10 +59,10 @@ module fls_multicast
   fls_mc_scheduler u_scheduler (
     .slot_clock   (slot_clock),
     .reset        (reset),
-    .front_valid  (front_valid),
-    .front_group  (front_group),
-    .front_src    (front_src),
-    .front_tag    (front_tag),
+    .head_valid   (head_valid),
+    .head_group   (head_group),
+    .head_src     (head_src),
+    .head_tag     (head_tag),
     .write_active (write_active),
     .write_macro  (write_macro),
     .served       (served),

@@ -20,7 +20,7 @@ package fls_pkg;
   // credits. A credit comes back within six cycles of its grant when the
   // request is served at once, and four more slots cover requests that wait
   // for a busy macro, so one lane keeps up one request a cycle.
-  localparam int MC_LANE_SLOTS = 10;
+  localparam int MC_LANE_SLOTS = 12;
 
   // lookup partition
   localparam int BANKS = 8;
