@@ -451,7 +451,7 @@ Multicast request
 
 A partition sends a granted multicast header to the top on request lane l
 with ``mcr_valid[l]``, ``mcr_group[12l+11:12l]``, ``mcr_src[4l+3:4l]`` and
-``mcr_tag[8l+7:8l]``. Each lane starts with 10 credits after reset, one for
+``mcr_tag[8l+7:8l]``. Each lane starts with 12 credits after reset, one for
 each of its slots at the top, spends one for each request, and gets one back
 for each pulse on ``mcr_credit[l]``. The top pulses ``mcr_credit[l]`` once
 for each slot of lane l that it frees, at most once a cycle, and returns the
@@ -653,14 +653,14 @@ Collisions and order
      - The write goes first. The macro is not read in that cycle, and its
        requests wait at least one cycle.
    * - Multicast requests queued on one lane
-     - Only the two oldest can be served, either or both in one cycle, and
-       the younger of the two may leave first.
+     - Those for one macro leave in arrival order. Those for different
+       macros may pass each other, and up to four can go in one cycle.
    * - Two multicast requests for different rows of one macro
      - The macro takes one new request a cycle, rotating across lanes, so
        one of them waits at least one cycle. Which one goes first is free.
    * - Several multicast requests for one row of one macro
-     - The first opens the row. Every later one that is among its lane's two
-       oldest rides on the read of the open row, at most one per lane in a
+     - The first opens the row. Every later one that is its lane's oldest
+       for the macro rides on the read of the open row, at most one per lane in a
        cycle, on an output port that no new request holds. A burst to one
        group gives four outputs a cycle.
    * - More than four multicast outputs due in a cycle

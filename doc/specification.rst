@@ -202,8 +202,10 @@ all of these conditions:
 * Multicast headers are at most four a cycle when their groups share rows of
   the multicast macros, and at most about three a cycle with uniformly random
   groups. Random groups seldom share a row, and each macro takes only one new
-  request a cycle from the two oldest entries of each lane, so a macro
-  sustains about 0.75 requests a cycle (the per-macro load limit).
+  request a cycle from the lanes' oldest requests for it, so a macro
+  sustains about 0.75 requests a cycle (the per-macro load limit). This
+  holds for any split of those headers over the partitions, up to all 16
+  links of one partition.
 * The headers of one partition rarely meet on different rows of one bank.
 
 Uniformly random destinations meet the last condition, and so does one hot
@@ -247,25 +249,31 @@ Multicast
 ---------
 
 Each partition sends multicast requests on two lanes, which gives the top
-eight lanes, where lane 2p+l is lane l of partition p. The top queues each
-lane in arrival order in 10 slots (``MC_LANE_SLOTS``), and each lane has 10
-credits, one for each slot. A credit comes back to the partition within six
-cycles of its grant when the request is served at once, and the four further
-slots cover requests that wait for a busy macro. One lane can therefore keep
-up one request a cycle. Only the two oldest entries of a lane, its front
-entries, can be served, and either or both of them can go in one cycle.
+eight lanes, where lane 2p+l is lane l of partition p. Each lane holds up to
+12 requests (``MC_LANE_SLOTS``) and has 12 credits, one for each. A credit
+comes back to the partition within six cycles of its grant when the request
+is served at once, and the six further credits cover requests that wait for
+a busy macro. One lane can therefore keep up one request a cycle.
+
+A lane keeps a view of two entries for each macro, and shows the scheduler
+the oldest request of each macro, its head for that macro. Requests that
+find their macro's view full wait in a spill queue of 10 entries in arrival
+order, and a request whose macro already waits there joins it. The oldest
+spill entry moves to its view when that has room, so the requests of one
+macro keep their order, while those of different macros pass each other.
+Each macro can serve any lane's head for it, so up to four requests of one
+lane can go in one cycle.
 
 The macro is ``group[1:0]``, the row is ``group[11:4]``, and ``group[3:2]``
 selects the 64-bit part of the 256-bit row. Each macro keeps one open row,
 which is the row of the last new request it took, and a macro with an open
-row is read in every cycle. A front entry whose row is open on its macro is
-a hit and rides on that read. Among the other front entries, each macro picks
-one new request a cycle, the older entry of a lane first and the lanes in
-rotation. The new request opens its row and is read in the next cycle, on
-the output port of that macro.
+row is read in every cycle. A head whose row is open on its macro is a hit
+and rides on that read. Among the other heads for it, each macro picks one
+new request a cycle, the lanes in rotation. The new request opens its row
+and is read in the next cycle, on the output port of that macro.
 
 Hits take the output ports that no new request holds, at most one hit per
-lane in a cycle. When all hits fit, they go to the idle ports in lane order.
+lane in a cycle, the lane's macros taking turns from cycle to cycle. When all hits fit, they go to the idle ports in lane order.
 Otherwise one half of the lanes is served, lanes 0 to 3 or 4 to 7 in turn,
 and each of those lanes uses the port numbered by its lane modulo 4. A burst of
 requests for one group therefore gives four outputs a cycle (D3). Each output

@@ -55,31 +55,20 @@ module fls_mc_lane_pair
   );
 
   // start both copies from one state
+  fls_initial_step u_first (
+    .active (first_step)
+  );
+
   always_comb begin
     if (first_step) begin
       assume (u_original.view_valid == u_mutant.view_valid);
-      assume (u_original.store_valid == u_mutant.store_valid);
+      assume (u_original.spill_valid == u_mutant.spill_valid);
       assume (u_original.served_q == u_mutant.served_q);
       assume (u_original.pending == u_mutant.pending);
       assume (original_credit == mutant_credit);
-      for (int macro = 0; macro < MC_MACROS; macro++) begin
-        for (int index = 0; index < 2; index++) begin
-          if (u_original.view_valid[macro][index]) begin
-            assume (u_original.view_entry[macro][index] == u_mutant.view_entry[macro][index]);
-          end
-        end
-      end
-      for (int slot = 0; slot < MC_LANE_SLOTS - 2; slot++) begin
-        if (u_original.store_valid[slot]) begin
-          assume (u_original.store_macro[slot] == u_mutant.store_macro[slot]);
-          assume (u_original.store_entry[slot] == u_mutant.store_entry[slot]);
-          for (int other = 0; other < MC_LANE_SLOTS - 2; other++) begin
-            if (u_original.store_valid[other]) begin
-              assume (u_original.store_older[slot][other] == u_mutant.store_older[slot][other]);
-            end
-          end
-        end
-      end
+      assume (u_original.view_entry == u_mutant.view_entry);
+      assume (u_original.spill_macro == u_mutant.spill_macro);
+      assume (u_original.spill_entry == u_mutant.spill_entry);
     end
   end
 
@@ -100,7 +89,7 @@ module fls_mc_lane_pair
   // Entries whose valid bit is low may differ.
   always_comb begin
     assert (u_original.view_valid == u_mutant.view_valid);
-    assert (u_original.store_valid == u_mutant.store_valid);
+    assert (u_original.spill_valid == u_mutant.spill_valid);
     assert (u_original.served_q == u_mutant.served_q);
     assert (u_original.pending == u_mutant.pending);
     for (int macro = 0; macro < MC_MACROS; macro++) begin
@@ -111,14 +100,9 @@ module fls_mc_lane_pair
       end
     end
     for (int slot = 0; slot < MC_LANE_SLOTS - 2; slot++) begin
-      if (u_original.store_valid[slot]) begin
-        assert (u_original.store_macro[slot] == u_mutant.store_macro[slot]);
-        assert (u_original.store_entry[slot] == u_mutant.store_entry[slot]);
-        for (int other = 0; other < MC_LANE_SLOTS - 2; other++) begin
-          if (u_original.store_valid[other]) begin
-            assert (u_original.store_older[slot][other] == u_mutant.store_older[slot][other]);
-          end
-        end
+      if (u_original.spill_valid[slot]) begin
+        assert (u_original.spill_macro[slot] == u_mutant.spill_macro[slot]);
+        assert (u_original.spill_entry[slot] == u_mutant.spill_entry[slot]);
       end
     end
   end

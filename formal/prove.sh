@@ -104,9 +104,9 @@ check() {
         "$folder/mutant.sv" \
         && queue_proof "$name" fls_109 "$folder" ;;
     control_lane)
-      # the shift condition stuck at 0 for slot 8 keeps a live entry
-      mutate $lane 135 "$lane_shift" \
-        "      end else if ((served_q[0] || served_q[1]) && slot != 8) begin" \
+      # the spill shift stuck at 0 for slot 8 keeps a live entry
+      mutate $lane 158 "      end else if (leave && slot < SPILL_SLOTS - 1) begin" \
+        "      end else if (leave && slot < SPILL_SLOTS - 1 && slot != 8) begin" \
         "$folder/mutant.sv" \
         && queue_proof "$name" fls_26 "$folder" ;;
     control_arbiter)
@@ -117,10 +117,10 @@ check() {
         "$folder/reader.sv" keep \
         && reads_proof "$name" fls_arbiter_reads "$folder/reader.sv" "$folder" ;;
     control_scheduler)
-      # an empty front can hit an open row
-      mutate rtl/fls_mc_scheduler.sv 73 \
-        "      assign hit[lane][index] = front_valid[lane][index] & same_row[lane][index] & ~blocked[macro];" \
-        "      assign hit[lane][index] = same_row[lane][index] & ~blocked[macro];" \
+      # an empty head can hit an open row
+      mutate rtl/fls_mc_scheduler.sv 65 \
+        "      assign hit[lane][macro] = head_valid[lane][macro] & same_row[lane][macro] & ~blocked[macro];" \
+        "      assign hit[lane][macro] = same_row[lane][macro] & ~blocked[macro];" \
         "$folder/reader.sv" keep \
         && reads_proof "$name" fls_mc_scheduler_reads "$folder/reader.sv" "$folder" ;;
     *)

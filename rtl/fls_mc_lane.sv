@@ -16,30 +16,27 @@ module fls_mc_lane
   output logic                            credit
 );
 
-  // A queued request without its macro, which the queue holding it implies
+  // A queued request without its macro, which the view holding it implies
   localparam int REQUEST_W = GROUP_W - 2 + SRC_W + TAG_W;
-  localparam int STORE_SLOTS = MC_LANE_SLOTS - 2;
+  localparam int SPILL_SLOTS = MC_LANE_SLOTS - 2;
   localparam int COUNT_W = $clog2(MC_LANE_SLOTS + 1);
 
   logic [MC_MACROS-1:0][1:0]                view_valid;
   logic [MC_MACROS-1:0][1:0][REQUEST_W-1:0] view_entry;
-  logic [STORE_SLOTS-1:0]                   store_valid;
-  logic [STORE_SLOTS-1:0][1:0]              store_macro;
-  logic [STORE_SLOTS-1:0][REQUEST_W-1:0]    store_entry;
-  logic [STORE_SLOTS-1:0][STORE_SLOTS-1:0]  store_older;
+  logic [SPILL_SLOTS-1:0]                   spill_valid;
+  logic [SPILL_SLOTS-1:0][1:0]              spill_macro;
+  logic [SPILL_SLOTS-1:0][REQUEST_W-1:0]    spill_entry;
   logic [MC_MACROS-1:0]                     served_q;
   logic [REQUEST_W-1:0]                     request;
   logic [1:0]                               request_macro;
   logic [MC_MACROS-1:0]                     room;
-  logic [MC_MACROS-1:0]                     stored;
-  logic [MC_MACROS-1:0][STORE_SLOTS-1:0]    oldest;
+  logic [MC_MACROS-1:0]                     spilled;
   logic [MC_MACROS-1:0]                     move;
   logic [MC_MACROS-1:0]                     bypass;
-  logic [MC_MACROS-1:0][REQUEST_W-1:0]      moved_entry;
-  logic [STORE_SLOTS-1:0]                   leaving;
-  logic [STORE_SLOTS-1:0]                   free;
-  logic [STORE_SLOTS-1:0]                   write;
-  logic                                     to_store;
+  logic                                     leave;
+  logic                                     to_spill;
+  logic [SPILL_SLOTS-1:0]                   kept;
+  logic [SPILL_SLOTS-1:0]                   append;
   logic                                     returning;
   logic [COUNT_W-1:0]                       pending;
   logic [COUNT_W-1:0]                       served_count;
@@ -68,53 +65,31 @@ module fls_mc_lane
     assign head_group[macro][1:0] = 2'(macro);
   end
 
-  // Find the oldest stored entry of each macro. Slot i is older than slot j
-  // where store_older[i][j] is set.
-  always_comb begin
-    for (int macro = 0; macro < MC_MACROS; macro++) begin
-      for (int slot = 0; slot < STORE_SLOTS; slot++) begin
-        oldest[macro][slot] = store_valid[slot] && store_macro[slot] == 2'(macro);
-        for (int other = 0; other < STORE_SLOTS; other++) begin
-          if (other != slot && store_valid[other] && store_macro[other] == 2'(macro)
-              && store_older[other][slot]) begin
-            oldest[macro][slot] = 1'b0;
-          end
-        end
-      end
-      stored[macro] = |oldest[macro];
+  // Each macro's view takes the spill queue's oldest entry when that is for
+  // the macro, or the request when the spill queue holds none for it. A
+  // request that finds no room waits in the spill queue in arrival order.
+  for (genvar macro = 0; macro < MC_MACROS; macro++) begin : gen_route
+    logic [SPILL_SLOTS-1:0] match;
+
+    for (genvar slot = 0; slot < SPILL_SLOTS; slot++) begin : gen_slot
+      assign match[slot] = spill_valid[slot] && spill_macro[slot] == 2'(macro);
     end
+
+    assign spilled[macro] = |match;
+    assign room[macro] = !(view_valid[macro][1] && !served_q[macro]);
+    assign move[macro] = room[macro] && match[0];
+    assign bypass[macro] = room[macro] && !spilled[macro] && request_valid && request_macro == 2'(macro);
   end
 
-  // Refill each macro's two view entries from the store, or straight from
-  // the request when the store holds nothing older for that macro.
-  always_comb begin
-    leaving = '0;
-    for (int macro = 0; macro < MC_MACROS; macro++) begin
-      room[macro] = !(view_valid[macro][1] && !served_q[macro]);
-      move[macro] = room[macro] && stored[macro];
-      bypass[macro] = room[macro] && !stored[macro] && request_valid && request_macro == 2'(macro);
-      moved_entry[macro] = '0;
-      for (int slot = 0; slot < STORE_SLOTS; slot++) begin
-        if (oldest[macro][slot]) begin
-          moved_entry[macro] = moved_entry[macro] | store_entry[slot];
-        end
-      end
-      if (move[macro]) begin
-        leaving = leaving | oldest[macro];
-      end
-    end
-  end
+  assign leave = |move;
+  assign to_spill = request_valid && !(|bypass);
 
-  // store the request in the lowest free slot, which may be one just left
-  assign to_store = request_valid && !(|bypass);
-  assign free = ~store_valid | leaving;
-
+  // shift the spill queue past a leaving entry and append behind the last kept one
   always_comb begin
-    logic taken;
-    taken = !to_store;
-    for (int slot = 0; slot < STORE_SLOTS; slot++) begin
-      write[slot] = !taken && free[slot];
-      taken = taken || free[slot];
+    kept = leave ? spill_valid >> 1 : spill_valid;
+    append[0] = to_spill & ~kept[0];
+    for (int slot = 1; slot < SPILL_SLOTS; slot++) begin
+      append[slot] = to_spill & ~kept[slot] & kept[slot - 1];
     end
   end
 
@@ -131,7 +106,7 @@ module fls_mc_lane
   // credits guarantee a free slot, and only shown heads are served
   always_ff @(posedge clk) begin
     if (reset_seen && !reset) begin
-      assert (!to_store || (|free));
+      assert (!to_spill || !kept[SPILL_SLOTS-1]);
       assert ((served & ~head_valid) == '0);
     end
   end
@@ -139,68 +114,50 @@ module fls_mc_lane
 
   // shift each view past its served entry and append behind the last kept one
   for (genvar macro = 0; macro < MC_MACROS; macro++) begin : gen_view
-    logic [1:0]           kept;
+    logic [1:0]           view_kept;
     logic                 incoming;
     logic [REQUEST_W-1:0] incoming_entry;
 
-    assign kept = served_q[macro] ? {1'b0, view_valid[macro][1]} : view_valid[macro];
+    assign view_kept = served_q[macro] ? {1'b0, view_valid[macro][1]} : view_valid[macro];
     assign incoming = move[macro] | bypass[macro];
-    assign incoming_entry = move[macro] ? moved_entry[macro] : request;
+    assign incoming_entry = move[macro] ? spill_entry[0] : request;
 
     always_ff @(posedge clk) begin
       if (reset) begin
         view_valid[macro] <= '0;
       end else begin
-        view_valid[macro] <= kept | {incoming & kept[0], incoming & ~kept[0]};
+        view_valid[macro] <= view_kept | {incoming & view_kept[0], incoming & ~view_kept[0]};
       end
     end
 
     always_ff @(posedge clk) begin
-      if (incoming && !kept[0]) begin
+      if (incoming && !view_kept[0]) begin
         view_entry[macro][0] <= incoming_entry;
       end else if (served_q[macro]) begin
         view_entry[macro][0] <= view_entry[macro][1];
       end
-      if (incoming && kept[0]) begin
+      if (incoming && view_kept[0]) begin
         view_entry[macro][1] <= incoming_entry;
       end
     end
   end
 
-  // Keep the store's age order. A written slot is younger than every other.
   always_ff @(posedge clk) begin
     if (reset) begin
-      store_valid <= '0;
+      spill_valid <= '0;
     end else begin
-      store_valid <= (store_valid & ~leaving) | write;
+      spill_valid <= kept | append;
     end
   end
 
-  for (genvar slot = 0; slot < STORE_SLOTS; slot++) begin : gen_store
+  for (genvar slot = 0; slot < SPILL_SLOTS; slot++) begin : gen_spill
     always_ff @(posedge clk) begin
-      if (write[slot]) begin
-        store_macro[slot] <= request_macro;
-        store_entry[slot] <= request;
-      end
-    end
-
-    for (genvar other = 0; other < STORE_SLOTS; other++) begin : gen_age
-      if (other < slot) begin : gen_lower
-        logic older_q;
-
-        always_ff @(posedge clk) begin
-          if (write[slot]) begin
-            older_q <= 1'b0;
-          end else if (write[other]) begin
-            older_q <= 1'b1;
-          end
-        end
-
-        assign store_older[slot][other] = older_q;
-      end else if (other > slot) begin : gen_upper
-        assign store_older[slot][other] = !store_older[other][slot];
-      end else begin : gen_self
-        assign store_older[slot][other] = 1'b0;
+      if (append[slot]) begin
+        spill_macro[slot] <= request_macro;
+        spill_entry[slot] <= request;
+      end else if (leave && slot < SPILL_SLOTS - 1) begin
+        spill_macro[slot] <= spill_macro[(slot + 1) % SPILL_SLOTS];
+        spill_entry[slot] <= spill_entry[(slot + 1) % SPILL_SLOTS];
       end
     end
   end
