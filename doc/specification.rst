@@ -1139,16 +1139,15 @@ utilization measured on the trial therefore sets the outline, not the cell
 limit.
 
 The first estimate for the top's logic was about 16,000 cells, and the top's
-sign-off ``cells`` is twice that. The synthesized top has 40,674 cells (run
-T7), 40,496 with the level shift stored decoded (run T35), and still passes
-the size check. The multicast unit takes about 60% of
+sign-off ``cells`` is twice that. The synthesized top has 44,276 cells (run
+T40) and passes the size check. The multicast unit takes about 63% of
 them, most in the eight lane queues and the read scheduler, which the
 throughput of the multicast design needs (D1, D3). The 64 depth counters and
 their levels take most of the rest.
 
 The table below splits the top's synthesized netlist by unit. It was made by
-``scripts/unit_cells.tcl`` at commit 8333147, whose synthesis inputs are
-those of run T35. The script tags each cell with its unit in the RTL and then
+``scripts/unit_cells.tcl`` at commit a98bcad, whose synthesis inputs are
+those of run T40. The script tags each cell with its unit in the RTL and then
 runs the flow's synthesis script unchanged. Flops, macros and partition
 instances keep their tags, so their counts are exact. The combinational cells
 are created anew by the flat mapping, so each is counted with the unit whose
@@ -1168,41 +1167,41 @@ includes the four multicast macros, which take 11,007.5 um² of Liberty area.
      - Flops
      - Area (um²)
    * - ``u_multicast``
-     - 24,214
-     - 2,585
-     - 13,837.9
+     - 28,095
+     - 4,075
+     - 14,396.7
    * - ``u_multicast.u_lane``, 8 instances
-     - 11,161
-     - 2,056
-     - 1,407.8
+     - 16,749
+     - 3,544
+     - 2,180.9
    * - ``u_multicast.u_scheduler``
-     - 3,687
-     - 213
-     - 431.0
+     - 3,021
+     - 215
+     - 340.3
    * - ``u_multicast.u_ram``, 4 instances
-     - 85
+     - 121
      - 0
-     - 11,014.2
+     - 11,015.7
    * - Own logic of ``u_multicast``
-     - 4,676
+     - 4,480
      - 316
-     - 552.9
+     - 521.2
    * - Shared by the parts of ``u_multicast``
-     - 4,605
+     - 3,724
      - 0
-     - 432.1
+     - 338.5
    * - ``u_link_load``
-     - 10,724
+     - 10,630
      - 2,048
-     - 1,550.6
+     - 1,552.6
    * - ``u_pick_path``
-     - 3,253
+     - 3,242
      - 640
-     - 449.8
+     - 448.4
    * - ``u_config``
-     - 1,147
+     - 1,149
      - 416
-     - 183.5
+     - 183.8
    * - ``u_link_status``
      - 478
      - 267
@@ -1210,15 +1209,15 @@ includes the four multicast macros, which take 11,007.5 um² of Liberty area.
    * - ``u_clocks``
      - 114
      - 24
-     - 16.3
+     - 16.2
    * - ``u_core_reset``
      - 4
      - 3
      - 0.9
    * - Shared by units
-     - 468
+     - 440
      - 0
-     - 25.1
+     - 24.0
    * - Top's own logic
      - 143
      - 2
@@ -1228,17 +1227,13 @@ includes the four multicast macros, which take 11,007.5 um² of Liberty area.
      - 0
      - 0.0
    * - Total
-     - 40,549
-     - 5,985
-     - 16,162.6
+     - 44,299
+     - 7,475
+     - 16,721.1
 
-The script's run at 8333147 gave 40,549 cells and 16,162.6 um², against
-40,496 cells and 16,150.5 um² from the flow's synthesis of the same inputs
-(run T35), 0.1% apart; the flop count, 5,985, is the same in both. At
-10c2614, with the level shift stored as 4 bits (run T7's inputs), the script
-gave 40,487 cells and 16,104.5 um², the flow 40,672, and repeated syntheses
-of those inputs between 40,644 and 40,804, with 5,969 flops in every run; the
-decoded shift's 16 flops went to ``u_config``.
+The script's run at a98bcad gave 44,299 cells and 16,721.1 um², against
+44,276 cells and 16,709.8 um² from the flow's synthesis of the same inputs
+(run T40), 0.1% apart; the flop count, 7,475, is the same in both.
 
 The testbench's runs on the frozen RTL (CI at 55f7bde) measure 8 headers a cycle,
 an uncontended latency of 8 cycles and a level loop of 5 cycles. The other
