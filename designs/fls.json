@@ -72,7 +72,7 @@
       "+test=latency",
       "+test=loop",
       "+test=d1_mc_partition",
-      "+test=d3_group_burst",
+      "+test=d3_group_burst,mc_hit_turns",
       "+test=d5_hot_dest",
       "+test=d6_conflicts_cfg",
       "+test=d10_cfg_framing,cfg_reset",

@@ -881,6 +881,157 @@ module fls_tb;
     $display("d3: link 0 at depth %0d, link 63 at depth %0d", model.depth_of(0), model.depth_of(63));
   endtask
 
+  // One link of partition 0 and one of partition 3 each feed their lane one
+  // header a cycle for a row that is open on all four macros, so every request
+  // rides as a hit. Two macros take the stream and the other two a lone
+  // request now and then. With no new request holding a port, both lanes' hits
+  // fit, and each lane sends one hit a cycle, its macros taking turns.
+  task automatic run_mc_hit_turns();
+    int streams [2][2] = '{'{0, 1}, '{2, 3}};
+    bit [255:0] row_data;
+    bring_up('1);
+    wait_links();
+
+    // write the streamed row on every macro
+    for (int macro = 0; macro < 4; macro++) begin
+      for (int column = 0; column < 4; column++)
+        row_data[64 * column +: 64] = sparse_bitmap();
+      write_row(macro, 210, row_data);
+    end
+    cfg_wait();
+
+    // open the row on every macro
+    for (int macro = 0; macro < 4; macro++) begin
+      send(0, {8'd210, 2'd0, macro[1:0]}, 1);
+      send(53, {8'd210, 2'd1, macro[1:0]}, 1);
+    end
+    tick(40);
+
+    foreach (streams[phase])
+      hit_turn_phase(streams[phase][0], streams[phase][1]);
+    drain();
+  endtask
+
+  // Stream two macros in alternation, give each other macro one request in
+  // twelve, and follow every request from its handshake to its output.
+  // A lone request is its macro's head as soon as it reaches the lane, and
+  // that macro's turn comes within four cycles, so at most three later
+  // requests of its lane may leave before it.
+  task automatic hit_turn_phase(int first, int second);
+    int links [2] = '{0, 53};
+    int length = 240;
+    int bound = 3;
+    int macro;
+    int sequence_of [2][256];
+    int macro_of [2][256];
+    bit lone [2][256];
+    bit left [2][256];
+    int waiting [2][4];
+    int arrived [2];
+    int outputs [2];
+    int per_macro [4];
+    int worst [4];
+    int lone_count;
+    int passed_by;
+    int source;
+    int tag;
+    int index;
+    int waited;
+    bit [23:0] header;
+    bit [255:0] row_data;
+    $display("mc_hit_turns: links 0 and 53 stream macros %0d and %0d on row 210, lone requests for the other two",
+             first, second);
+
+    // Hold back a stream hit now and then with row writes on the stream's
+    // macros. The stream arrives as fast as a lane serves it, so each lost
+    // cycle leaves one more request waiting, and the lone requests then meet
+    // waiting heads on both stream macros.
+    for (int write = 0; write < 8; write++) begin
+      for (int column = 0; column < 4; column++)
+        row_data[64 * column +: 64] = sparse_bitmap();
+      write_row((write % 2) ? second : first, 211, row_data);
+    end
+
+    // queue the headers of both links
+    for (int position = 0; position < length; position++) begin
+      if (position % 12 == 5)
+        macro = (first + 2) % 4;
+      else if (position % 12 == 11)
+        macro = (first + 3) % 4;
+      else
+        macro = (position % 2) ? second : first;
+      foreach (links[side])
+        send(links[side], {8'd210, 2'(position), macro[1:0]}, 1);
+    end
+    foreach (links[side]) begin
+      arrived[side] = 0;
+      outputs[side] = 0;
+      for (int m = 0; m < 4; m++)
+        waiting[side][m] = 0;
+    end
+    foreach (per_macro[m]) begin
+      per_macro[m] = 0;
+      worst[m] = 0;
+    end
+    lone_count = 0;
+
+    // follow every request to its output
+    waited = 0;
+    while ((outputs[0] < length || outputs[1] < length) && waited < 1500) begin
+      tick();
+      waited++;
+      if (waited == 100)
+        $display("mc_hit_turns: after 100 cycles %0d and %0d requests wait", arrived[0] - outputs[0],
+                 arrived[1] - outputs[1]);
+      foreach (links[side])
+        if (handshake_cycle[links[side]] == cycle) begin
+          header = offer_header[links[side]];
+          index = arrived[side];
+          macro = header[13:12];
+          sequence_of[side][header[7:0]] = index;
+          macro_of[side][header[7:0]] = macro;
+          lone[side][index] = macro != first && macro != second && waiting[side][macro] == 0;
+          left[side][index] = 1'b0;
+          waiting[side][macro]++;
+          arrived[side]++;
+        end
+      for (int port = 0; port < 4; port++) begin
+        if (!mc_valid[port])
+          continue;
+        source = mc_src[6 * port +: 6];
+        tag = mc_tag[8 * port +: 8];
+        for (int side = 0; side < 2; side++) begin
+          if (source != links[side])
+            continue;
+          index = sequence_of[side][tag];
+          macro = macro_of[side][tag];
+          passed_by = 0;
+          for (int later = index + 1; later < arrived[side]; later++)
+            passed_by += left[side][later];
+          left[side][index] = 1'b1;
+          waiting[side][macro]--;
+          outputs[side]++;
+          per_macro[macro]++;
+          if (!lone[side][index])
+            continue;
+          lone_count++;
+          if (passed_by > worst[macro])
+            worst[macro] = passed_by;
+          if (passed_by > bound)
+            bench_error($sformatf("mc_hit_turns: lone request %0d of link %0d for macro %0d left after %0d later ones",
+                                  index, links[side], macro, passed_by));
+        end
+      end
+    end
+    $display("mc_hit_turns: %0d and %0d outputs in %0d cycles, by macro %0d %0d %0d %0d", outputs[0], outputs[1], waited,
+             per_macro[0], per_macro[1], per_macro[2], per_macro[3]);
+    $display("mc_hit_turns: %0d lone requests, most later ones before one, by macro %0d %0d %0d %0d (bound %0d)",
+             lone_count, worst[0], worst[1], worst[2], worst[3], bound);
+    if (outputs[0] < length || outputs[1] < length)
+      bench_error($sformatf("mc_hit_turns: %0d and %0d of %0d headers left", outputs[0], outputs[1], length));
+    cfg_wait();
+  endtask
+
   task automatic run_d5();
     real rate;
     int busy_banks [8] = '{1, 1, 3, 3, 2, 2, 1, 3};
@@ -2266,6 +2417,7 @@ module fls_tb;
       "loop":     run_loop();
       "d1_mc_partition": run_d1();
       "d3_group_burst": run_d3();
+      "mc_hit_turns": run_mc_hit_turns();
       "d5_hot_dest": run_d5();
       "d6_conflicts_cfg": run_d6();
       "d10_cfg_framing": run_d10();
