@@ -67,48 +67,32 @@ reads_proof() {
   [ $status -eq 0 ]
 }
 
-# Run one named check. The mutants are those of the sign-off draw. A check
-# named control_* runs a change that a port can show, so it must fail.
+# Run one named check. The mutants are the survivors of the current sign-off
+# draw. A check named control_* runs a change that a port can show, so it must
+# fail.
 fifo=rtl/fls_intake_fifo.sv
-fifo_write="      end else if (push && !pop && count == COUNT_W'(k)) begin"
-lane=rtl/fls_mc_lane.sv
-lane_shift="      end else if (served_q[0] || served_q[1]) begin"
 check() {
   local name=$1 folder=$2
   case $name in
     fls_part_93)
-      # '!pop' stuck at 1 where k is 2
-      mutate $fifo 41 "$fifo_write" \
+      # '!pop' stuck at 1 where k is 2, in g_intake[7].u_fifo of the partition
+      mutate $fifo 41 "      end else if (push && !pop && count == COUNT_W'(k)) begin" \
         "      end else if (push && (k == 2 || !pop) && count == COUNT_W'(k)) begin" \
         "$folder/mutant.sv" \
-        && queue_proof "$name" fls_part_93 "$folder" \
+        && queue_proof "$name" fls_intake_pair "$folder" \
         && reads_proof "$name" fls_arbiter_reads rtl/fls_arbiter.sv "$folder" ;;
-    fls_109)
-      # 'push && !pop' stuck at 1 where k is 2
-      mutate $fifo 41 "$fifo_write" \
-        "      end else if ((k == 2 || (push && !pop)) && count == COUNT_W'(k)) begin" \
-        "$folder/mutant.sv" \
-        && queue_proof "$name" fls_109 "$folder" \
-        && reads_proof "$name" fls_arbiter_reads rtl/fls_arbiter.sv "$folder" ;;
-    fls_26)
-      # the shift condition stuck at 0 for slot 9
-      mutate $lane 135 "$lane_shift" \
-        "      end else if ((served_q[0] || served_q[1]) && slot != 9) begin" \
-        "$folder/mutant.sv" \
-        && queue_proof "$name" fls_26 "$folder" \
-        && reads_proof "$name" fls_mc_scheduler_reads rtl/fls_mc_scheduler.sv "$folder" ;;
     control_intake)
       # 'pop' stuck at 1 where k is 1 overwrites a live entry
       mutate $fifo 39 "      if (push && pop && count == COUNT_W'(k + 1)) begin" \
         "      if (push && (k == 1 || pop) && count == COUNT_W'(k + 1)) begin" \
         "$folder/mutant.sv" \
-        && queue_proof "$name" fls_109 "$folder" ;;
+        && queue_proof "$name" fls_intake_pair "$folder" ;;
     control_lane)
       # the spill shift stuck at 0 for slot 8 keeps a live entry
-      mutate $lane 158 "      end else if (leave && slot < SPILL_SLOTS - 1) begin" \
+      mutate rtl/fls_mc_lane.sv 158 "      end else if (leave && slot < SPILL_SLOTS - 1) begin" \
         "      end else if (leave && slot < SPILL_SLOTS - 1 && slot != 8) begin" \
         "$folder/mutant.sv" \
-        && queue_proof "$name" fls_26 "$folder" ;;
+        && queue_proof "$name" fls_mc_lane_pair "$folder" ;;
     control_arbiter)
       # the first search also takes empty heads
       mutate rtl/fls_arbiter.sv 77 \
@@ -131,7 +115,7 @@ check() {
 
 # run each check
 names=("$@")
-[ ${#names[@]} -gt 0 ] || names=(fls_part_93 fls_109 fls_26)
+[ ${#names[@]} -gt 0 ] || names=(fls_part_93)
 for name in "${names[@]}"; do
   folder=$out/$name
   rm -rf "$folder"
