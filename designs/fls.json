@@ -79,7 +79,7 @@
       "+test=resets",
       "+test=errors",
       "+test=ties",
-      "+test=mc_load"
+      "+test=mc_load,mc_split"
     ]
   },
   "spec": "doc/specification.rst",

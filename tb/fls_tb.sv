@@ -2346,9 +2346,8 @@ module fls_tb;
 
   // Multicast from all links of partition 0 and some of partition 1 on
   // uniformly random groups, the other links unicast on random destinations,
-  // every link at one header in 8 cycles. The run is not in the bench's list
-  // yet, because the RTL still falls short of 8 headers a cycle here; start it
-  // alone with +test=mc_split.
+  // every link at one header in 8 cycles. Filling both tables takes about
+  // 18,400 cycles, so the test raises the cycle limit.
   task automatic run_mc_split();
     int others [2] = '{4, 6};
     cycle_limit = 40000;
