@@ -75,8 +75,8 @@ for each run.
 | header to pick, no conflict | at most 9 cycles | 8 | bench, latency run (55f7bde) |
 | pick to every selector's levels | at most 7 cycles | 5 | bench, loop run (55f7bde) |
 | coverage, both levels | 90% of lines and branches | 100% and 100% | bench (55f7bde) |
-| mutants caught, partition | 85% of 30, 70% of 20 | 30 of 30, 19 of 20; the survivor proved equivalent | bench (55f7bde); `make formal` (c366d64) |
-| mutants caught, top | 85% of 30, 70% of 20 | 29 of 30, 19 of 20; both survivors proved equivalent | bench (55f7bde); `make formal` (c366d64) |
+| mutants caught, partition | 85% of 30, 70% of 20 | 30 of 30, 19 of 20; the survivor proved equivalent | bench (55f7bde); `make formal` (6a66586) |
+| mutants caught, top | 85% of 30, 70% of 20 | 30 of 30, 20 of 20 | bench, mutants only (fa847a2) |
 | partition cells (synthesized) | about 24,000 (size check 72,000) | 23,876 (22,253 counted by the size check), 3,101 flops | signoff, P10 |
 | top's own logic cells | 40,674 at RTL freeze (size check 48,000) | 40,674, 5,969 flops; split by unit in the specification | `make LEVEL=fls synth`, T7 (6a53b21); `make LEVEL=fls unit-cells` |
 | die area | 17,950 um2 partition, 115,400 um2 top | 17,934.6 um2 (133.92 um square), 115,356.3 um2 (398 x 289.84 um) | floorplan, P10, P11 and T19 |
@@ -138,8 +138,8 @@ The test command, which CI runs through `.ci/run`:
 It runs the bench, mutants and coverage of both levels, takes the partition
 through global placement with the flow's own checks as errors, holds the
 placed partition to the floorplan and scan targets, runs the four-state reset
-check of the top RTL in Icarus and the equivalence proofs of the three
-surviving mutants (each of these three checks is also shown failing on a bad
+check of the top RTL in Icarus and the equivalence proof of the partition's
+surviving mutant (each of these three checks is also shown failing on a bad
 input), and runs `signoff run --early` on both levels.
 
 Other targets, each for `LEVEL=fls_part` (the default) or `LEVEL=fls`:
@@ -202,7 +202,7 @@ failing on a bad input kept in `tests/cases/`.
 | `scripts/shift_ir.sh` | static IR drop of the shift workload from the simulated activity, against each level's share |
 | `scripts/reset_xcheck.sh` | no control output unknown after reset, in Icarus |
 | `scripts/ir_landing.py` | the top's supply drop where its vias land on the partitions' pins, from sign-off's IR result; it stands in for sign-off's figure at the partitions (see Status) |
-| `formal/prove.sh` | the three surviving mutants change no output (k-induction on the mutated module, equivalence of the module that reads it) |
+| `formal/prove.sh` | the partition's surviving mutant changes no output (k-induction on the mutated module, equivalence of the module that reads it) |
 
 ## Layout of the repository
 
@@ -240,7 +240,7 @@ partition from synthesis to GDS and its hand-off views, with a full sign-off
 run that ends SIGNOFF PASS (run P10); the hand-off views of both levels (SPEF
 named per timing corner, all three from the kit's one extraction model) and
 the scan chain description with the tester sequence; the integration guide; the project's own checks, each shown failing
-on a bad input; proofs that the three surviving mutants are equivalent; the
+on a bad input; a proof that the partition's surviving mutant is equivalent; the
 top's cell count by unit; `make handoff`, `make checks` and `make signoff`.
 
 The top's clock is a designed distribution (specification, Clock
