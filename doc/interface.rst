@@ -194,19 +194,19 @@ bit i of a 64-bit port.
      - Test mode, changed only with all clocks stopped
    * - ``scan_in``
      - in
-     - 80
+     - 84
      - ``test_clk``
      - 1,000
      - Scan chain inputs
    * - ``scan_out``
      - out
-     - 80
+     - 84
      - ``test_clk``
      - 1,000
      - Scan chain outputs
 
 Pick lane j = 2p+l carries lane l of partition p. Chains 16p to 16p+15 run
-through partition p and chains 64 to 79 through the top.
+through partition p and chains 64 to 83 through the top.
 
 
 Partition ports

@@ -678,10 +678,12 @@ Scan chains
 
 The design is fully scanned. No chain holds more than 400 flops, each chain
 lies in one slot, and a lockup latch stands wherever a chain changes clock
-branch. A partition has 16 chains and the top has 16, 80 in all. The 16
+branch. A partition has 16 chains and the top has 20, 84 in all. The 16
 chains of a partition carry up to 6,400 flops, which leaves room above the
 roughly 4,000 flops estimated for its FIFOs, queues, lane and level
-registers. The top's chains 64+4k to 67+4k shift in slot k. The link status
+registers. The top's chains 64+5k to 68+5k shift in slot k, since the
+multicast lanes' views and spill queues bring a slot's flops to up to 1,906.
+The link status
 flops shift on a separate root in slot 0, and a lockup latch joins them to the
 rest of their chain. The shift simulation counts the flops that each
 ``test_clk`` edge clocks.

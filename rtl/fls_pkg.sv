@@ -36,7 +36,7 @@ package fls_pkg;
 
   // scan chains
   localparam int PART_SCAN_CHAINS = 16;
-  localparam int TOP_SCAN_CHAINS = 16;
+  localparam int TOP_SCAN_CHAINS = 20;
   localparam int SCAN_CHAINS = PARTS * PART_SCAN_CHAINS + TOP_SCAN_CHAINS;
 
   // top level

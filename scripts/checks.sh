@@ -51,7 +51,7 @@ case $level in
       build/fls_part/final.odb build/shift_sim/fls_part/shift.vcd
     ;;
   fls)
-    # Shift all 80 chains through the top and the four partitions
+    # Shift all 84 chains through the top and the four partitions
     check scan_shift bash scripts/scan_shift_sim.sh --level fls --out build/shift_sim
 
     # Channels, SLVT share, hold buffers, insertion and skew of the top

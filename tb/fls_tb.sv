@@ -11,8 +11,8 @@ module fls_tb;
   logic ls_rst_n = 1'b0;
   logic scan_en = 1'b0;
   logic test_mode = 1'b0;
-  logic [79:0] scan_in = '0;
-  logic [79:0] scan_out;
+  logic [83:0] scan_in = '0;
+  logic [83:0] scan_out;
 
   // functional ports
   logic [63:0]   hdr_valid = '0;

@@ -170,12 +170,13 @@ SHIFT_SDC_FILE := sdc/fls_shift.sdc
 SHIFT_INPUT_HOLD_MARGIN_PS := 30
 
 # Scan
-# The clock controller's flops build the slot clocks and stay out of the chains. Chains 64 to 79
-# shift four to a slot. The link status flops shift in slot 0 on a branch of their own, so they
-# ride behind a lockup latch at the end of chain 67.
+# The clock controller's flops build the slot clocks and stay out of the chains. Chains 64 to 83
+# shift five to a slot, since a slot holds up to 1,906 flops and a chain at most 400. The link
+# status flops shift in slot 0 on a branch of their own, so they ride behind a lockup latch at the
+# end of chain 67.
 SCAN_EXCLUDE := u_clocks.*
 SCAN_FIRST_CHAIN := 64
-SCAN_CHAIN_GROUPS := slot0 slot0 slot0 slot0:ls $(foreach slot,1 2 3,$(foreach chain,1 2 3 4,slot$(slot)))
+SCAN_CHAIN_GROUPS := slot0 slot0 slot0 slot0:ls slot0 $(foreach slot,1 2 3,$(foreach chain,1 2 3 4 5,slot$(slot)))
 
 # Placement
 PLACE_DENSITY ?= 0.60

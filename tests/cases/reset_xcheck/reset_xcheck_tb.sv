@@ -37,8 +37,8 @@ module reset_xcheck_tb;
   logic [63:0]   ls_up = '1;
   logic          scan_en = 1'b0;
   logic          test_mode = 1'b0;
-  logic [79:0]   scan_in = '0;
-  logic [79:0]   scan_out;
+  logic [83:0]   scan_in = '0;
+  logic [83:0]   scan_out;
 
   fls dut (
     .clk        (clk),
