@@ -150,6 +150,68 @@ detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
+
+# Match each new cell to an unchanged cell of its master and orientation
+# A new cell without such a twin has no old master to go back to, and pin access would then run
+# over every cell and move the points of the clock nets' pins: on run P16 one slew buffer
+# (wire6984, BUFx4f_ASAP7_75t_L in MX) left 12 spacing violations at them. Such a cell takes the
+# other orientation of its row where an unchanged cell of its master stands so, or else the
+# buffer master nearest in width, and no wider, that an unchanged cell has in either orientation
+# of the row. Its nets are not routed yet, so the change moves no wire.
+set placed [dict create]
+foreach inst [$block getInsts] {
+  if {![dict exists $changed [$inst getName]]} {
+    dict set placed [list [[$inst getMaster] getName] [$inst getOrient]] 1
+  }
+}
+set row_flip {R0 MY MY R0 MX R180 R180 MX}
+set turned {}
+set swapped {}
+dict for {name inst} $changed {
+  set master [$inst getMaster]
+  set orient [$inst getOrient]
+  if {[dict exists $cells_before $name] || [dict exists $placed [list [$master getName] $orient]]
+      || ![dict exists $row_flip $orient]} {
+    continue
+  }
+  set flip [dict get $row_flip $orient]
+  if {[dict exists $placed [list [$master getName] $flip]]} {
+    $inst setLocationOrient $flip
+    lappend turned $name
+    continue
+  }
+  set library_cell [lindex [get_lib_cells -quiet */[$master getName]] 0]
+  if {$library_cell eq "" || ![get_property $library_cell is_buffer]} {
+    continue
+  }
+  set vt [lindex [split [$master getName] _] end]
+  set candidates {}
+  foreach key [dict keys $placed] {
+    lassign $key other other_orient
+    set other_master [[ord::get_db] findMaster $other]
+    set other_cell [lindex [get_lib_cells -quiet */$other] 0]
+    if {$other_orient ni [list $orient $flip] || $other_cell eq "" || ![get_property $other_cell is_buffer]
+        || [get_property $other_cell dont_use] || [$other_master getWidth] > [$master getWidth]} {
+      continue
+    }
+    set other_vt [lindex [split $other _] end]
+    lappend candidates [list $other $other_orient [$other_master getWidth] [expr {$other_vt eq $vt}] \
+      [expr {$other_orient eq $orient}]]
+  }
+  if {$candidates eq ""} {
+    continue
+  }
+  set candidates [lsort -integer -decreasing -index 4 $candidates]
+  set candidates [lsort -integer -decreasing -index 3 $candidates]
+  lassign [lindex [lsort -integer -decreasing -index 2 $candidates] 0] other other_orient
+  $inst swapMaster [[ord::get_db] findMaster $other]
+  $inst setLocationOrient $other_orient
+  lappend swapped "$name $other $other_orient"
+}
+puts "eco: [llength $turned] new cells turned to a twin's orientation [lrange $turned 0 9],\
+  [llength $swapped] swapped to a twin's master [lrange $swapped 0 9]"
+
+# Check the placement and connect the new cells
 check_placement -verbose
 global_connect
 

@@ -178,7 +178,11 @@ the route and get it back after. A changed cell takes the access points of
 an unchanged cell of its master and orientation, and a resized cell whose
 new master no unchanged cell shares goes back to its old master, since pin
 access run on the routed layout moved the points of connected pins and left
-about 200 violations at the clock nets' pins (run T33). With
+about 200 violations at the clock nets' pins (run T33). A new cell without
+such a twin turns to the other orientation of its row where its master has
+one, or else takes the buffer master nearest in width, no wider, that has one
+(run P16: one slew buffer in MX sent pin access over every cell, and the
+route left 12 spacing violations at the clock nets' pins). With
 nothing to repair the stage passes the routed database through, and it puts
 the routed layout back when a figure reads worse or the router leaves more
 violations than the route stage did. It is on at the partition
