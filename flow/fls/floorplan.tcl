@@ -322,6 +322,21 @@ dict for {name inst} $partitions {
 }
 puts "floorplan: M7 kept free for [expr {double($strip) / $dbu}] um beside the partitions' side edges"
 
+# Keep the global placer out of the horizontal arm's outer reaches
+# The arm between the northern and southern partitions is 10.8 um high, and every net of a cell
+# placed there reaches the vertical arm through it. Run T41's placement put 1,225 cells in its
+# eastern reach and 1,199 in its western one, and its first global route overflowed 47 times, all
+# at the eastern reach's mouth beside partitions 1 and 3. A soft blockage keeps the global placer's
+# cells out beyond 10 um from the vertical arm; repair buffers for the partitions' header pins may
+# still go there.
+set mouth [expr {round(10.0 * $dbu)}]
+set die [$block getDieArea]
+foreach {x0 x1} [list [$die xMin] [expr {$arm_west - $mouth}] [expr {$arm_east + $mouth}] [$die xMax]] {
+  set region [lmap value [list $x0 $arm_south $x1 $arm_north] {expr {double($value) / $dbu}}]
+  create_blockage -region $region -soft
+  puts "floorplan: soft blockage in the horizontal arm, $region um"
+}
+
 # Keep the channel's mouths free of cells
 # Where the channel between the macro columns opens into the horizontal arm, the macros' read data
 # and the configuration buffers' nets turn round the macros' corners, and the global route of run
