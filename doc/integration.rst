@@ -9,16 +9,14 @@ array of its own. The Quthing-FLS interface specification gives the ports,
 formats and port timing, and the Quthing-FLS specification gives the design
 behind them.
 
-The block is not signed off. The partition is signed off on its own, on the
-layout of run P13 (and P10 before it). The top's latest routed layout, run
-T32, built on P13's views, fails sign-off on slack, electrical, routing, ir
-and record, which are listed under Open items with their figures; its DRC
-and LVS are clean. Top-level figures in this guide come from T8 unless
-another run is named, and none of them is signed off. The hand-off views
-described below were written from the final databases of P10 and T8, and
-``make handoff`` writes them again from the final databases that a build
-holds.
-
+The block is not signed off. Every figure in this guide comes from the
+layout that is handed off, run P17 for the partition (built by make from
+synthesis at a98bcad, its ECO stage at 975ab80) and run T42 for the top
+(built by make from synthesis at 265e105 and from its floorplan at
+82d8af8), unless a sentence names another run. The items that keep the top
+from signing off are listed under Open items with their figures; the
+partition's sign-off passes. ``make handoff`` writes the
+hand-off views again from the final databases that a build holds.
 
 Outline and pins
 ================
@@ -43,11 +41,11 @@ lies on the block's edge.
    * - South
      - ``pick_*``, ``mc_*``, ``scan_en``, ``test_mode``, ``scan_in``,
        ``scan_out``
-     - 686
-     - M5 (440), M7 (246)
+     - 694
+     - M5 (448), M7 (246)
    * - South, west end
-     - ``clk`` at x = 1.26 um, ``rst_n`` at 2.556 um, ``test_clk`` at
-       3.852 um
+     - ``clk`` at x = 1.5 um, ``rst_n`` at 2.988 um, ``test_clk`` at
+       4.524 um
      - 3
      - M5
    * - East
@@ -90,15 +88,20 @@ Clocks
      - south edge, west end
      - Shift only. Keep it stopped in functional operation.
 
-The block builds its own trees from these pins. Every crossing between
-``clk`` and ``ls_clk`` is synchronized inside the block, so the two need no
-phase relation. The specification allows at most 595 ps of insertion delay
-from ``clk`` to any flop and 100 ps of skew across the hierarchy
-(Quthing-FLS specification, section Clocks). The layout misses both. The
-table gives the flops' clock arrival and skew in each mode, as the project's
-flat timing of both levels measured them on T8's extracted final layout.
+The block builds its own trees from these pins. The top's clock is a
+designed distribution (Quthing-FLS specification, section Clock
+distribution): the clock controller stands at the centre of the cross, and
+repeated lines run from the clock ports to it and from its slot roots to the
+partitions' clock pins and to taps of the top's registers. Every crossing
+between ``clk`` and ``ls_clk`` is synchronized inside the block, so the two
+need no phase relation. The specification allows at most 595 ps of
+insertion delay from ``clk`` to any flop and 100 ps of skew across the
+hierarchy (Quthing-FLS specification, section Clocks). The table gives the
+flops' clock arrival and skew in each mode, as the project's flat timing of
+both levels measured them on T42's tree with estimated wires; its routed
+layout has not been measured this way.
 
-.. list-table:: Insertion delay and skew at the flops, run T8 (ps, not signed off)
+.. list-table:: Insertion delay and skew at the flops, T42's tree (ps, estimated wires)
    :header-rows: 1
    :widths: 14 14 22 12 22 16
 
@@ -110,75 +113,36 @@ flat timing of both levels measured them on T8's extracted final layout.
      - Skew
    * - ``func``
      - ``clk``
-     - 411.1 to 834.5
-     - 423.4
-     - 248.5 to 520.7
-     - 272.2
+     - 501.4 to 563.5
+     - 62.0
+     - 319.8 to 382.0
+     - 62.1
    * - ``capture``
      - ``clk``
-     - 411.1 to 1,075.5
-     - 664.4
-     - 248.5 to 663.6
-     - 415.0
+     - 539.0 to 600.2
+     - 61.1
+     - 338.7 to 401.3
+     - 62.6
    * - ``shift``
      - ``test_clk``
-     - 171.5 to 978.1
-     - 806.6
-     - 104.8 to 598.6
-     - 493.8
+     - 532.2 to 599.0
+     - 66.8
+     - 336.9 to 399.0
+     - 62.1
 
-Since T8 the top's clock is a designed distribution (Quthing-FLS
-specification, section Clock distribution): the clock controller stands at
-the centre of the cross, and repeated lines run from the clock ports to it
-and from its slot roots to the partitions' clock pins and to taps of the
-top's registers. Run T23's tree, a clean rebuild by make not yet routed in
-detail when this was written, gives on estimated wires:
-
-.. list-table:: Insertion delay and skew at the flops, run T23's tree (ps, estimated wires)
-   :header-rows: 1
-   :widths: 14 14 22 12 22 16
-
-   * - Mode
-     - Clock
-     - Slow corner
-     - Skew
-     - Fast corner
-     - Skew
-   * - ``func``
-     - ``clk``
-     - 513.3 to 553.5
-     - 40.2
-     - 325.7 to 369.9
-     - 44.2
-   * - ``capture``
-     - ``clk``
-     - 553.7 to 595.0
-     - 41.3
-     - 346.6 to 391.1
-     - 44.4
-   * - ``shift``
-     - ``test_clk``
-     - 547.4 to 594.9
-     - 47.4
-     - 343.0 to 389.6
-     - 46.5
-
-The latest flop in ``capture`` comes at 595.0 ps, on the limit, on these
+The latest flop in ``capture`` comes 5.2 ps after the limit on these
 estimated wires (Open items).
 
 The clock controller's own flops (the slot ring, the ``scan_en``
 synchronizers and the capture controllers) are clocked from the clock trunks
-ahead of the distribution, at up to 208 ps, and are left out of the skew.
-Inside a partition the flops arrive 163.1 to 198.6 ps after its clock pin
-when the pin is driven by a buffer, with 35.5 ps of skew, against a budget of
-255 ps (run P10).
+ahead of the distribution and are left out of the skew. Inside a partition
+the flops arrive 182.9 to 243.1 ps after its clock port with the
+constraints' driving cell, with 60.2 ps of skew, against a budget of 255 ps
+(P17).
 
 The Liberty views carry the insertion delay as clock tree path arcs of the
 clock pins, so chip timing with the views counts the block's trees and you
-balance your tree to the ``clk`` pin. On T8 the ``clk`` arcs read 352.1 to
-768.6 ps at the slow corner, 266.9 to 586.6 ps at the typical corner and
-219.2 to 485.4 ps at the fast corner.
-
+balance your tree to the ``clk`` pin.
 
 Port budgets
 ============
@@ -258,32 +222,17 @@ block with your own.
 
 The hand-off constraints give each budget as an input or output delay with
 ``-reference_pin`` on the clock pin of the register whose clock arrival lies
-nearest the mean on the final layout. The budget therefore counts from that
-register's clock arrival. The files name cells inside the block, so read
-them with the block's netlist and parasitics. On T8 the reference registers
-are these:
+nearest the mean on the final layout, so the budget counts from that
+register's clock arrival. Each mode's file names its reference registers.
+The files name cells inside the block, so read them with the block's
+netlist and parasitics.
 
-.. list-table:: Reference registers of the top's constraints, run T8
-   :header-rows: 1
-   :widths: 14 30 28 28
-
-   * - Mode
-     - ``clk``
-     - ``ls_clk``
-     - ``test_clk``
-   * - ``func``
-     - ``u_link_load.gen_link[57].u_counter.depth[2]``
-     - ``u_link_status.ls_up_q[55]``
-     - ``u_clocks.scan_en_test``
-   * - ``capture``
-     - ``u_link_load.gen_link[19].u_counter.depth[0]``
-     - ``u_link_status.ls_up_q[55]``
-     - ``u_clocks.scan_en_test``
-   * - ``shift``
-     -
-     -
-     - ``u_multicast.gen_lane[4].u_lane.entry[11]``, for every port
-
+The Liberty views hold for input slews from 10 to 320 ps. Each data input's
+setup and hold are tables on the input's own slew, characterized at 10, 40,
+80, 160 and 320 ps, and each data input carries a ``max_transition`` of
+320 ps, the kit cells' limit, so your timing flags a slower edge. A slow
+edge costs setup inside the block: on P16's slow view a header input
+(``hdr_data[17]``) needs 22.2 ps of setup at 10 ps and 79.5 ps at 320 ps.
 
 Resets
 ======
@@ -321,8 +270,10 @@ Resets, gives the cycle numbers at the ports.
      - Links stay down until the link status domain has taken a fresh sample
        after the release. With ``ls_clk`` stopped they stay down.
 
-Neither reset touches the reachability and multicast tables. After power-up,
-reset both domains with the clocks running and write the tables.
+Neither reset touches the reachability and multicast tables, and a
+configuration packet whose last word was taken before a core reset is
+written. After power-up, reset both domains with the clocks running and
+write the tables.
 
 
 Test
@@ -330,7 +281,8 @@ Test
 
 The block is fully scanned and shifts in four staggered slots of
 ``test_clk``, so that no shift edge clocks more than about a quarter of its
-flops (25.17% on the busiest edge, T8 with P10). Capture runs on ``clk``
+flops (25.2% on the busiest edge, 5,007 of 19,855, counted from the
+chains of P17 and T42). Capture runs on ``clk``
 and ``ls_clk``, with pulses that the block's two capture controllers make.
 
 .. list-table:: Timing modes
@@ -366,8 +318,8 @@ specification, section Tester sequence):
    edge.
 #. Shift. The first edge that shifts is the third after the rise of
    ``scan_en`` on the first load, and the first edge after a capture. Each
-   slot shifts on every fourth edge, so a load of the longest chain (380
-   flops on T8) takes 1,520 edges.
+   slot shifts on every fourth edge, so a load of the longest chain
+   (382 flops) takes 1,528 edges.
 #. Stop ``test_clk`` after the last shift edge, then lower ``scan_en``. Keep
    ``test_clk`` stopped while ``scan_en`` is low.
 #. Keep ``scan_en`` low for at least 64 ns. Each capture controller waits 4
@@ -386,45 +338,19 @@ chain then shifts exactly once between your changes. The project's shift
 simulation drives each chain at its own slot's edges and has not run this
 tester timing.
 
-.. list-table:: Scan chains, run T8 with P10
-   :header-rows: 1
-   :widths: 16 40 10 34
-
-   * - Chains
-     - Flops
-     - Slot
-     - Length
-   * - 16p to 16p+15
-     - partition p
-     - p
-     - 193 or 194
-   * - 64 to 67
-     - top, with the 68 link status flops at the end of chain 67
-     - 0
-     - 361 or 362
-   * - 68 to 71
-     - top
-     - 1
-     - 379 or 380
-   * - 72 to 75
-     - top
-     - 2
-     - 372 or 373
-   * - 76 to 79
-     - top
-     - 3
-     - 372 or 373
-
-Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. The only lockup latch,
-``scan_lockup_67``, stands before the link status flops in chain 67. The slot
-ring, the ``scan_en`` synchronizer and the two capture controllers are not
-scanned. ASAP7's scan flop has only an inverted output, so a chain with an
-odd number of flops gives out the complement of what went in, and after a
-load a flop holds its bit inverted once for each flop ahead of it. The 2-bit
-``capture_count`` register is flop 361 of chain 64 (bit 1) and flop 3 of
-chain 65 (bit 0) on T8. Both have an even number of flops ahead, so you shift
-in the count as it is.
-
+Chains 16p to 16p+15 run through partition p and shift in slot p. Chains
+64 to 83 run through the top, five in each slot k (chains 64+5k to 68+5k),
+with the 68 link status flops at the end of chain 67. Chain i runs from
+``scan_in[i]`` to ``scan_out[i]``. The only lockup latch,
+``scan_lockup_67``, stands before the link status flops in chain 67. The
+slot ring, the ``scan_en`` synchronizer and the two capture controllers are
+not scanned. The chains are stitched by location on every build, so take
+each chain's length, its flops in shift order, its inversion and the
+position of ``capture_count`` from the scan chain description that the
+build writes (Hand-off views). ASAP7's scan flop has only an inverted
+output, so a chain with an odd number of flops gives out the complement of
+what went in, and after a load a flop holds its bit inverted once for each
+flop ahead of it, as the description counts for you.
 
 Power and bumps
 ===============
@@ -450,8 +376,7 @@ partition. The analysis takes 1.5 mW for each of the 32 reachability banks
 and 4 mW for each of the 4 multicast macros in the functional workload, and
 0.1 mW for each idle macro in shift. These macro figures and the SRAM timing
 come from typical-only models, so the IR and timing results that rest on
-them are estimates. T8's sign-off run read 213.4 mW for the whole block, of
-which 193.6 mW was in the partitions and SRAMs.
+them are estimates.
 
 
 Layers
@@ -490,131 +415,52 @@ those modes' constraints.
        258.984 um and y = 4.32 and 149.04 um. The SRAMs stay empty black
        boxes, because the kit gives them no layout.
      - The stream stops on any cell without layout other than the SRAMs and
-       on any cell not placed in the block. KLayout read T8's GDS back with
-       the four partitions at their places. Sign-off DRC and LVS pass on
-       P10 and fail on T8 (Open items).
+       on any cell not placed in the block. Sign-off DRC and LVS pass on
+       P17; on T42 see Open items.
    * - ``LEVEL.lef``
      - Abstract with the pins above, the supply pins (M6 straps in the
        partition, M9 straps in the top) and an obstruction on every layer up
        to M9 over the whole outline at the top. The partition's obstructions
        reach M6 and leave a 1.08 um strip along its west and south edges
        open.
-     - Pins counted by edge and layer against the pin table. T8 was placed
-       and routed on P10's abstract.
+     - T42 was placed and routed on P17's abstract.
    * - ``LEVEL_slow.lib``, ``LEVEL_typ.lib``, ``LEVEL_fast.lib``
      - Timing models of the ``func`` mode at SS 0.63 V 100 C, TT 0.70 V
        25 C and FF 0.77 V 0 C, from the extracted final layout with
        propagated clocks. Each was written in a session with that corner's
-       libraries alone, from constraints that give the clock pins no
-       driving cell. The SRAMs have a typical view only, which every corner
-       takes under the constraints' 10% derate.
-     - Read by OpenSTA without error. T8's flow and sign-off read P10's
-       three views. The top's views are not yet read by any chip-level run.
+       libraries alone, with no driving cell on any input, once at each
+       input slew of 10, 40, 80, 160 and 320 ps, and ``flow/slew_views.py``
+       merged the five into tables on the input's slew and gave every data
+       input a ``max_transition`` of 320 ps. The SRAMs have a typical view
+       only, which every corner takes under the constraints' 10% derate.
+     - T42's flow and sign-off read P17's three views. The merge refuses a
+       sweep whose views differ anywhere but in the input constraints. The
+       top's views are not read by any chip-level run.
    * - ``LEVEL.v``
      - Gate-level netlist without fill and tap cells
-     - Read by the scan shift simulation (P10, T8) and by the flat timing
-       of both levels (T8)
+     - Read by the scan shift simulation and the flat timing of
+       ``make checks``
    * - ``LEVEL_slow.spef``, ``LEVEL_typ.spef``, ``LEVEL_fast.spef``
      - Parasitics of the final layout. The kit's extraction rules hold one
        process corner, so the three files are the same extraction, which
        the flow's own slow and fast timing also read.
-     - Read with the netlist in every constraint read-back below, and by
-       T8's flat timing and shift IR analysis
+     - Read with the netlist by the flat timing and the shift IR analysis
+       of ``make checks``
    * - ``LEVEL_func.sdc``, ``LEVEL_capture.sdc``, ``LEVEL_shift.sdc``
      - Each mode's constraints with every budget resolved to a number
        against a reference register, in standard SDC commands only
-     - Read back in OpenSTA with the hand-off netlist and slow parasitics,
-       without a warning, giving exactly the slack of the session that wrote
-       them (table below)
+     - Read back in OpenSTA with the hand-off netlist and slow parasitics
+       by ``flow/handoff_sdc.tcl``, which writes them. P17's read back at
+       +0.3 ps of setup in ``func`` and ``capture``, +856.6 ps in
+       ``shift``, and +11.7 ps of hold in every mode. T42's were not
+       written.
    * - ``LEVEL_scan_chains.txt``
      - Every chain with its slot, length, scan ports, inversion, lockup
-       latch and flops in shift order. The top's lists all 80 chains, the
+       latch and flops in shift order. The top's lists all 84 chains, the
        partitions' under their instance names, and adds the position of
        ``capture_count`` and the tester sequence.
-     - The scan shift simulation's chain tracer found every chain of the
-       hand-off netlists as described, and failed on a copy with two flops
-       swapped. The full shift simulation ran on P10 and T8 with the same
-       chains.
-
-.. list-table:: Worst slack of the hand-off constraints at the slow corner (ps)
-   :header-rows: 1
-   :widths: 22 16 16 16 16 14
-
-   * - Level, run
-     - Mode
-     - Setup, writing session
-     - Hold, writing session
-     - Setup, read back
-     - Hold, read back
-   * - ``fls_part``, P10
-     - ``func``
-     - 2.2
-     - 22.8
-     - 2.2
-     - 22.8
-   * - ``fls_part``, P10
-     - ``capture``
-     - 2.2
-     - 22.8
-     - 2.2
-     - 22.8
-   * - ``fls_part``, P10
-     - ``shift``
-     - 851.2
-     - 22.8
-     - 851.2
-     - 22.8
-   * - ``fls``, T8
-     - ``func``
-     - -200.5
-     - -7.0
-     - -200.5
-     - -7.0
-   * - ``fls``, T8
-     - ``capture``
-     - -219.9
-     - -56.4
-     - -219.9
-     - -56.4
-   * - ``fls``, T8
-     - ``shift``
-     - 172.0
-     - -192.5
-     - 172.0
-     - -192.5
-
-Hold at the fast corner is not in this table, since these sessions load the
-slow corner only. T8's sign-off read -46.3 ps in ``func`` and -97.1 ps in
-``capture`` there.
-
-.. list-table:: Sizes of the views (bytes)
-   :header-rows: 1
-   :widths: 40 30 30
-
-   * - View
-     - ``fls_part``, P10
-     - ``fls``, T8
-   * - GDS
-     - 54,522,062
-     - 193,106,758
-   * - LEF
-     - 149,582
-     - 411,065
-   * - Liberty, each corner
-     - 605,933 to 606,343
-     - 1,778,600 to 1,781,297
-   * - Netlist
-     - 3,115,882
-     - 6,231,123
-   * - SPEF, each corner
-     - 50,246,823
-     - 129,662,335
-   * - SDC, each mode
-     - 428,315 to 428,806
-     - 1,226,977 to 1,240,724
-   * - Scan chain description
-     - 130,279
-     - 942,755
+     - The scan shift simulation of ``make checks`` traces every chain of
+       the hand-off netlists against it.
 
 
 Open items
@@ -630,50 +476,35 @@ keeps it open.
    * - Item
      - Figure
    * - Top timing
-     - T32 full sign-off, without the ECO stage: setup -84.0 ps in
-       ``func`` at SS (177 endpoints, the link load's shift registers to
-       partition 0's level registers) and -90.2 ps in ``capture``; hold
-       -1.8 ps in ``func`` at FF (``deq_strobe[25]``), -2.9 ps in
-       ``capture`` at FF and -6.6 ps in ``shift`` at FF (``scan_in[64]``).
-       The ECO stage on T32's layout (run T33) read -63.6 ps of setup and
-       -9.7 ps of fast hold after its route, with 5 router shorts, and put
-       the routed layout back. T8 read -200.5, -97.1 and -192.5 ps.
+     - T42's full sign-off, without the ECO stage: setup -38.4 ps in ``func``
+       at SS (31 endpoints, partition 0's ``pick_link`` to the link load's
+       counters) and -41.4 ps in ``capture``; hold -0.9 ps in ``func`` at FF
+       (``deq_strobe[15]``), -2.8 ps in ``capture`` at FF (``ls_up[34]``) and
+       -4.1 ps in ``shift`` at SS, at ports.
+   * - Tree timing
+     - T42's tree on estimated wires: setup -4.0 ps in ``capture``, and the
+       latest ``capture`` flop at 600.2 ps against 595 ps.
    * - Slew
-     - T32: 84 pins over the 320 ps limit at SS (44 at TT, 35 at FF), worst
-       433.7 ps at ``u_part2/hdr_data[123]``, on the header wires to the
-       southern partitions; 56 after T33's ECO route, put back. T8: 487.
-   * - Insertion delay and skew
-     - Closed on T32's extracted layout: 478.2 to 535.1 ps in ``func``,
-       515.4 to 572.5 ps in ``capture`` and 512.5 to 569.4 ps in ``shift``,
-       skew at most 57.2 ps (limits 595 ps and 100 ps). T8: 834.5 ps and
-       423.4 ps.
-   * - Port register skew
-     - Closed: sign-off's clocks check passes on T30 and T32 (T8: 155.0 ps
-       in ``func``, 189.6 ps in ``shift``).
-   * - IR drop
-     - T32: sign-off reads 2.126% ``VDD`` at partition 2's centre node and
-       2.150% ``VSS`` at partition 0's, against 1.6%. Sign-off ties each
-       partition's current to one node at its pins' middles; at the pins'
-       landings (``scripts/ir_landing.py``) the drop is 1.247% and 1.205%.
-       M7 pairs every 5.4 um over the partitions read 1.285% and 0.854% in
-       sign-off, but took the M7 tracks that the top routes on over the
-       partitions (287 global overflows in run T20), so the grid stays.
+     - T42: 38 pins over the 320 ps limit at SS (14 at TT, 8 at FF), worst
+       476.0 ps at ``place14199/A`` and 439.8 ps at ``u_part3/hdr_data[3]``,
+       on the header wires to the southern partitions.
    * - Routing
-     - T32: 1 router violation after iteration 12, a top M6 wire short with
-       ``u_part1``'s obstruction at its pin edge (x 258.984 um, y
-       167.49 um). T8: 129.
-   * - LVS and DRC
-     - Closed on T32: LVS clean and no marker in the deck's judged rules
-       (T8: 3 shorted groups and 2 V6 spacing markers).
+     - T42: 15 router violations after iteration 12, M4 to M6 at partition
+       0's east pin edge (x 139.7 to 140.1 um) and M6 at partition 1's west
+       edge.
+   * - Gate-level bench
+     - T42's final netlist: the run ``mc_load,mc_split`` fails at seed 3,
+       31,999 headers in 4,000 cycles (7.9997 a cycle) in the 16-and-4 split.
+   * - IR drop
+     - Sign-off ties each partition's current to one node at its pins'
+       middles and reads about 2.1% on each rail against 1.6% (T38: 2.123%
+       ``VDD``, 2.147% ``VSS``); at the pins' landings
+       (``scripts/ir_landing.py``) the drop was 1.174% and 1.204% on T35.
    * - Recorded sign-off figures
      - None of the top yet. They are recorded from the first top run whose
        timing, routing and IR drop pass.
    * - Vertical arm
      - 119.016 um between the partitions against the specification's 12 um
        channel (Quthing-FLS design review, D14). The arm holds the multicast
-       macros, 33.25 um wide in any orientation. The horizontal arm is
-       10.80 um.
-   * - Top cell count
-     - 40,674 synthesized cells against the plan's 16,000 (T6). The size
-       check passes at 48,000. The multicast lane queues and read scheduler
-       take about 18,000 of them for the throughput of reviews D1 and D3.
+       macros, 33.25 um wide in any orientation. The horizontal arm is 10.80
+       um.

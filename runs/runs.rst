@@ -512,6 +512,76 @@ macros.
      - 0 (11 first route)
      - 2 router violations; DRC and LVS clean
      - 16,150
+   * - P15
+     - fls_part
+     - configuration strobes without reset (79fab31) and the input slew sweep (99f4bfd), by make from synthesis, eight threads
+     - views (sign-off stopped)
+     - +6.0
+     - 0
+     - +6.1 (FF)
+     - -
+     - -
+     - -
+   * - T39
+     - fls
+     - 806567a (M7 obstruction beside the partitions' side edges) on P15's views, twelve threads
+     - global route repair (stopped)
+     - -66.2 (first global route)
+     - -
+     - -
+     - 1 (first route)
+     - -
+     - -
+   * - P16
+     - fls_part
+     - a98bcad (12 lane credits), by make from synthesis, ten threads
+     - GDS, full sign-off (SIGNOFF FAIL, 27 passed)
+     - +0.3
+     - 0
+     - -2.5 (FF)
+     - 0
+     - 0; ECO put back on 12 violations
+     - 8,381
+   * - T40
+     - fls
+     - a98bcad, by make from synthesis, twelve threads
+     - scan (chain 64 holds 455 flops)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 16,710
+   * - T41
+     - fls
+     - 265e105 (20 top chains), by make from synthesis, twelve threads
+     - global route repair (GRT-0232)
+     - -57.6 (first global route)
+     - -
+     - +21.9
+     - 47 (first route)
+     - -
+     - 16,710
+   * - P17
+     - fls_part
+     - P16's routed layout, ECO stage at 975ab80, ten threads
+     - GDS, full sign-off (SIGNOFF PASS, 29 passed)
+     - +0.28
+     - 0
+     - +1.4 (FF)
+     - 0
+     - 0; DRC and LVS clean
+     - 8,381
+   * - T42
+     - fls
+     - 82d8af8 (soft blockage in the horizontal arm) on P17's views, twelve threads to the global route, fourteen from there, ECO_REPAIR=0
+     - GDS, full sign-off without the ECO stage (SIGNOFF FAIL)
+     - -41.4 (capture; func -38.4; +4.7 on global routes)
+     - -340.6 (func, flow)
+     - -4.1 (shift, SS)
+     - 0 (first route and after repair)
+     - 15 router violations; LVS 1 short
+     - 16,710
 
 The records in this folder are titled by their runs: partition placement
 (P1 to P5), partition trial route (P6), partition route with both corners
@@ -534,7 +604,7 @@ the clock lines at minimum width through the global route (P13, T30,
 T31), and the partition edges clear of the router's edge cells with the
 ECO stage on at the top (T32), and the ECO stage on T32's routed layout
 (T33), and the header wires to the southern partitions kept out of repair
-(T34), and the decoded level shift with side margins without rows (T35), and the side columns closed in the global route (T36), and the checks on T35 with the ECO's port hold and the incremental global route (T37, T38).
+(T34), and the decoded level shift with side margins without rows (T35), and the side columns closed in the global route (T36), and the checks on T35 with the ECO's port hold and the incremental global route (T37, T38), and both levels rebuilt with the configuration writes across a reset, the input slew views and the multicast lane views (P15 to P17, T39 to T42).
 T5's timing is after the tree with estimated wires, and its overflow is that
 of a separate global route of the tree's database. T6's timing is on its
 global routes, T7's after repair on its first global route (its hold at the
