@@ -281,8 +281,8 @@ Test
 
 The block is fully scanned and shifts in four staggered slots of
 ``test_clk``, so that no shift edge clocks more than about a quarter of its
-flops (25.2% on the busiest edge, 5,007 of 19,855, counted from the
-chains of P17 and T42). Capture runs on ``clk``
+flops (25.22% on the busiest edge, 5,007 of 19,855, in the shift
+simulation of T42 with P17). Capture runs on ``clk``
 and ``ls_clk``, with pulses that the block's two capture controllers make.
 
 .. list-table:: Timing modes
@@ -497,9 +497,9 @@ keeps it open.
        31,999 headers in 4,000 cycles (7.9997 a cycle) in the 16-and-4 split.
    * - IR drop
      - Sign-off ties each partition's current to one node at its pins'
-       middles and reads about 2.1% on each rail against 1.6% (T38: 2.123%
-       ``VDD``, 2.147% ``VSS``); at the pins' landings
-       (``scripts/ir_landing.py``) the drop was 1.174% and 1.204% on T35.
+       middles and reads 2.127% on ``VDD`` and 2.152% on ``VSS`` against
+       1.6% (T42); at the pins' landings (``scripts/ir_landing.py``) the
+       drop read 1.174% and 1.204% on run T35, the last run it was read on.
    * - Recorded sign-off figures
      - None of the top yet. They are recorded from the first top run whose
        timing, routing and IR drop pass.

@@ -63,8 +63,8 @@ own scripts. The `runs/` folder holds a record for each run.
 | partition DRC, LVS, IR (functional) | clean, within 0.8% | pass, 0.555% VDD, 0.537% VSS | signoff, P17 |
 | partition power | | 41.80 mW | signoff, P17 |
 | partition utilization | 53% | 52.9% | checks, P17 |
-| SLVT share | at most 32% | 18.2% partition; 10.8% top | checks, P17; stage checks, T42's tree |
-| hold buffers | under 10% of cell area | 7.3% partition (3,445); 4.6% top (4,569) | checks, P17; global routing stage, T42 |
+| SLVT share | at most 32% | 18.2% partition; 10.8% top | checks, P17 and T42 |
+| hold buffers | under 10% of cell area | 7.3% partition (3,445); 4.6% top (4,569) | checks, P17 and T42 |
 | partition insertion delay | 255 ps budget | 182.9 to 243.1 ps at the flops with the constraints' driving cell, skew 60.2 ps | checks, P17 |
 | shift IR drop, partition | within its 0.8% share (1.0% at 1.25x) | 0.070% VDD, 0.068% VSS; 0.088% and 0.085% at 1.25x | checks, P17 |
 | partition input slew in the views | | setup and hold tabled at 10 to 320 ps, `max_transition` 320 ps on every data input (`hdr_data[17]`: 22.2 ps of setup at 10 ps, 79.5 ps at 320 ps, slow view) | abstract stage, P15 and P17 |
@@ -77,7 +77,9 @@ own scripts. The `runs/` folder holds a record for each run.
 | router violations, LVS | none, clean | 15 after iteration 12, at partition 0's east and partition 1's west pin edges; LVS finds one of them, a short of `part_pick_tag[14]` to `tbl_bitmap[9]` (open) | route stage and signoff, T42 |
 | gate-level bench | every run passes | 23 of 24; `mc_load,mc_split` fails at seed 3 (7.9997 headers a cycle, open) | signoff, T42 |
 | insertion delay across the hierarchy | at most 595 ps, skew 100 ps | `func` 501.4 to 563.5 ps, skew 62.0 ps; `capture` 539.0 to 600.2 ps (open), skew 61.1 ps; `shift` 532.2 to 599.0 ps, skew 66.8 ps, on estimated wires | stage checks (flat timing), T42's tree (82d8af8) |
-| slot share of scan flops | at most 35% a test_clk edge | 25.2% (5,007 of 19,855 scan flops in slot 1) | scan stage chains, P16 and T42 |
+| slot share of scan flops | at most 35% a test_clk edge | 25.22% (5,007 of 19,855 scan flops), every edge one slot | checks (scan shift simulation), T42 with P17 |
+| capture pulses (review D2) | capture_count + 1 | exact on every scan flop in both patterns (4 and 1 pulses) | checks (scan shift simulation), T42 with P17 |
+| top IR drop (functional) | within 1.6% | sign-off 2.127% VDD at `u_part2`, 2.152% VSS at `u_part0`, at a partition's centre node (open, the 'tool:' row) | signoff, T42 |
 | channel width between partitions | at most 12 um | 10.80 um horizontal arm; vertical arm 119.016 um (open, review D14) | floorplan, T42 |
 
 The IR drop of both workloads at both levels, at 1x and 1.25x, is tabled in
