@@ -433,9 +433,10 @@ those modes' constraints.
        merged the five into tables on the input's slew and gave every data
        input a ``max_transition`` of 320 ps. The SRAMs have a typical view
        only, which every corner takes under the constraints' 10% derate.
-     - T42's flow and sign-off read P17's three views. The merge refuses a
-       sweep whose views differ anywhere but in the input constraints. The
-       top's views are not read by any chip-level run.
+     - T42's flow and sign-off read P17's three views. T42's own views
+       table 7,474 input constraints and limit its 1,915 data inputs. The
+       merge refuses a sweep whose views differ anywhere but in the input
+       constraints. The top's views are not read by any chip-level run.
    * - ``LEVEL.v``
      - Gate-level netlist without fill and tap cells
      - Read by the scan shift simulation and the flat timing of
