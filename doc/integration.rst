@@ -98,10 +98,9 @@ need no phase relation. The specification allows at most 595 ps of
 insertion delay from ``clk`` to any flop and 100 ps of skew across the
 hierarchy (Quthing-FLS specification, section Clocks). The table gives the
 flops' clock arrival and skew in each mode, as the project's flat timing of
-both levels measured them on T42's tree with estimated wires; its routed
-layout has not been measured this way.
+both levels measured them on T42's extracted final layout.
 
-.. list-table:: Insertion delay and skew at the flops, T42's tree (ps, estimated wires)
+.. list-table:: Insertion delay and skew at the flops, T42 (ps)
    :header-rows: 1
    :widths: 14 14 22 12 22 16
 
@@ -113,25 +112,22 @@ layout has not been measured this way.
      - Skew
    * - ``func``
      - ``clk``
-     - 501.4 to 563.5
-     - 62.0
-     - 319.8 to 382.0
-     - 62.1
+     - 453.3 to 521.3
+     - 68.0
+     - 288.1 to 353.5
+     - 65.3
    * - ``capture``
      - ``clk``
-     - 539.0 to 600.2
-     - 61.1
-     - 338.7 to 401.3
-     - 62.6
+     - 488.6 to 558.9
+     - 70.3
+     - 306.5 to 372.5
+     - 65.9
    * - ``shift``
      - ``test_clk``
-     - 532.2 to 599.0
-     - 66.8
-     - 336.9 to 399.0
-     - 62.1
-
-The latest flop in ``capture`` comes 5.2 ps after the limit on these
-estimated wires (Open items).
+     - 505.6 to 573.6
+     - 68.0
+     - 318.6 to 383.9
+     - 65.3
 
 The clock controller's own flops (the slot ring, the ``scan_en``
 synchronizers and the capture controllers) are clocked from the clock trunks
@@ -484,7 +480,8 @@ keeps it open.
        -4.1 ps in ``shift`` at SS, at ports.
    * - Tree timing
      - T42's tree on estimated wires: setup -4.0 ps in ``capture``, and the
-       latest ``capture`` flop at 600.2 ps against 595 ps.
+       latest ``capture`` flop at 600.2 ps against 595 ps (558.9 ps on the
+       extracted final layout).
    * - Slew
      - T42: 38 pins over the 320 ps limit at SS (14 at TT, 8 at FF), worst
        476.0 ps at ``place14199/A`` and 439.8 ps at ``u_part3/hdr_data[3]``,

@@ -76,7 +76,8 @@ own scripts. The `runs/` folder holds a record for each run.
 | top pins over the slew limit | none | 38 at SS (14 at TT, 8 at FF), worst 476.0 ps at `place14199/A`, 439.8 ps at `u_part3/hdr_data[3]` (open) | signoff, T42 |
 | router violations, LVS | none, clean | 15 after iteration 12, at partition 0's east and partition 1's west pin edges; LVS finds one of them, a short of `part_pick_tag[14]` to `tbl_bitmap[9]` (open) | route stage and signoff, T42 |
 | gate-level bench | every run passes | 23 of 24; `mc_load,mc_split` fails at seed 3 (7.9997 headers a cycle, open) | signoff, T42 |
-| insertion delay across the hierarchy | at most 595 ps, skew 100 ps | `func` 501.4 to 563.5 ps, skew 62.0 ps; `capture` 539.0 to 600.2 ps (open), skew 61.1 ps; `shift` 532.2 to 599.0 ps, skew 66.8 ps, on estimated wires | stage checks (flat timing), T42's tree (82d8af8) |
+| insertion delay across the hierarchy | at most 595 ps, skew 100 ps | `func` 453.3 to 521.3 ps, skew 68.0 ps; `capture` 488.6 to 558.9 ps, skew 70.3 ps; `shift` 505.6 to 573.6 ps, skew 68.0 ps, routed and extracted (the tree on estimated wires: `capture` up to 600.2 ps, open) | checks (flat timing), T42; stage checks, T42's tree |
+| flat timing across the hierarchy, routed | met | setup -38.0 ps (`func`), -41.1 ps (`capture`); hold -0.5 ps (`func`, fast), -2.8 ps (`capture`, fast), -5.1 ps (`shift`, slow), within 0.4 ps of sign-off's reading through the partition's views (open) | checks (flat timing), T42 |
 | slot share of scan flops | at most 35% a test_clk edge | 25.22% (5,007 of 19,855 scan flops), every edge one slot | checks (scan shift simulation), T42 with P17 |
 | capture pulses (review D2) | capture_count + 1 | exact on every scan flop in both patterns (4 and 1 pulses) | checks (scan shift simulation), T42 with P17 |
 | top IR drop (functional) | within 1.6% | sign-off 2.127% VDD at `u_part2`, 2.152% VSS at `u_part0`, at a partition's centre node (open, the 'tool:' row) | signoff, T42 |
