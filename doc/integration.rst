@@ -497,7 +497,7 @@ keeps it open.
      - Sign-off ties each partition's current to one node at its pins'
        middles and reads 2.127% on ``VDD`` and 2.152% on ``VSS`` against
        1.6% (T42); at the pins' landings (``scripts/ir_landing.py``) the
-       drop read 1.174% and 1.204% on run T35, the last run it was read on.
+       drop is 1.177% and 1.206%.
    * - Recorded sign-off figures
      - None of the top yet. They are recorded from the first top run whose
        timing, routing and IR drop pass.

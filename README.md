@@ -80,7 +80,8 @@ own scripts. The `runs/` folder holds a record for each run.
 | flat timing across the hierarchy, routed | met | setup -38.0 ps (`func`), -41.1 ps (`capture`); hold -0.5 ps (`func`, fast), -2.8 ps (`capture`, fast), -5.1 ps (`shift`, slow), within 0.4 ps of sign-off's reading through the partition's views (open) | checks (flat timing), T42 |
 | slot share of scan flops | at most 35% a test_clk edge | 25.22% (5,007 of 19,855 scan flops), every edge one slot | checks (scan shift simulation), T42 with P17 |
 | capture pulses (review D2) | capture_count + 1 | exact on every scan flop in both patterns (4 and 1 pulses) | checks (scan shift simulation), T42 with P17 |
-| top IR drop (functional) | within 1.6% | sign-off 2.127% VDD at `u_part2`, 2.152% VSS at `u_part0`, at a partition's centre node (open, the 'tool:' row) | signoff, T42 |
+| top IR drop (functional) | within 1.6% | sign-off 2.127% VDD at `u_part2`, 2.152% VSS at `u_part0`, at a partition's centre node (open, the 'tool:' row); 1.177% and 1.206% at the partitions' pin landings | signoff, T42; `scripts/ir_landing.py` in checks, T42 |
+| shift IR drop, top | within its 1.6% share (2.0% at 1.25x) | 0.309% VDD, 0.311% VSS; 0.386% and 0.388% at 1.25x | checks, T42 |
 | channel width between partitions | at most 12 um | 10.80 um horizontal arm; vertical arm 119.016 um (open, review D14) | floorplan, T42 |
 
 The IR drop of both workloads at both levels, at 1x and 1.25x, is tabled in
