@@ -18,7 +18,10 @@ SIGNOFF PASS with 29 checks passed on run P17, built by make from synthesis
 
 The top is **not signed off**. Run T42, the current RTL on P17's views, was built by make
 from synthesis and routed in detail without its ECO stage; its full sign-off
-(`signoff run signoff/fls.toml -j 12 --out build/signoff_t42`) leaves open
+(`signoff run signoff/fls.toml -j 12 --out build/signoff_t42`) ends SIGNOFF
+FAIL with 23 checks passed, DRC, levels and the port registers' clocks among
+them. It failed gatesim and LVS, which were listed in `signoff/pending` after
+the run began, and leaves open routing, IR, record,
 setup (-38.4 ps in `func`, -41.4 ps in `capture`, partition 0's picks to
 the link load's counters), hold at ports (up to -4.1 ps), 38 pins over the
 slew limit on the southern partitions' header wires, 15 router violations
