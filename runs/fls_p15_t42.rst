@@ -176,9 +176,19 @@ from the northern partitions. The gate-level failure is the 16-and-4 split
 at seed 3, 31,999 headers in 4,000 cycles, one short of 8 a cycle; the RTL
 bench passes at its default seed and was not run at seed 3.
 
-Not run on T42 in this stop: the ECO stage, the top's hand-off constraints
-(``make LEVEL=fls handoff``), and any check that ``make LEVEL=fls checks``
-had not finished when the stop came (see the README's rows). Next: the ECO
+The sign-off ended SIGNOFF FAIL with 23 checks passed (DRC, levels, clocks
+and the rest); gatesim and LVS failed before their pending rows were written,
+and slack, electrical, routing, IR (the 'tool:' row, 2.127% and 2.152%) and
+record are open. ``make LEVEL=fls NUM_CORES=2 checks
+SIGNOFF_OUT=build/signoff_t42`` passed the scan shift simulation (slot share
+25.22%, capture pulses exact), shift IR (0.309% and 0.311%), the pin-landing
+IR (1.177% and 1.206%) and the reset check, and failed flat timing (setup
+-38.0 and -41.1 ps, within 0.4 ps of sign-off through the partition's views,
+so the tabled views carry the input slew) and the layout check on the
+vertical arm only.
+
+Not run on T42 in this stop: the ECO stage and the top's hand-off
+constraints (``make LEVEL=fls handoff``). Next: the ECO
 stage on T42's routed layout (hold at ports, slew), the pin-edge violations
 (the M7 obstruction against the partitions' M4 pin access), the link load's
 placement against the northern partitions' picks, and the ``mc_split``
