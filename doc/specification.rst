@@ -217,6 +217,19 @@ that bank and lowers the rate. The workload run of the testbench measures the
 rate under these conditions, and the ``mc_load`` run holds three multicast
 headers a cycle with random groups.
 
+At this load the 16 links of a partition need both of its grants in every
+cycle, so a grant that is not given is never made up, and the link behind it
+falls back for good once its intake FIFO is full. A grant is not given when
+the arbiter's second search finds only the head that the first search took
+while another head waits on a bank with one free slot, or when every waiting
+head's bank is full. Testbench probes of the ``mc_split`` load, with the
+stimulus drawn from a generator of its own so that RTL and netlist saw the
+same headers, counted 31,999 headers in 5 of 1,440 windows of 4,000 cycles,
+each after one unicast link was held off for two cycles, and one or two
+headers short in 6 of 24 windows of 40,000 cycles. RTL and the top's netlist
+lost the same headers. The rate under the conditions above is therefore 8
+headers a cycle less about one header in a million.
+
 
 Top logic
 =========

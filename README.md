@@ -261,6 +261,12 @@ Weaknesses found on the way and not covered by a check:
   other macros. `mc_split` and the splits of 16+8, 14+8, 12-4-4-4 and
   12-4-4-2 links (8.000 over 20,000 cycles in a scratch bench at 2c957ab)
   did not show it.
+- A partition whose 16 links all offer at the full rate needs both of its
+  grants in every cycle and cannot make up one that it misses. Bench probes
+  of the `mc_split` load lost one header in 5 of 1,440 windows of 4,000
+  cycles (specification, Bank scheduling). Sign-off's gate-level runs of
+  `mc_split` draw other stimulus from each netlist's random start, so they
+  can fail by one header. Run T42's did so at one start.
 - The bench prints rates rounded down to three places, so a rate just
   under 8 never reads 8.000.
 - The ECO stage's swap of a new buffer without a twin to a twin's master has
