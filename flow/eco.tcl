@@ -129,7 +129,7 @@ if {"slew" in $repairs} {
   repair_design -slew_margin 10
 }
 if {"setup" in $repairs} {
-  repair_timing -setup -setup_margin $setup_margin {*}$::env(REPAIR_TIMING_ARGS)
+  repair_timing -setup -setup_margin $setup_margin {*}$::env(REPAIR_TIMING_ARGS) {*}$::env(ECO_SETUP_REPAIR_ARGS)
 }
 if {"hold" in $repairs} {
   repair_hold_locked $hold_margin
@@ -326,8 +326,8 @@ foreach net [$block getNets] {
 }
 
 # Leave the nets over the changed cells free to move
-# A net with a shape on M2 or below over a changed cell keeps its wire and its guides as a routed
-# net, so the router may move it where the changed nets need room. On this stage's trial on P10,
+# A net with a shape on M2 or below over a changed cell is rerouted on its guides with the changed
+# nets, so that the router may move it where they need room. On this stage's trial on P10,
 # held M2 wires over new hold buffers left 12 shorts that the router could not mend, and free nets
 # without their guides still left 18.
 set grid [$block getDbUnitsPerMicron]
@@ -441,6 +441,18 @@ foreach name [dict keys $free] {
 }
 puts "eco: [llength $unwired] more nets to reroute, whose wires the global route removed\
   [lrange $unwired 0 9]"
+
+# Reroute the free nets on their guides
+# Run T43's ECO route stopped twice on DRT-1231, at the scan enable pin of an unchanged flop on a
+# net that kept its wire, after a third of its first pass. A net whose wire is removed is routed
+# afresh on its guides, which avoids the error.
+foreach name [dict keys $free] {
+  set net [$block findNet $name]
+  odb::dbWire_destroy [$net getWire]
+  dict set nets $name $net
+  dict unset free $name
+}
+puts "eco: [dict size $nets] nets to reroute with the free ones"
 
 # Mark the squares within 5 um of the new guides
 array set region {}
@@ -591,6 +603,53 @@ foreach name $orphans {
 }
 set orphans [lmap name $orphans {expr {$name in $reverted ? [continue] : $name}}]
 puts "eco: [llength $reverted] resized cells put back to their master [lrange $reverted 0 9]"
+# Give a cell still without a twin the flavour and row orientation that have one
+# Run T43's ECO swapped _57188_ to a Vt that no unchanged cell of its orientation had, and the pin
+# access that then covered every cell left a held scan enable pin without an access point, so the
+# route stopped on DRT-1231. The Vt flavours of one cell share its footprint, and all of the cell's
+# nets are rerouted, so it may also take the other orientation of its row. Faster flavours come
+# first.
+set flavoured {}
+foreach name $orphans {
+  set inst [dict get $changed $name]
+  set master [[$inst getMaster] getName]
+  set orient [$inst getOrient]
+  if {![regexp {^(.*_ASAP7_75t_)([A-Z]+)$} $master -> stem flavour] || ![dict exists $row_flip $orient]} {
+    continue
+  }
+  foreach other {SL L R} {
+    set candidate [[ord::get_db] findMaster $stem$other]
+    set library_cell [lindex [get_lib_cells -quiet */$stem$other] 0]
+    if {$candidate eq "NULL" || $library_cell eq "" || [get_property $library_cell dont_use]
+        || [$candidate getWidth] != [[$inst getMaster] getWidth]} {
+      continue
+    }
+    foreach turn [list $orient [dict get $row_flip $orient]] {
+      $inst swapMaster $candidate
+      $inst setLocationOrient $turn
+      set key [access_key $inst $patterns]
+      set near_key [list $stem$other $turn]
+      if {[dict exists $twins $key]} {
+        dict set twin_of $name [dict get $twins $key]
+        break
+      } elseif {[dict exists $near_twins $near_key]} {
+        dict set twin_of $name [dict get $near_twins $near_key]
+        lappend near $name
+        break
+      }
+    }
+    if {[dict exists $twin_of $name]} {
+      lappend flavoured "$name $stem$other $turn"
+      break
+    }
+  }
+  if {![dict exists $twin_of $name]} {
+    $inst swapMaster [[ord::get_db] findMaster $master]
+    $inst setLocationOrient $orient
+  }
+}
+set orphans [lmap name $orphans {expr {[dict exists $twin_of $name] ? [continue] : $name}}]
+puts "eco: [llength $flavoured] cells given a flavour and orientation with a twin [lrange $flavoured 0 9]"
 # Copy the twins' access points, or find every cell's where a changed cell has no twin
 # The router's own pin access inside detailed_route, run with the other nets held as special nets,
 # crashed as it wrote the access points back (dbITerm::setAccessPoint, on run T30's ECO with 8
@@ -677,8 +736,27 @@ puts "eco: [dict size $held] other nets held ([dict size $held_rules] with a non
 # violations after each iteration.
 set start [clock seconds]
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
-detailed_route -output_drc $reports/eco_drc.rpt -drc_report_iter_step 1 -verbose 1 \
-  -droute_end_iter $::env(ECO_ROUTE_END_ITER) -no_pin_access
+if {[catch {detailed_route -output_drc $reports/eco_drc.rpt -drc_report_iter_step 1 -verbose 1 \
+    -droute_end_iter $::env(ECO_ROUTE_END_ITER) -no_pin_access} message]} {
+  # Name the net of a pin without an access point, whether held or rerouted, before stopping
+  set log ""
+  if {[file exists $build/logs/7_eco.log]} {
+    set file [open $build/logs/7_eco.log]
+    set log [read $file]
+    close $file
+  }
+  if {[regexp {Pin (\S+)/(\S+) does not have access point} $log -> inst_name pin_name]} {
+    foreach inst [$block getInsts] {
+      if {[$inst getName] eq $inst_name || [string map {\\ ""} [$inst getName]] eq [string map {\\ ""} $inst_name]} {
+        set net [[$inst findITerm $pin_name] getNet]
+        set name [$net getName]
+        puts "eco: the pin's net $name is [expr {[dict exists $nets $name] ? "rerouted" :
+          [dict exists $held $name] ? "held" : "neither rerouted nor held"}]"
+      }
+    }
+  }
+  fail $message
+}
 set route_seconds [expr {[clock seconds] - $start}]
 set violations 0
 if {[file exists $reports/eco_drc.rpt]} {

@@ -135,8 +135,14 @@ ECO_SETUP_MARGIN_PS := 5
 # On run T38's routed layout that repair read +9.8 ps on estimates and -15.4 ps once its 1,098 nets
 # were routed and extracted (-12.4 ps before), on the multicast scheduler's loop from the lanes'
 # served_q to gen_choose's payload and row registers, so the stage kept the routed layout and
-# repaired nothing. The top's ECO therefore leaves setup as routed.
-ECO_SETUP_REPAIR := 0
+# repaired nothing. The new buffers' nets were timed on placement estimates, so the top's ECO
+# repairs setup by resizing and Vt swaps alone. On run T42's routed layout that repair read +5.3
+# ps on estimates and -25.2 ps once its nets were routed and extracted (-38.4 ps before). Repaired
+# to 25 ps at every missing endpoint (-repair_tns 100), its route stopped twice in the router's
+# guide processing (an access pattern index out of range), so the margin stays at 5 ps with the
+# stock share of endpoints, and the Vt swap pass below takes setup further.
+ECO_SETUP_REPAIR := 1
+ECO_SETUP_REPAIR_ARGS := -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_pin_swap
 # Sign-off also times capture and shift. Run T32's sign-off missed hold by 2.9 ps in capture at FF
 # and by 6.6 ps in shift at FF (scan_in[64]), which func does not time, so the stage repairs hold
 # in both to the same margin.
@@ -144,6 +150,14 @@ ECO_MODE_SDC_FILES := sdc/fls_capture.sdc sdc/fls_shift.sdc
 # The top's routed layout needed eleven iterations to end at one violation (run T32), and the ECO's
 # route of T32's 1,022 changed and free nets read 7,596 violations after its first iteration.
 ECO_ROUTE_END_ITER := 20
+# The ECO stage's route of T42's repair left 27 router violations against the routed layout's 15,
+# so the stage kept the routed layout. A pass of threshold swaps moves no wire, so it follows the
+# stage in each sign-off mode (flow/vt_eco.tcl): setup misses take SL, and hold misses at ports a
+# slower flavour, each within a guard band of the other check.
+VT_ECO_SDC_FILES := sdc/fls_func.sdc sdc/fls_capture.sdc sdc/fls_shift.sdc
+VT_ECO_SETUP_MARGIN_PS := 5
+VT_ECO_HOLD_MARGIN_PS := 5
+VT_ECO_GUARD_PS := 10
 
 # Clock distribution
 # The clock controller stands at the centre of the cross, in the horizontal arm between the macro

@@ -52,7 +52,7 @@ own scripts. The `runs/` folder holds a record for each run.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| headers accepted per cycle | 8.0 | 8.000; 8.000 with random-group multicast from 16 links of one partition and 4 (2.5 a cycle) or 6 (2.75) of another | bench, workload and `mc_split` runs (265e105) |
+| headers accepted per cycle | 8.0 | 8.000; 8.000 with random-group multicast from 16 links of one partition and 4 (2.5 a cycle) or 6 (2.75) of another; in probes of that load with other stimulus, one header short in 5 of 1,440 windows of 4,000 cycles (open) | bench, workload and `mc_split` runs (265e105); probes (specification, Bank scheduling) |
 | header to pick, no conflict | at most 9 cycles | 8 | bench, latency run (265e105) |
 | pick to every selector's levels | at most 7 cycles | 5 | bench, loop run (265e105) |
 | coverage, both levels | 90% of lines and branches | 100% and 100% | signoff, P17; bench (a98bcad) |
