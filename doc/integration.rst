@@ -11,9 +11,11 @@ behind them.
 
 The block is not signed off. Every figure in this guide comes from the
 layout that is handed off, run P17 for the partition (built by make from
-synthesis at a98bcad, its ECO stage at 975ab80) and run T42 for the top
-(built by make from synthesis at 265e105 and from its floorplan at
-82d8af8), unless a sentence names another run. The items that keep the top
+synthesis at a98bcad, its ECO stage at 975ab80) and run T43 for the top
+(run T42, built by make from synthesis at 265e105 and from its floorplan at
+82d8af8, with its routes through the threshold swap pass at b965e4f), unless
+a sentence names another run. T43 keeps T42's wires and clock tree, so the
+figures of T42 for the tree, insertion delay and routing hold for T43. The items that keep the top
 from signing off are listed under Open items with their figures; the
 partition's sign-off passes. ``make handoff`` writes the
 hand-off views again from the final databases that a build holds.
@@ -429,8 +431,9 @@ those modes' constraints.
        merged the five into tables on the input's slew and gave every data
        input a ``max_transition`` of 320 ps. The SRAMs have a typical view
        only, which every corner takes under the constraints' 10% derate.
-     - T42's flow and sign-off read P17's three views. T42's own views
-       table 7,474 input constraints and limit its 1,915 data inputs. The
+     - T42's flow and T43's sign-off read P17's three views. T42's own views
+       tabled 7,474 input constraints, and T43's, written the same way,
+       limit its 1,915 data inputs. The
        merge refuses a sweep whose views differ anywhere but in the input
        constraints. The top's views are not read by any chip-level run.
    * - ``LEVEL.v``
@@ -449,8 +452,8 @@ those modes' constraints.
      - Read back in OpenSTA with the hand-off netlist and slow parasitics
        by ``flow/handoff_sdc.tcl``, which writes them. P17's read back at
        +0.3 ps of setup in ``func`` and ``capture``, +856.6 ps in
-       ``shift``, and +11.7 ps of hold in every mode. T42's were not
-       written.
+       ``shift``, and +11.7 ps of hold in every mode. The top's were not
+       written for T42 or T43.
    * - ``LEVEL_scan_chains.txt``
      - Every chain with its slot, length, scan ports, inversion, lockup
        latch and flops in shift order. The top's lists all 84 chains, the
@@ -472,35 +475,26 @@ keeps it open.
 
    * - Item
      - Figure
-   * - Top timing
-     - T42's full sign-off, without the ECO stage: setup -38.4 ps in ``func``
-       at SS (31 endpoints, partition 0's ``pick_link`` to the link load's
-       counters) and -41.4 ps in ``capture``; hold -0.9 ps in ``func`` at FF
-       (``deq_strobe[15]``), -2.8 ps in ``capture`` at FF (``ls_up[34]``) and
-       -4.1 ps in ``shift`` at SS, at ports.
    * - Tree timing
      - T42's tree on estimated wires: setup -4.0 ps in ``capture``, and the
        latest ``capture`` flop at 600.2 ps against 595 ps (558.9 ps on the
        extracted final layout).
    * - Slew
-     - T42: 38 pins over the 320 ps limit at SS (14 at TT, 8 at FF), worst
+     - T43: 36 pins over the 320 ps limit at SS (14 at TT, 8 at FF), worst
        476.0 ps at ``place14199/A`` and 439.8 ps at ``u_part3/hdr_data[3]``,
        on the header wires to the southern partitions.
    * - Routing
-     - T42: 15 router violations after iteration 12, M4 to M6 at partition
+     - T42's routes, which T43 keeps: 15 router violations after iteration 12, M4 to M6 at partition
        0's east pin edge (x 139.7 to 140.1 um) and M6 at partition 1's west
        edge.
    * - Gate-level bench
-     - T42's final netlist: the run ``mc_load,mc_split`` fails at seed 3,
+     - T42's and T43's final netlists: the run ``mc_load,mc_split`` fails at seed 3,
        31,999 headers in 4,000 cycles (7.9997 a cycle) in the 16-and-4 split.
    * - IR drop
      - Sign-off ties each partition's current to one node at its pins'
        middles and reads 2.127% on ``VDD`` and 2.152% on ``VSS`` against
-       1.6% (T42); at the pins' landings (``scripts/ir_landing.py``) the
+       1.6% (T43); at the pins' landings (``scripts/ir_landing.py``) the
        drop is 1.177% and 1.206%.
-   * - Recorded sign-off figures
-     - None of the top yet. They are recorded from the first top run whose
-       timing, routing and IR drop pass.
    * - Vertical arm
      - 119.016 um between the partitions against the specification's 12 um
        channel (Quthing-FLS design review, D14). The arm holds the multicast

@@ -583,6 +583,17 @@ macros.
      - 15 router violations; LVS 1 short
      - 16,710
 
+   * - T43
+     - fls
+     - T42's routes through the ECO stage (kept the routed layout) and the threshold swap pass at b965e4f, twelve threads
+     - GDS, full sign-off (SIGNOFF FAIL on two stale pending rows; slack and record pass once removed)
+     - +6.5 (func and capture; flat +0.3)
+     - 0.0
+     - +2.4 (capture, FF)
+     - 0 (T42's routes)
+     - 15 router violations; LVS 1 short
+     - 16,710
+
 The records in this folder are titled by their runs: partition placement
 (P1 to P5), partition trial route (P6), partition route with both corners
 (P7), partition route with the banks on register leaves (P8), the slew margin
@@ -604,7 +615,7 @@ the clock lines at minimum width through the global route (P13, T30,
 T31), and the partition edges clear of the router's edge cells with the
 ECO stage on at the top (T32), and the ECO stage on T32's routed layout
 (T33), and the header wires to the southern partitions kept out of repair
-(T34), and the decoded level shift with side margins without rows (T35), and the side columns closed in the global route (T36), and the checks on T35 with the ECO's port hold and the incremental global route (T37, T38), and both levels rebuilt with the configuration writes across a reset, the input slew views and the multicast lane views (P15 to P17, T39 to T42).
+(T34), and the decoded level shift with side margins without rows (T35), and the side columns closed in the global route (T36), and the checks on T35 with the ECO's port hold and the incremental global route (T37, T38), and both levels rebuilt with the configuration writes across a reset, the input slew views and the multicast lane views (P15 to P17, T39 to T42), and the ECO stage and threshold swap pass on T42's routes (T43).
 T5's timing is after the tree with estimated wires, and its overflow is that
 of a separate global route of the tree's database. T6's timing is on its
 global routes, T7's after repair on its first global route (its hold at the

@@ -9,26 +9,25 @@ load counters, the multicast table, configuration and link status. The block
 runs at 900 MHz in the ASAP7 kit with 36 SRAM macros and shifts its scan chains
 in four staggered slots of the test clock.
 
-![Top after the global route of run T42, cells coloured by unit, partitions and multicast macros as outlines, the clock controller in blue at the centre](doc/images/fls_t42_units.png)
+![Final top layout of run T43, cells coloured by unit, partitions and multicast macros as outlines, the clock controller in blue at the centre](doc/images/fls_t43_units.png)
 
 The partition is signed off: `signoff run signoff/fls_part.toml -j 3` ends
 SIGNOFF PASS with 29 checks passed on run P17, built by make from synthesis
 (P16 at a98bcad) and taken through the ECO stage again at 975ab80, and
 `make LEVEL=fls_part checks` passes on it.
 
-The top is **not signed off**. Run T42, the current RTL on P17's views, was built by make
-from synthesis and routed in detail without its ECO stage; its full sign-off
-(`signoff run signoff/fls.toml -j 12 --out build/signoff_t42`) ends SIGNOFF
-FAIL with 23 checks passed, DRC, levels and the port registers' clocks among
-them. It failed gatesim and LVS, which were listed in `signoff/pending` after
-the run began, and leaves open routing, IR, record,
-setup (-38.4 ps in `func`, -41.4 ps in `capture`, partition 0's picks to
-the link load's counters), hold at ports (up to -4.1 ps), 38 pins over the
-slew limit on the southern partitions' header wires, 15 router violations
-at the partitions' inner pin edges with one short in LVS, a gate-level bench run (`mc_split` at
-seed 3, 7.9997 headers a cycle) and the 'tool:' IR row. Every open item
-stands in `signoff/pending` with its figure. No routed top of the current
-RTL has been through the ECO stage.
+The top is **not signed off**. Run T43 is T42's routed layout (the current
+RTL on P17's views, built by make from synthesis) through the ECO stage,
+which kept the routed layout, and the threshold swap pass at b965e4f. Its
+full sign-off (`signoff run signoff/fls.toml -j 10 --record --out
+build/signoff_t43`) passes DRC, levels, the port registers' clocks and 20
+other checks, and setup and hold in every mode at every corner (+6.5 ps and
++2.4 ps), confirmed with `--only slack,record` once the stale pending rows
+were removed. It leaves open 36 pins over the slew limit on the southern
+partitions' header wires, 15 router violations at the partitions' inner pin
+edges with one short in LVS, a gate-level bench run (`mc_split` at seed 3,
+one header short, see Weaknesses) and the 'tool:' IR row. Every open item
+stands in `signoff/pending` with its figure.
 
 Every figure in this README comes from the run and commit that its row or
 sentence names; the repository is described at its latest commit.
@@ -41,9 +40,11 @@ views at 975ab80 on ten threads (`make LEVEL=fls_part NUM_CORES=10 eco final
 abstract`), then its full sign-off (`signoff run signoff/fls_part.toml -j 3
 --out build/signoff_p17`) and checks at 82d8af8. Run T42 (top) ran by make
 from synthesis at 265e105 and from the floorplan to the global route at
-82d8af8 on twelve threads, on P17's views, its detailed route, final layout and views on fourteen threads at 82d8af8
-with `ECO_REPAIR=0` on make's command line, then its full sign-off and
-checks. The bench
+82d8af8 on twelve threads, on P17's views, and its detailed route on fourteen.
+Run T43 took T42's routed layout through the ECO stage and the threshold swap
+pass, its final layout and views at b965e4f on twelve threads (`make
+LEVEL=fls NUM_CORES=12 ECO_REPAIR=0 final abstract`, after the ECO stage's
+repair had been tried and not kept), then its full sign-off and checks. The bench
 figures come from `signoff run signoff/fls.toml --only design,bench` at
 265e105 and from the partition's full sign-off (P17). "Bench" is `signoff run
 --only design,bench,mutants,coverage`; "signoff" is the full `signoff run` of
@@ -66,8 +67,8 @@ own scripts. The `runs/` folder holds a record for each run.
 | partition DRC, LVS, IR (functional) | clean, within 0.8% | pass, 0.555% VDD, 0.537% VSS | signoff, P17 |
 | partition power | | 41.80 mW | signoff, P17 |
 | partition utilization | 53% | 52.9% | checks, P17 |
-| SLVT share | at most 32% | 18.2% partition; 10.8% top | checks, P17 and T42 |
-| hold buffers | under 10% of cell area | 7.3% partition (3,445); 4.6% top (4,569) | checks, P17 and T42 |
+| SLVT share | at most 32% | 18.2% partition; 11.3% top | checks, P17 and T43 |
+| hold buffers | under 10% of cell area | 7.3% partition (3,445); 4.6% top (4,569) | checks, P17 and T43 |
 | partition insertion delay | 255 ps budget | 182.9 to 243.1 ps at the flops with the constraints' driving cell, skew 60.2 ps | checks, P17 |
 | shift IR drop, partition | within its 0.8% share (1.0% at 1.25x) | 0.070% VDD, 0.068% VSS; 0.088% and 0.085% at 1.25x | checks, P17 |
 | partition input slew in the views | | setup and hold tabled at 10 to 320 ps, `max_transition` 320 ps on every data input (`hdr_data[17]`: 22.2 ps of setup at 10 ps, 79.5 ps at 320 ps, slow view) | abstract stage, P15 and P17 |
@@ -75,16 +76,16 @@ own scripts. The `runs/` folder holds a record for each run.
 | top timing after the tree | met | setup +2.4 ps, hold +18.8 ps (slow) and +10.4 ps (fast) on estimated wires | tree stage, T42 (82d8af8) |
 | top timing on global routes after repair | within 60 ps to start detailed routing | setup +4.7 ps, hold +28.0 ps (slow) and +12.0 ps (fast), 4,569 hold buffers (4.6% of cell area) | global routing stage, T42 (82d8af8) |
 | top global route overflow | none | 0 on the first route and after both repair rounds | global routing stage, T42 (82d8af8) |
-| top setup and hold, routed | met | setup -38.4 ps (`func`, 31 endpoints), -41.4 ps (`capture`, 53); hold -0.9 ps (`func`, FF), -2.8 ps (`capture`, FF), -4.1 ps (`shift`, SS), at ports (open) | signoff, T42 |
-| top pins over the slew limit | none | 38 at SS (14 at TT, 8 at FF), worst 476.0 ps at `place14199/A`, 439.8 ps at `u_part3/hdr_data[3]` (open) | signoff, T42 |
-| router violations, LVS | none, clean | 15 after iteration 12, at partition 0's east and partition 1's west pin edges; LVS finds one of them, a short of `part_pick_tag[14]` to `tbl_bitmap[9]` (open) | route stage and signoff, T42 |
-| gate-level bench | every run passes | 23 of 24; `mc_load,mc_split` fails at seed 3 (7.9997 headers a cycle, open) | signoff, T42 |
-| insertion delay across the hierarchy | at most 595 ps, skew 100 ps | `func` 453.3 to 521.3 ps, skew 68.0 ps; `capture` 488.6 to 558.9 ps, skew 70.3 ps; `shift` 505.6 to 573.6 ps, skew 68.0 ps, routed and extracted (the tree on estimated wires: `capture` up to 600.2 ps, open) | checks (flat timing), T42; stage checks, T42's tree |
-| flat timing across the hierarchy, routed | met | setup -38.0 ps (`func`), -41.1 ps (`capture`); hold -0.5 ps (`func`, fast), -2.8 ps (`capture`, fast), -5.1 ps (`shift`, slow), within 0.4 ps of sign-off's reading through the partition's views (open) | checks (flat timing), T42 |
-| slot share of scan flops | at most 35% a test_clk edge | 25.22% (5,007 of 19,855 scan flops), every edge one slot | checks (scan shift simulation), T42 with P17 |
-| capture pulses (review D2) | capture_count + 1 | exact on every scan flop in both patterns (4 and 1 pulses) | checks (scan shift simulation), T42 with P17 |
-| top IR drop (functional) | within 1.6% | sign-off 2.127% VDD at `u_part2`, 2.152% VSS at `u_part0`, at a partition's centre node (open, the 'tool:' row); 1.177% and 1.206% at the partitions' pin landings | signoff, T42; `scripts/ir_landing.py` in checks, T42 |
-| shift IR drop, top | within its 1.6% share (2.0% at 1.25x) | 0.309% VDD, 0.311% VSS; 0.386% and 0.388% at 1.25x | checks, T42 |
+| top setup and hold, routed | met | setup +6.5 ps (`func` and `capture`, SS), hold +4.0 ps (`func`, FF), +2.4 ps (`capture`, FF), +4.0 ps (`shift`, FF); T42 before the threshold swaps: -38.4 ps and -4.1 ps | signoff, T43 (and T42) |
+| top pins over the slew limit | none | 36 at SS (14 at TT, 8 at FF), worst 476.0 ps at `place14199/A`, 439.8 ps at `u_part3/hdr_data[3]` (open) | signoff, T43 |
+| router violations, LVS | none, clean | 15 after iteration 12, at partition 0's east and partition 1's west pin edges; LVS finds one of them, a short of `part_pick_tag[14]` to `tbl_bitmap[9]` (open) | route stage (T42) and signoff, T43 |
+| gate-level bench | every run passes | 23 of 24; `mc_load,mc_split` fails from seed 3 on the final netlist (7.9997 headers a cycle, open) | signoff, T43 |
+| insertion delay across the hierarchy | at most 595 ps, skew 100 ps | `func` 453.3 to 521.3 ps, skew 68.0 ps; `capture` 488.6 to 558.9 ps, skew 70.3 ps; `shift` 505.6 to 573.6 ps, skew 68.0 ps, routed and extracted (the tree on estimated wires: `capture` up to 600.2 ps, open) | checks (flat timing), T43; stage checks, T42's tree |
+| flat timing across the hierarchy, routed | met | setup +0.3 ps (`func` and `capture`, slow), hold +1.4 ps (every mode, fast), +9.6 ps and more at the slow corner | checks (flat timing), T43 |
+| slot share of scan flops | at most 35% a test_clk edge | 25.22% (5,007 of 19,855 scan flops), every edge one slot | checks (scan shift simulation), T43 with P17 |
+| capture pulses (review D2) | capture_count + 1 | exact on every scan flop in both patterns (4 and 1 pulses) | checks (scan shift simulation), T43 with P17 |
+| top IR drop (functional) | within 1.6% | sign-off 2.127% VDD at `u_part2`, 2.152% VSS at `u_part0`, at a partition's centre node (open, the 'tool:' row); 1.177% and 1.206% at the partitions' pin landings | signoff, T43; `scripts/ir_landing.py` in checks, T43 |
+| shift IR drop, top | within its 1.6% share (2.0% at 1.25x) | 0.309% VDD, 0.311% VSS; 0.386% and 0.388% at 1.25x | checks, T43 |
 | channel width between partitions | at most 12 um | 10.80 um horizontal arm; vertical arm 119.016 um (open, review D14) | floorplan, T42 |
 
 The IR drop of both workloads at both levels, at 1x and 1.25x, is tabled in
@@ -228,22 +229,20 @@ both levels whose input constraints are tabled on the input's slew, with a
 320 ps `max_transition` on every data input; the scan chain description with
 the tester sequence; the integration guide; the project's own checks, each
 shown failing on a bad input; a proof that the partition's surviving mutant
-is equivalent; the top's cell count by unit; `make handoff`, `make checks`
+is equivalent; the top's routed setup and hold in every mode and corner (T43)
+and flat timing across both levels; the top's cell count by unit; `make handoff`, `make checks`
 and `make signoff`.
 
-Open, each with its figure in `signoff/pending` (run T42 unless named): the
-top's routed setup (-38.4 ps), on the picks of partition 0 to the link load's
-counters, whose cells the larger multicast lanes pushed south of the centre;
-hold at ports (up to -4.1 ps), which the ECO stage repairs but which T42 did
-not run; 38 header pins over the slew limit; 15 router violations at the
-partitions' inner pin edges, where the M7 obstruction beside the side edges
-took T38's class away but left this one, with one short in LVS; the gate-level `mc_split` run at
-seed 3 (one header short of 32,000 in 4,000 cycles); the tree's flat timing
-on estimated wires (-4.0 ps in `capture`, its latest flop at 600.2 ps); the
-vertical arm's width (119.016 um against 12 um, review D14); the functional
-IR drop, where sign-off ties each partition's current to one node at its pin
-middles (a 'tool:' row; `scripts/ir_landing.py` stands in); recorded
-sign-off figures of the top.
+Open, each with its figure in `signoff/pending` (run T43 unless named): 36
+header pins over the slew limit, which the ECO stage's repair took to 10 on
+T42's layout in a route that was not kept; 15 router violations at the
+partitions' inner pin edges (T42's routes), with one short in LVS; the
+gate-level `mc_split` run at seed 3 (one header short of 32,000 in 4,000
+cycles); the tree's flat timing on estimated wires (T42's tree, -4.0 ps in
+`capture`, its latest flop at 600.2 ps); the vertical arm's width (119.016 um
+against 12 um, review D14); the functional IR drop, where sign-off ties each
+partition's current to one node at its pin middles (a 'tool:' row, tried
+again on T43; `scripts/ir_landing.py` stands in).
 
 Weaknesses found on the way and not covered by a check:
 - The intake arbiter gives no per-link wait bound, and a bench probe saw
@@ -266,7 +265,16 @@ Weaknesses found on the way and not covered by a check:
   of the `mc_split` load lost one header in 5 of 1,440 windows of 4,000
   cycles (specification, Bank scheduling). Sign-off's gate-level runs of
   `mc_split` draw other stimulus from each netlist's random start, so they
-  can fail by one header. Run T42's did so at one start.
+  can fail by one header. Runs T42's and T43's did so at one start.
+- The ECO stage's route on T42's layout stopped twice in the router's guide
+  processing (an access pattern index out of range) when its setup repair
+  resized 65 cells; the cause was not found (run T43's record).
+- The port hold shift moves every `ls_clk` port's minimum input delay by
+  36.5 ps, so the ECO stage's capture pass reads about 35 ps more hold miss
+  at those ports than sign-off and over-repairs them.
+- The threshold swap pass's own session misread `shift` setup after its
+  swaps (-1,656 ps where sign-off read +371.1 ps), so its figures after a
+  swap are checked by sign-off and not by the pass.
 - The bench prints rates rounded down to three places, so a rate just
   under 8 never reads 8.000.
 - The ECO stage's swap of a new buffer without a twin to a twin's master has
@@ -280,8 +288,8 @@ Weaknesses found on the way and not covered by a check:
 - The tree is judged on estimated wires with M5's values, while its lines
   route on M5 to M7.
 
-`runs/signoff.csv` holds P10's sign-off figures, written by `signoff run
+`runs/signoff.csv` holds P10's and T43's sign-off figures, written by `signoff run
 --record`; P17's sign-off has not been recorded. `make checks` at the top
 reads sign-off's IR result from `build/signoff/fls/ir`, where `make signoff`
 writes it; for a sign-off run with its own `--out`, give that folder as
-`SIGNOFF_OUT`, as in `make LEVEL=fls checks SIGNOFF_OUT=build/signoff_t42`.
+`SIGNOFF_OUT`, as in `make LEVEL=fls checks SIGNOFF_OUT=build/signoff_t43`.
