@@ -207,8 +207,8 @@ failing on a bad input kept in `tests/cases/`.
 ## Status
 
 CI (`.ci/run`) passed in a fresh clone with an empty HOME at 3ac0f04 (17
-steps in 8 minutes on two cores) and at b09d5ce (17 steps in 5 minutes on
-eight cores); the commit after it changes this sentence. The figures above come from the runs and commits named in
+steps in 8 minutes on two cores) and at 79a6ddd (17 steps in 9 minutes on
+twelve cores); the commit after it changes this sentence. The figures above come from the runs and commits named in
 each row; the documents describe the repository at its latest commit.
 
 RTL freeze: the RTL was frozen at commit 10b38b1. Since then it has changed
