@@ -170,6 +170,14 @@ dropped head is granted only when its bank has a free slot. A multicast head
 needs a credit on one of the partition's two multicast request lanes instead,
 and two multicast heads in one cycle go one on each lane (D1).
 
+The arbiter gives two grants in every cycle in which two waiting heads can be
+granted together. Two unicast or dropped heads for one bank need two free
+slots, and two multicast heads need a credit on each lane. The first grant
+goes to the first request at or after the round-robin start, and the second
+to the last request before the start that can go with the first. The start
+then moves past the first grant. A multicast header takes a lane that has a
+credit, and which lane it takes when both have one is free.
+
 In cycle 2 the scheduler reads at most two banks and serves the oldest
 request of each, which is the queue head or, for an empty queue, a request
 granted in the cycle before. Bank choice rotates for fairness, and each bank
@@ -287,9 +295,11 @@ new request a cycle, the lanes in rotation. The new request opens its row
 and is read in the next cycle, on the output port of that macro.
 
 Hits take the output ports that no new request holds, at most one hit per
-lane in a cycle, the lane's macros taking turns from cycle to cycle. When all hits fit, they go to the idle ports in lane order.
-Otherwise one half of the lanes is served, lanes 0 to 3 or 4 to 7 in turn,
-and each of those lanes uses the port numbered by its lane modulo 4. A burst of
+lane in a cycle. While all hits fit the free ports, they go to the idle ports
+in lane order, and a lane's macros take turns from cycle to cycle. Otherwise
+one half of the lanes is served, lanes 0 to 3 or 4 to 7 in turn, and each of
+those lanes uses the port numbered by its lane modulo 4, so a lane's macros
+do not then take strict turns. A burst of
 requests for one group therefore gives four outputs a cycle (D3). Each output
 port can take its bitmap from any macro and any part of its row, and masks it
 with the eligibility vector.

@@ -95,9 +95,9 @@ check() {
         && queue_proof "$name" fls_mc_lane_pair "$folder" ;;
     control_arbiter)
       # the first search also takes empty heads
-      mutate rtl/fls_arbiter.sv 77 \
-        "  assign request_first = head_valid & ((head_multicast & {PART_LINKS{credit_open[0]}})" \
-        "  assign request_first = ((head_multicast & {PART_LINKS{credit_open[0]}})" \
+      mutate rtl/fls_arbiter.sv 91 \
+        "  assign request_first = head_valid & ((head_multicast & {PART_LINKS{lane_any}})" \
+        "  assign request_first = ((head_multicast & {PART_LINKS{lane_any}})" \
         "$folder/reader.sv" keep \
         && reads_proof "$name" fls_arbiter_reads "$folder/reader.sv" "$folder" ;;
     control_scheduler)

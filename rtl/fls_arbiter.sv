@@ -24,32 +24,41 @@ module fls_arbiter
 
   logic [LANES-1:0][CREDIT_W-1:0]    credit;
   logic [LANES-1:0]                  credit_open;
+  logic                              lane_any;
+  logic                              lane_both;
   logic [PART_LINKS-1:0]             start_mask;
 
   logic [BANKS-1:0][FREE_W-1:0]      free;
   logic [BANKS-1:0]                  bank_one;
   logic [BANKS-1:0]                  bank_two;
   logic [PART_LINKS-1:0]             head_multicast;
+  logic [BANKS-1:0][PART_LINKS-1:0]  head_bank;
   logic [PART_LINKS-1:0]             head_one;
   logic [PART_LINKS-1:0]             head_two;
   logic [PART_LINKS-1:0]             request_first;
-  logic [PART_LINKS-1:0]             request_second;
+  logic [PART_LINKS-1:0]             request_after_multicast;
+  logic [BANKS-1:0][PART_LINKS-1:0]  request_after_bank;
 
   logic [PART_LINKS-1:0]             first_grant;
-  logic [POINTER_W-1:0]              first_index;
   logic [PART_LINKS-1:0]             first_after;
   logic                              first_found;
+  logic                              first_multicast;
+  logic [BANKS-1:0]                  first_bank;
+  logic [PART_LINKS-1:0]             after_multicast_grant;
+  logic [BANKS-1:0][PART_LINKS-1:0]  after_bank_grant;
   logic [PART_LINKS-1:0]             second_grant;
-  logic [POINTER_W-1:0]              second_index;
-  logic [PART_LINKS-1:0]             second_after;
-  logic                              second_found;
+  logic                              second_granted;
+  logic                              second_multicast;
 
   logic [HDR_W-1:0]                  first_header;
   logic [HDR_W-1:0]                  second_header;
-  logic                              first_multicast;
-  logic                              second_multicast;
-  logic                              second_granted;
-  logic [LANES-1:0]                  slot_next;
+  logic [POINTER_W-1:0]              first_index;
+  logic [POINTER_W-1:0]              second_index;
+  logic                              swap;
+  logic [LANES-1:0]                  grant_valid;
+  logic [LANES-1:0]                  grant_multicast;
+  logic [LANES-1:0][HDR_W-1:0]       grant_header;
+  logic [LANES-1:0][POINTER_W-1:0]   grant_index;
   logic [LANES-1:0][BANKS-1:0]       hit_next;
   logic [LANES-1:0]                  multicast_next;
   logic [BANKS-1:0][FREE_W-1:0]      reserve;
@@ -64,22 +73,39 @@ module fls_arbiter
     assign bank_two[b] = free[b] > FREE_W'(1);
   end
 
+  assign lane_any = credit_open[0] | credit_open[1];
+  assign lane_both = credit_open[0] & credit_open[1];
+
   // classify the heads
   for (genvar i = 0; i < PART_LINKS; i++) begin : g_head
     assign head_multicast[i] = head_data[i][11:8] == TYPE_W'(TYPE_MULTICAST);
     assign head_one[i] = bank_one[head_data[i][14:12]];
     assign head_two[i] = bank_two[head_data[i][14:12]];
+    for (genvar b = 0; b < BANKS; b++) begin : g_bank
+      assign head_bank[b][i] = ~head_multicast[i] && head_data[i][14:12] == BANK_W'(b);
+    end
   end
 
-  // The second grant only takes a bank with two free slots. Two grants to one
-  // bank then need no check between them. A multicast head needs a credit on the
-  // lane of its grant.
-  assign request_first = head_valid & ((head_multicast & {PART_LINKS{credit_open[0]}})
+  // A head can be granted alone when its bank has a free slot, or for a
+  // multicast head, when either lane has a credit.
+  assign request_first = head_valid & ((head_multicast & {PART_LINKS{lane_any}})
                                      | (~head_multicast & head_one));
-  assign request_second = head_valid & ((head_multicast & {PART_LINKS{credit_open[1]}})
-                                      | (~head_multicast & head_two));
 
-  // search upward and downward in parallel
+  // The heads that can go with the first grant depend on its bank or lane, so
+  // the second search runs once for each kind of first grant, in parallel with
+  // the first search, and the first grant selects one result. After a
+  // multicast grant another multicast head needs both lanes. After a unicast
+  // grant to bank b a head for bank b needs two free slots.
+  assign request_after_multicast = head_valid & ((head_multicast & {PART_LINKS{lane_both}})
+                                               | (~head_multicast & head_one));
+
+  for (genvar b = 0; b < BANKS; b++) begin : g_after_bank
+    assign request_after_bank[b] = head_valid & ((head_multicast & {PART_LINKS{lane_any}})
+                                               | (~head_multicast & ~head_bank[b] & head_one)
+                                               | (head_bank[b] & {PART_LINKS{bank_two[b]}}));
+  end
+
+  // search upward for the first grant
   fls_rotate_pick #(
     .WIDTH    (PART_LINKS),
     .DOWNWARD (1'b0)
@@ -90,20 +116,54 @@ module fls_arbiter
     .after_mask (first_after)
   );
 
+  // search downward for the second grant
   fls_rotate_pick #(
     .WIDTH    (PART_LINKS),
     .DOWNWARD (1'b1)
-  ) u_second (
-    .request    (request_second),
+  ) u_after_multicast (
+    .request    (request_after_multicast),
     .start_mask (start_mask),
-    .grant      (second_grant),
-    .after_mask (second_after)
+    .grant      (after_multicast_grant),
+    .after_mask ()
   );
 
-  assign first_found = |request_first;
-  assign second_found = |request_second;
+  for (genvar b = 0; b < BANKS; b++) begin : g_after_pick
+    fls_rotate_pick #(
+      .WIDTH    (PART_LINKS),
+      .DOWNWARD (1'b1)
+    ) u_after_bank (
+      .request    (request_after_bank[b]),
+      .start_mask (start_mask),
+      .grant      (after_bank_grant[b]),
+      .after_mask ()
+    );
+  end
 
-  // select the granted heads
+  // select the second search of the first grant's kind
+  assign first_found = |request_first;
+  assign first_multicast = |(first_grant & head_multicast);
+
+  for (genvar b = 0; b < BANKS; b++) begin : g_first_bank
+    assign first_bank[b] = |(first_grant & head_bank[b]);
+  end
+
+  always_comb begin
+    second_grant = {PART_LINKS{first_multicast}} & after_multicast_grant;
+    for (int b = 0; b < BANKS; b++) begin
+      second_grant = second_grant | ({PART_LINKS{first_bank[b]}} & after_bank_grant[b]);
+    end
+  end
+
+  // Drop the second grant when its search found only the first grant's head.
+  // Every set that the second search reads lies inside the first search's set,
+  // and the two searches run in opposite directions from one start, so they
+  // meet only on a set of one head.
+  assign second_granted = |second_grant & ~|(first_grant & second_grant);
+  assign second_multicast = |(second_grant & head_multicast);
+
+  assign pop = first_grant | second_grant;
+
+  // read the granted heads
   always_comb begin
     first_header = '0;
     second_header = '0;
@@ -117,26 +177,29 @@ module fls_arbiter
     end
   end
 
-  assign first_multicast = |(first_grant & head_multicast);
-  assign second_multicast = |(second_grant & head_multicast);
+  // Place each grant on the bank slot or multicast lane of its position. The
+  // first grant takes position 0 unless it is a multicast head and lane 0 has
+  // no credit, or the second grant is a multicast head after a unicast one and
+  // lane 1 has no credit.
+  assign swap = (first_multicast & ~credit_open[0])
+              | (second_granted & second_multicast & ~first_multicast & ~credit_open[1]);
 
-  // Drop the second grant when both searches found one link. Its pop is already
-  // covered by the first grant.
-  assign second_granted = second_found & ~|(first_grant & second_grant);
-
-  assign pop = first_grant | second_grant;
-
-  // sort grants into bank slots and multicast lanes
-  assign slot_next[0] = first_found & ~first_multicast;
-  assign slot_next[1] = second_granted & ~second_multicast;
-  assign multicast_next[0] = first_found & first_multicast;
-  assign multicast_next[1] = second_granted & second_multicast;
+  assign grant_valid[0] = swap ? second_granted : first_found;
+  assign grant_valid[1] = swap ? first_found : second_granted;
+  assign grant_multicast[0] = swap ? second_multicast : first_multicast;
+  assign grant_multicast[1] = swap ? first_multicast : second_multicast;
+  assign grant_header[0] = swap ? second_header : first_header;
+  assign grant_header[1] = swap ? first_header : second_header;
+  assign grant_index[0] = swap ? second_index : first_index;
+  assign grant_index[1] = swap ? first_index : second_index;
 
   // Decode the bank of each slot before the grant register to give the
   // scheduler one flop per bank and slot.
-  for (genvar b = 0; b < BANKS; b++) begin : g_hit
-    assign hit_next[0][b] = slot_next[0] && first_header[14:12] == BANK_W'(b);
-    assign hit_next[1][b] = slot_next[1] && second_header[14:12] == BANK_W'(b);
+  for (genvar s = 0; s < LANES; s++) begin : g_hit
+    assign multicast_next[s] = grant_valid[s] & grant_multicast[s];
+    for (genvar b = 0; b < BANKS; b++) begin : g_bank
+      assign hit_next[s][b] = grant_valid[s] && !grant_multicast[s] && grant_header[s][14:12] == BANK_W'(b);
+    end
   end
 
   // grant register
@@ -151,14 +214,12 @@ module fls_arbiter
   end
 
   always_ff @(posedge clk) begin
-    grant_dest[0] <= first_header[23:12];
-    grant_type[0] <= first_header[11:8];
-    grant_tag[0] <= first_header[7:0];
-    grant_src[0] <= first_index;
-    grant_dest[1] <= second_header[23:12];
-    grant_type[1] <= second_header[11:8];
-    grant_tag[1] <= second_header[7:0];
-    grant_src[1] <= second_index;
+    for (int s = 0; s < LANES; s++) begin
+      grant_dest[s] <= grant_header[s][23:12];
+      grant_type[s] <= grant_header[s][11:8];
+      grant_tag[s] <= grant_header[s][7:0];
+      grant_src[s] <= grant_index[s];
+    end
   end
 
   // check for slot-count underflow
@@ -201,15 +262,12 @@ module fls_arbiter
     end
   end
 
-  // Move the start past the first grant, or past a lone second grant so that the
-  // downward search also rotates. A lone second grant is never dropped.
+  // move the start past the first grant
   always_ff @(posedge clk) begin
     if (reset) begin
       start_mask <= '1;
     end else if (first_found) begin
       start_mask <= first_after;
-    end else if (second_found) begin
-      start_mask <= second_after;
     end
   end
 

@@ -18,7 +18,7 @@ package fls_pkg;
 
   // Multicast request slots per partition lane at the top, equal to the lane's
   // credits. A credit comes back within six cycles of its grant when the
-  // request is served at once, and four more slots cover requests that wait
+  // request is served at once, and six more slots cover requests that wait
   // for a busy macro, so one lane keeps up one request a cycle.
   localparam int MC_LANE_SLOTS = 12;
 
