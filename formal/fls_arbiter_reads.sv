@@ -16,7 +16,10 @@ module fls_arbiter_gold
   output logic [LANES-1:0][GROUP_W-1:0]     grant_dest,
   output logic [LANES-1:0][TYPE_W-1:0]      grant_type,
   output logic [LANES-1:0][SRC_W-1:0]       grant_src,
-  output logic [LANES-1:0][TAG_W-1:0]       grant_tag
+  output logic [LANES-1:0][TAG_W-1:0]       grant_tag,
+  output logic [LANES-1:0][GROUP_W-1:0]     multicast_group,
+  output logic [LANES-1:0][SRC_W-1:0]       multicast_src,
+  output logic [LANES-1:0][TAG_W-1:0]       multicast_tag
 );
 
   fls_arbiter u_arbiter (
@@ -32,7 +35,10 @@ module fls_arbiter_gold
     .grant_dest      (grant_dest),
     .grant_type      (grant_type),
     .grant_src       (grant_src),
-    .grant_tag       (grant_tag)
+    .grant_tag       (grant_tag),
+    .multicast_group (multicast_group),
+    .multicast_src   (multicast_src),
+    .multicast_tag   (multicast_tag)
   );
 
   // pops of empty heads
@@ -57,7 +63,10 @@ module fls_arbiter_gate
   output logic [LANES-1:0][GROUP_W-1:0]     grant_dest,
   output logic [LANES-1:0][TYPE_W-1:0]      grant_type,
   output logic [LANES-1:0][SRC_W-1:0]       grant_src,
-  output logic [LANES-1:0][TAG_W-1:0]       grant_tag
+  output logic [LANES-1:0][TAG_W-1:0]       grant_tag,
+  output logic [LANES-1:0][GROUP_W-1:0]     multicast_group,
+  output logic [LANES-1:0][SRC_W-1:0]       multicast_src,
+  output logic [LANES-1:0][TAG_W-1:0]       multicast_tag
 );
 
   logic [PART_LINKS-1:0][HDR_W-1:0] shown_data;
@@ -80,7 +89,10 @@ module fls_arbiter_gate
     .grant_dest      (grant_dest),
     .grant_type      (grant_type),
     .grant_src       (grant_src),
-    .grant_tag       (grant_tag)
+    .grant_tag       (grant_tag),
+    .multicast_group (multicast_group),
+    .multicast_src   (multicast_src),
+    .multicast_tag   (multicast_tag)
   );
 
   // The gate never pops an empty head, so the proof holds the gold to that.

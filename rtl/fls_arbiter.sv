@@ -10,17 +10,21 @@ module fls_arbiter
   input  logic [BANKS-1:0][2:0]             queue_count,
   input  logic [LANES-1:0]                  credit_return,
   output logic [LANES-1:0][BANKS-1:0]       slot_hit,
-  output logic [LANES-1:0]                  multicast_valid,
   output logic [LANES-1:0][GROUP_W-1:0]     grant_dest,
   output logic [LANES-1:0][TYPE_W-1:0]      grant_type,
   output logic [LANES-1:0][SRC_W-1:0]       grant_src,
-  output logic [LANES-1:0][TAG_W-1:0]       grant_tag
+  output logic [LANES-1:0][TAG_W-1:0]       grant_tag,
+  output logic [LANES-1:0]                  multicast_valid,
+  output logic [LANES-1:0][GROUP_W-1:0]     multicast_group,
+  output logic [LANES-1:0][SRC_W-1:0]       multicast_src,
+  output logic [LANES-1:0][TAG_W-1:0]       multicast_tag
 );
 
   localparam int POINTER_W = $clog2(PART_LINKS);
   localparam int BANK_W = $clog2(BANKS);
   localparam int FREE_W = $clog2(BANK_QUEUE + 1);
   localparam int CREDIT_W = $clog2(MC_LANE_SLOTS + 1);
+  localparam int KIND_W = BANKS + 1;
 
   logic [LANES-1:0][CREDIT_W-1:0]    credit;
   logic [LANES-1:0]                  credit_open;
@@ -42,6 +46,10 @@ module fls_arbiter
   logic [PART_LINKS-1:0]             first_grant;
   logic [PART_LINKS-1:0]             first_after;
   logic                              first_found;
+  logic [PART_LINKS-1:0]             near_first;
+  logic                              near_found;
+  logic [PART_LINKS-1:0][KIND_W-1:0] head_kind;
+  logic [KIND_W-1:0]                 first_kind;
   logic                              first_multicast;
   logic [BANKS-1:0]                  first_bank;
   logic [PART_LINKS-1:0]             after_multicast_grant;
@@ -54,7 +62,9 @@ module fls_arbiter
   logic [HDR_W-1:0]                  second_header;
   logic [POINTER_W-1:0]              first_index;
   logic [POINTER_W-1:0]              second_index;
-  logic                              swap;
+  logic                              lanes_crossed_next;
+  logic                              lanes_crossed;
+  logic [LANES-1:0]                  position_multicast;
   logic [LANES-1:0]                  grant_valid;
   logic [LANES-1:0]                  grant_multicast;
   logic [LANES-1:0][HDR_W-1:0]       grant_header;
@@ -139,13 +149,37 @@ module fls_arbiter
     );
   end
 
-  // select the second search of the first grant's kind
+  // Find the kind of the first grant with a tree beside the search, so that
+  // the second search's result is selected without waiting for the grant.
   assign first_found = |request_first;
-  assign first_multicast = |(first_grant & head_multicast);
+  assign near_first = request_first & start_mask;
+  assign near_found = |near_first;
 
-  for (genvar b = 0; b < BANKS; b++) begin : g_first_bank
-    assign first_bank[b] = |(first_grant & head_bank[b]);
+  for (genvar i = 0; i < PART_LINKS; i++) begin : g_kind
+    assign head_kind[i][BANKS] = head_multicast[i];
+    for (genvar b = 0; b < BANKS; b++) begin : g_bank
+      assign head_kind[i][b] = head_bank[b][i];
+    end
   end
+
+  always_comb begin
+    logic [PART_LINKS-1:0]             found;
+    logic [PART_LINKS-1:0][KIND_W-1:0] kind;
+    for (int i = 0; i < PART_LINKS; i++) begin
+      found[i] = near_found ? near_first[i] : request_first[i];
+      kind[i] = {KIND_W{found[i]}} & head_kind[i];
+    end
+    for (int width = 1; width < PART_LINKS; width *= 2) begin
+      for (int i = 0; i < PART_LINKS; i += 2 * width) begin
+        kind[i] = kind[i] | ({KIND_W{~found[i]}} & kind[i + width]);
+        found[i] = found[i] | found[i + width];
+      end
+    end
+    first_kind = kind[0];
+  end
+
+  assign first_multicast = first_kind[BANKS];
+  assign first_bank = first_kind[BANKS-1:0];
 
   always_comb begin
     second_grant = {PART_LINKS{first_multicast}} & after_multicast_grant;
@@ -177,24 +211,18 @@ module fls_arbiter
     end
   end
 
-  // Place each grant on the bank slot or multicast lane of its position. The
-  // first grant takes position 0 unless it is a multicast head and lane 0 has
-  // no credit, or the second grant is a multicast head after a unicast one and
-  // lane 1 has no credit.
-  assign swap = (first_multicast & ~credit_open[0])
-              | (second_granted & second_multicast & ~first_multicast & ~credit_open[1]);
+  // The first grant takes position 0 and the second position 1. A unicast
+  // grant fills the bank slot of its position. Decode the bank before the
+  // grant register to give the scheduler one flop per bank and slot.
+  assign grant_valid[0] = first_found;
+  assign grant_valid[1] = second_granted;
+  assign grant_multicast[0] = first_multicast;
+  assign grant_multicast[1] = second_multicast;
+  assign grant_header[0] = first_header;
+  assign grant_header[1] = second_header;
+  assign grant_index[0] = first_index;
+  assign grant_index[1] = second_index;
 
-  assign grant_valid[0] = swap ? second_granted : first_found;
-  assign grant_valid[1] = swap ? first_found : second_granted;
-  assign grant_multicast[0] = swap ? second_multicast : first_multicast;
-  assign grant_multicast[1] = swap ? first_multicast : second_multicast;
-  assign grant_header[0] = swap ? second_header : first_header;
-  assign grant_header[1] = swap ? first_header : second_header;
-  assign grant_index[0] = swap ? second_index : first_index;
-  assign grant_index[1] = swap ? first_index : second_index;
-
-  // Decode the bank of each slot before the grant register to give the
-  // scheduler one flop per bank and slot.
   for (genvar s = 0; s < LANES; s++) begin : g_hit
     assign multicast_next[s] = grant_valid[s] & grant_multicast[s];
     for (genvar b = 0; b < BANKS; b++) begin : g_bank
@@ -202,24 +230,38 @@ module fls_arbiter
     end
   end
 
+  // A multicast grant goes to the lane of its position unless that lane has
+  // no credit. The crossing is decided from the first grant's kind alone and
+  // applied after the grant register to keep it off the grant path.
+  assign lanes_crossed_next = first_multicast ? ~credit_open[0] : ~credit_open[1];
+
   // grant register
   always_ff @(posedge clk) begin
     if (reset) begin
       slot_hit <= '0;
-      multicast_valid <= '0;
+      position_multicast <= '0;
     end else begin
       slot_hit <= hit_next;
-      multicast_valid <= multicast_next;
+      position_multicast <= multicast_next;
     end
   end
 
   always_ff @(posedge clk) begin
+    lanes_crossed <= lanes_crossed_next;
     for (int s = 0; s < LANES; s++) begin
       grant_dest[s] <= grant_header[s][23:12];
       grant_type[s] <= grant_header[s][11:8];
       grant_tag[s] <= grant_header[s][7:0];
       grant_src[s] <= grant_index[s];
     end
+  end
+
+  // place the multicast grants on their lanes
+  for (genvar l = 0; l < LANES; l++) begin : g_lane
+    assign multicast_valid[l] = lanes_crossed ? position_multicast[LANES-1-l] : position_multicast[l];
+    assign multicast_group[l] = lanes_crossed ? grant_dest[LANES-1-l] : grant_dest[l];
+    assign multicast_src[l] = lanes_crossed ? grant_src[LANES-1-l] : grant_src[l];
+    assign multicast_tag[l] = lanes_crossed ? grant_tag[LANES-1-l] : grant_tag[l];
   end
 
   // check for slot-count underflow

@@ -50,6 +50,9 @@ module fls_part
   logic [LANES-1:0][TYPE_W-1:0]         grant_type;
   logic [LANES-1:0][SRC_W-1:0]          grant_src;
   logic [LANES-1:0][TAG_W-1:0]          grant_tag;
+  logic [LANES-1:0][GROUP_W-1:0]        multicast_group;
+  logic [LANES-1:0][SRC_W-1:0]          multicast_src;
+  logic [LANES-1:0][TAG_W-1:0]          multicast_tag;
   logic [LANES-1:0][ENTRY_W-1:0]        slot_entry;
   logic                                 slots_same_row;
 
@@ -128,11 +131,14 @@ module fls_part
     .queue_count     (queue_count),
     .credit_return   (credit_q),
     .slot_hit        (slot_hit),
-    .multicast_valid (mcr_valid),
     .grant_dest      (grant_dest),
     .grant_type      (grant_type),
     .grant_src       (grant_src),
-    .grant_tag       (grant_tag)
+    .grant_tag       (grant_tag),
+    .multicast_valid (mcr_valid),
+    .multicast_group (multicast_group),
+    .multicast_src   (multicast_src),
+    .multicast_tag   (multicast_tag)
   );
 
   // build the queue entries
@@ -209,9 +215,9 @@ module fls_part
   // multicast request outputs
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
-      mcr_group[GROUP_W*l +: GROUP_W] = grant_dest[l];
-      mcr_src[SRC_W*l +: SRC_W] = grant_src[l];
-      mcr_tag[TAG_W*l +: TAG_W] = grant_tag[l];
+      mcr_group[GROUP_W*l +: GROUP_W] = multicast_group[l];
+      mcr_src[SRC_W*l +: SRC_W] = multicast_src[l];
+      mcr_tag[TAG_W*l +: TAG_W] = multicast_tag[l];
     end
   end
 
