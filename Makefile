@@ -176,7 +176,7 @@ export ROUTE_MAX_OVERFLOW ROUTE_MAX_SETUP_MISS_PS DETAILED_ROUTE_END_ITER GLOBAL
   ROUTE_LAYER_ADJUSTMENTS ROUTE_GCELL_UM ROUTE_EDGE_FREE_UM GLOBAL_ROUTE_CLEAR_ITERATIONS ROUTE_SIDE_CLOSED_LAYERS
 timed = /usr/bin/time -f "$(1) %e s" -a -o $(BUILD)/reports/runtime.txt
 
-.PHONY: all synth floorplan pdn place scan cts groute route eco final abstract handoff checks stage-checks formal unit-cells signoff bumps ci ci-flow \
+.PHONY: all synth floorplan pdn place scan cts groute route eco final abstract handoff checks stage-checks formal arbiter-test rate unit-cells signoff bumps ci ci-flow \
   pictures violation-picture ir-picture clean FORCE
 all: place
 
@@ -421,6 +421,16 @@ unit-cells:
 # Prove the surviving mutants equivalent
 formal:
 	bash formal/prove.sh
+
+# Check the arbiter's pairing rules in its own bench
+arbiter-test:
+	bash scripts/arbiter_test.sh
+
+# Measure the header rate at full unicast load, RATE_SEEDS runs of RATE_CYCLES cycles
+RATE_SEEDS ?= 8
+RATE_CYCLES ?= 120000
+rate:
+	bash scripts/rate.sh $(RATE_SEEDS) $(RATE_CYCLES) 4
 
 # Judge a stage's clock tree before routing
 # Insertion delay, skew and flat timing across both levels on the stage's estimated wires.

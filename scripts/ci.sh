@@ -90,6 +90,21 @@ step_fails floorplan_bad_case check_floorplan build/fls_part/4_place.odb flow/fl
 step reset_xcheck bash scripts/reset_xcheck.sh
 step_fails reset_xcheck_bad_case bash scripts/reset_xcheck.sh tests/cases/reset_xcheck/early_release.f
 
+# Check the arbiter's pairing rules, and that the bench can fail
+step arbiter_test env ARBITER_TEST_OUT="$out/arbiter_test" bash scripts/arbiter_test.sh
+arbiter_bad_case() {
+  sed 's/~head_bank\[b\] \& head_one)/~head_bank[b] \& head_two)/' rtl/fls_arbiter.sv > "$out/fls_arbiter_bad.sv"
+  if cmp -s rtl/fls_arbiter.sv "$out/fls_arbiter_bad.sv"; then
+    echo "the bad case's edit matched no line of rtl/fls_arbiter.sv"
+    return 0
+  fi
+  ARBITER_TEST_OUT="$out/arbiter_bad_case" bash scripts/arbiter_test.sh "$out/fls_arbiter_bad.sv"
+}
+step_fails arbiter_bad_case arbiter_bad_case
+
+# Measure the header rate at full unicast load
+step rate env RATE_OUT="$out/rate" bash scripts/rate.sh 8 120000 4
+
 # Merge the timing views of an input slew sweep, and refuse a sweep whose views differ elsewhere
 cases=tests/cases/slew_views
 step slew_views python3 flow/slew_views.py "$out/slew_views.lib" 320 10 $cases/view_10.lib 320 $cases/view_320.lib

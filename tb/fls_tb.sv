@@ -2409,6 +2409,59 @@ module fls_tb;
     drain();
   endtask
 
+  // Every link offers a unicast header to a uniformly random destination
+  // whenever its last handshake was 8 or more cycles earlier, with all links
+  // up, no backpressure and each link dequeued about one cycle in eight. A
+  // long window needs more than the default limits, so the test raises both.
+  task automatic run_full_rate();
+    int window;
+    int allowed;
+    int started;
+    int missing;
+    real rate;
+    window = 4000;
+    allowed = 0;
+    void'($value$plusargs("rate_cycles=%d", window));
+    void'($value$plusargs("max_missing=%d", allowed));
+    cycle_limit = window + 20000;
+    time_limit_ns = real'(cycle_limit) * period_ns + 1000.0;
+    traffic_off();
+    bring_up('1);
+
+    // write every reachability entry
+    dest_pool.delete();
+    for (int dest = 0; dest < 2048; dest++) begin
+      write_reach(dest, {$urandom, $urandom});
+      dest_pool.push_back(dest);
+    end
+    $display("full_rate: writing all 2048 reachability entries, %0d words", cfg_queue.size());
+    cfg_wait();
+    wait_links();
+
+    // offer from every link and wait for each link's first handshake
+    $display("full_rate: all 64 links unicast every 8 cycles, %0d cycles measured, at most %0d headers missing",
+             window, allowed);
+    deq_permille = 125;
+    traffic_on('1);
+    started = cycle;
+    while (!all_handshakes_since(started))
+      tick();
+    $display("full_rate: every link took its first header by cycle %0d", cycle);
+
+    // count the window against 8 headers a cycle
+    measure(window, rate);
+    missing = 8 * window_cycles - window_accepted;
+    $display("full_rate: %0d headers in %0d cycles, %0d missing against 8 a cycle, %0.1f per million", window_accepted,
+             window_cycles, missing, 1.0e6 * real'(missing) / real'(8 * window_cycles));
+    // Round the figure down, so that a rate just short of 8 never prints as 8.
+    $display("FIGURE full_rate_headers_per_cycle %0.6f", $floor(rate * 1.0e6) / 1.0e6);
+    $display("FIGURE full_rate_missing_headers %0d", missing);
+    if (missing > allowed)
+      bench_error($sformatf("full_rate missed %0d headers in %0d cycles, more than %0d", missing, window_cycles,
+                            allowed));
+    drain();
+  endtask
+
   task automatic run_test(string name);
     case (name)
       "workload": run_workload();
@@ -2426,6 +2479,7 @@ module fls_tb;
       "mc_load":  run_mc_load();
       "cfg_reset": run_cfg_reset();
       "mc_split": run_mc_split();
+      "full_rate": run_full_rate();
       default:    bench_error($sformatf("unknown test %s", name));
     endcase
   endtask
