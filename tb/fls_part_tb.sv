@@ -23,6 +23,7 @@ module fls_part_tb;
   logic [23:0]  mcr_group;
   logic [7:0]   mcr_src;
   logic [15:0]  mcr_tag;
+  logic [1:0]   mcr_credit = '0;
   logic [15:0]  scan_out;
 
   fls_part dut (
@@ -47,7 +48,7 @@ module fls_part_tb;
     .mcr_group  (mcr_group),
     .mcr_src    (mcr_src),
     .mcr_tag    (mcr_tag),
-    .mcr_credit (2'b00),
+    .mcr_credit (mcr_credit),
     .scan_en    (1'b0),
     .scan_in    (16'd0),
     .scan_out   (scan_out)
@@ -80,7 +81,8 @@ module fls_part_tb;
 
   function automatic void fail(string text);
     errors++;
-    $display("ERROR cycle %0d %s", cycle, text);
+    if (errors <= 40)
+      $display("ERROR cycle %0d %s", cycle, text);
   endfunction
 
   // Advance whole cycles; inputs change after the falling edge
@@ -178,12 +180,410 @@ module fls_part_tb;
       end
   endtask
 
+  // arb_load scoreboard and knobs
+  typedef struct {
+    bit [23:0] header;
+    int        taken;
+  } sent_t;
+
+  sent_t     sent [int];
+  int        done [int];
+  bit [7:0]  bank_order [128][$];
+  int        table_link [int];
+  bit [7:0]  rows [8][4];
+  bit [7:0]  next_tag [16];
+  bit [23:0] offer [16];
+  bit [15:0] pending = '0;
+  int        in_use [2];
+  int        write_gap = 0;
+  int        table_queue [$];
+  bit        load_on = 1'b0;
+
+  bit [15:0] load_links = '0;
+  int        hot_bank = 0;
+  int        hot_percent = 100;
+  int        other_banks [$];
+  int        offer_percent = 0;
+  int        multicast_percent = 0;
+  int        drop_percent = 0;
+  int        credit_percent [2];
+
+  int        taken_count = 0;
+  int        pick_count = 0;
+  int        drop_count = 0;
+  int        request_count = 0;
+  int        pair_count = 0;
+  int        full_cycles = 0;
+  int        credit_out [2];
+  int        both_out = 0;
+  int        next_hot = 0;
+
+  // traffic mixes, shares and rates in percent
+  typedef struct {
+    string name;
+    int    share;
+    int    spread;
+    int    multicast;
+    int    dropped;
+    int    credit0;
+    int    credit1;
+  } mix_t;
+
+  mix_t      mixes [8] = '{
+    '{"one bank", 100, 0, 0, 10, 50, 50},
+    '{"hot bank and one more", 70, 1, 0, 20, 50, 50},
+    '{"three banks, multicast", 50, 2, 25, 10, 40, 40},
+    '{"multicast, lane 1 slow", 60, 1, 40, 10, 80, 8},
+    '{"one bank, both lanes slow", 100, 0, 35, 10, 6, 6},
+    '{"all banks", 40, 7, 20, 10, 50, 50},
+    '{"one bank, multicast", 100, 0, 30, 15, 20, 60},
+    '{"three banks, dropped", 60, 2, 10, 30, 50, 50}
+  };
+
+  // Draw a phase header
+  function automatic bit [23:0] draw_header();
+    int        bank;
+    int        kind;
+    bit [11:0] dest;
+    bank = hot_bank;
+    if (other_banks.size() > 0 && $urandom % 100 >= hot_percent)
+      bank = other_banks[$urandom % other_banks.size()];
+    dest = {1'b0, rows[bank][$urandom % 4], 3'(bank)};
+    kind = $urandom % 100;
+    if (kind < multicast_percent)
+      return {12'($urandom), 4'd1, 8'd0};
+    if (kind < multicast_percent + drop_percent) begin
+      if ($urandom % 3 == 0)
+        return {1'b1, dest[10:0], 4'd0, 8'd0};
+      return {1'($urandom), dest[10:0], 4'(2 + $urandom % 14), 8'd0};
+    end
+    return {dest, 4'd0, 8'd0};
+  endfunction
+
+  // Retire a header and check its order within its bank. An older header
+  // passed over leaves the order list, so that a lost header gives one order
+  // error here and is named by the drain.
+  function automatic void retire(int key, bit ordered);
+    int        src;
+    int        line;
+    int        slot;
+    bit [7:0]  tag;
+    src = key / 256;
+    tag = 8'(key);
+    line = 8 * src + int'(sent[key].header[14:12]);
+    if (ordered) begin
+      slot = -1;
+      for (int i = 0; i < bank_order[line].size() && slot < 0; i++)
+        if (bank_order[line][i] == tag)
+          slot = i;
+      if (slot > 0)
+        fail($sformatf("link %0d bank %0d: tag %0d out before tag %0d", src, line % 8, tag, bank_order[line][0]));
+      else if (slot < 0)
+        fail($sformatf("link %0d bank %0d: tag %0d out after a younger header", src, line % 8, tag));
+      for (int i = 0; i <= slot; i++)
+        void'(bank_order[line].pop_front());
+    end
+    done[key] = cycle;
+    sent.delete(key);
+  endfunction
+
+  // Match an output to its header
+  function automatic bit known(string what, int key);
+    if (sent.exists(key))
+      return 1'b1;
+    if (done.exists(key))
+      fail($sformatf("%s: link %0d tag %0d out a second time, first in cycle %0d", what, key / 256, key % 256,
+                     done[key]));
+    else
+      fail($sformatf("%s: link %0d tag %0d was never taken", what, key / 256, key % 256));
+    return 1'b0;
+  endfunction
+
+  // Check picks and requests
+  function automatic void check_outputs();
+    int        key;
+    bit [23:0] header;
+    bit        drop;
+    int        link;
+    for (int lane = 0; lane < 2; lane++) begin
+      if (pick_valid[lane]) begin
+        pick_count++;
+        key = 256 * int'(pick_src[4 * lane +: 4]) + int'(pick_tag[8 * lane +: 8]);
+        if (known($sformatf("pick lane %0d", lane), key)) begin
+          header = sent[key].header;
+          drop = header[11:8] != 4'd0 || header[23];
+          link = drop ? 0 : table_link[int'(header[22:12])];
+          drop_count += int'(drop);
+          if (header[11:8] == 4'd1)
+            fail($sformatf("pick lane %0d: multicast header of link %0d tag %0d came out as a pick", lane,
+                           key / 256, key % 256));
+          else if (pick_type[4 * lane +: 4] != header[11:8] || pick_drop[lane] != drop
+                   || int'(pick_link[6 * lane +: 6]) != link)
+            fail($sformatf("pick lane %0d: link %0d tag %0d type %0d drop %0d link %0d, not type %0d drop %0d link %0d",
+                           lane, key / 256, key % 256, pick_type[4 * lane +: 4], pick_drop[lane],
+                           pick_link[6 * lane +: 6], header[11:8], drop, link));
+          retire(key, header[11:8] != 4'd1);
+        end
+      end
+      if (mcr_valid[lane]) begin
+        request_count++;
+        in_use[lane]++;
+        if (in_use[lane] > 12)
+          fail($sformatf("request lane %0d: %0d requests hold credits, more than 12", lane, in_use[lane]));
+        key = 256 * int'(mcr_src[4 * lane +: 4]) + int'(mcr_tag[8 * lane +: 8]);
+        if (known($sformatf("request lane %0d", lane), key)) begin
+          header = sent[key].header;
+          if (header[11:8] != 4'd1)
+            fail($sformatf("request lane %0d: type %0d header of link %0d tag %0d came out as a request", lane,
+                           header[11:8], key / 256, key % 256));
+          else if (mcr_group[12 * lane +: 12] != header[23:12])
+            fail($sformatf("request lane %0d: link %0d tag %0d group %03h, not %03h", lane, key / 256, key % 256,
+                           mcr_group[12 * lane +: 12], header[23:12]));
+          retire(key, header[11:8] != 4'd1);
+        end
+      end
+    end
+    if (pick_valid == 2'b11)
+      pair_count++;
+  endfunction
+
+  // Return spent credits
+  function automatic void drive_credits();
+    for (int lane = 0; lane < 2; lane++) begin
+      credit_out[lane] += int'(in_use[lane] == 12);
+      mcr_credit[lane] = in_use[lane] > 0 && $urandom % 100 < credit_percent[lane];
+      in_use[lane] -= int'(mcr_credit[lane]);
+    end
+    both_out += int'(in_use[0] == 12 && in_use[1] == 12);
+  endfunction
+
+  // Offer headers until taken
+  function automatic void drive_headers();
+    for (int link = 0; link < 16; link++) begin
+      if (load_links[link] && $urandom % 100 < offer_percent) begin
+        if (!pending[link]) begin
+          offer[link] = draw_header();
+          offer[link][7:0] = next_tag[link];
+          pending[link] = 1'b1;
+        end
+        hdr_valid[link] = 1'b1;
+        hdr_data[24 * link +: 24] = offer[link];
+      end else begin
+        pending[link] = 1'b0;
+        hdr_valid[link] = 1'b0;
+        hdr_data[24 * link +: 24] = 24'($urandom);
+      end
+    end
+  endfunction
+
+  // Write the queued entries, then now and then rewrite an entry with its own
+  // bitmap. The writes take banks under load without changing any pick.
+  task automatic drive_table();
+    int bank;
+    int dest;
+    write_gap++;
+    if (write_gap >= 4 && table_queue.size() > 0) begin
+      dest = table_queue.pop_front();
+      table_write(dest, 64'd1 << table_link[dest]);
+      write_gap = 0;
+    end else if (write_gap >= 4 && load_links != '0 && $urandom % 6 == 0) begin
+      bank = $urandom % 8;
+      dest = {rows[bank][$urandom % 4], 3'(bank)};
+      table_write(dest, 64'd1 << table_link[dest]);
+      write_gap = 0;
+    end else
+      table_idle();
+  endtask
+
+  // Record taken headers
+  function automatic void take_headers();
+    int key;
+    for (int link = 0; link < 16; link++)
+      if (hdr_valid[link] && hdr_ready[link]) begin
+        key = 256 * link + int'(next_tag[link]);
+        if (sent.exists(key))
+          fail($sformatf("link %0d tag %0d taken again while still out", link, next_tag[link]));
+        sent[key] = '{header: offer[link], taken: cycle};
+        done.delete(key);
+        if (offer[link][11:8] != 4'd1)
+          bank_order[8 * link + int'(offer[link][14:12])].push_back(next_tag[link]);
+        next_tag[link]++;
+        pending[link] = 1'b0;
+        taken_count++;
+      end
+    full_cycles += int'(rst_sync_n && $countones(hdr_ready) <= 4);
+  endfunction
+
+  // Drive and check the ports once a cycle while the load runs. This is the
+  // only call of the checks, because Verilator inlines a task at every call.
+  always @(negedge clk)
+    if (load_on) begin
+      check_outputs();
+      drive_credits();
+      drive_headers();
+      drive_table();
+      take_headers();
+    end
+
+  // Run and report one phase
+  task automatic load_phase(string label, mix_t mix, int cycles, bit [15:0] links, int hot);
+    int       taken_before;
+    int       out_before;
+    int       out_now;
+    int       short_before [2];
+    bit [7:0] banks;
+    load_links = links;
+    hot_bank = hot;
+    hot_percent = mix.share;
+    other_banks.delete();
+    banks = 8'd1 << hot;
+    while (other_banks.size() < mix.spread) begin
+      other_banks.push_back((hot + 1 + $urandom % 7) % 8);
+      if (banks[other_banks[$]])
+        void'(other_banks.pop_back());
+      else
+        banks[other_banks[$]] = 1'b1;
+    end
+    offer_percent = 97;
+    multicast_percent = mix.multicast;
+    drop_percent = mix.dropped;
+    credit_percent[0] = mix.credit0;
+    credit_percent[1] = mix.credit1;
+    taken_before = taken_count;
+    out_before = pick_count + request_count;
+    short_before = credit_out;
+    tick(cycles);
+    out_now = pick_count + request_count;
+    $display("arb_load: %s, %s, links %04h, bank %0d of %08b: %0d taken, %0d out, %0d waiting, %s %0d/%0d cycles",
+             label, mix.name, links, hot, banks, taken_count - taken_before, out_now - out_before, sent.size(),
+             "lanes out of credit", credit_out[0] - short_before[0], credit_out[1] - short_before[1]);
+  endtask
+
+  // Step the hot bank by three, so that eight steps visit every bank
+  function automatic int step_hot();
+    step_hot = next_hot;
+    next_hot = (next_hot + 3) % 8;
+  endfunction
+
+  // Pick a few links
+  function automatic bit [15:0] few_links(int count);
+    bit [15:0] links;
+    links = '0;
+    while ($countones(links) < count)
+      links[$urandom % 16] = 1'b1;
+    return links;
+  endfunction
+
+  // Drain and name missing headers
+  task automatic drain(int bound);
+    int waited;
+    load_links = '0;
+    credit_percent[0] = 60;
+    credit_percent[1] = 60;
+    waited = 0;
+    while (sent.size() > 0 && waited < bound) begin
+      tick();
+      waited++;
+    end
+    if (sent.size() == 0)
+      $display("arb_load: drained in %0d cycles", waited);
+    else
+      $display("arb_load: %0d headers not out after %0d cycles of drain", sent.size(), bound);
+    foreach (sent[key])
+      fail($sformatf("drain: link %0d tag %0d type %0d taken in cycle %0d, not out after %0d cycles", key / 256,
+                     key % 256, sent[key].header[11:8], sent[key].taken, bound));
+
+    // watch for late strays
+    tick(20);
+  endtask
+
+  // Pulse rst_sync_n with nothing in flight. Offers start in its second low
+  // cycle, when hdr_ready must be low, because the reset may drop a header
+  // taken in the first without any output.
+  task automatic load_reset(int length);
+    load_links = '0;
+    rst_sync_n = 1'b0;
+    in_use = '{0, 0};
+    tick();
+    load_links = '1;
+    tick(length - 1);
+    rst_sync_n = 1'b1;
+    $display("arb_load: rst_sync_n low for %0d cycles, every link offering", length);
+  endtask
+
+  // All 16 links keep their intake FIFOs full with headers biased to few
+  // banks, so that banks fill and many heads wait at every round-robin start,
+  // while multicast heads spend lane credits that come back at random. Every
+  // header taken must leave once, as a pick or a multicast request.
+  task automatic run_arb_load();
+    int used [int];
+    int dest;
+
+    // clear counts, seed tags
+    credit_percent = '{0, 0};
+    in_use = '{0, 0};
+    credit_out = '{0, 0};
+    for (int link = 0; link < 16; link++)
+      next_tag[link] = 8'($urandom);
+    next_hot = $urandom % 8;
+
+    // leave reset
+    tick(6);
+    rst_sync_n = 1'b1;
+    tick(2);
+
+    // write one link for four rows of each bank
+    for (int bank = 0; bank < 8; bank++) begin
+      used.delete();
+      for (int slot = 0; slot < 4; slot++) begin
+        do
+          rows[bank][slot] = 8'($urandom);
+        while (used.exists(rows[bank][slot]));
+        used[rows[bank][slot]] = 1;
+        dest = {rows[bank][slot], 3'(bank)};
+        table_link[dest] = $urandom % 64;
+        table_queue.push_back(dest);
+      end
+    end
+
+    // start the port process on the table writes
+    load_on = 1'b1;
+    while (table_queue.size() > 0)
+      tick();
+    tick(4);
+    $display("arb_load: 32 table entries written, start of load at cycle %0d", cycle);
+
+    // Each round runs every mix once at full load, its hot bank stepped so
+    // that each bank is hot once a round, with a few-link phase after every
+    // third. The second round starts straight out of a reset and pairs the
+    // mixes with other banks.
+    for (int round = 1; round <= 2; round++) begin
+      if (round > 1)
+        load_reset(3);
+      for (int step = 0; step < 8; step++) begin
+        load_phase($sformatf("round %0d", round), mixes[(step + 5 * (round - 1)) % 8], 130, '1, step_hot());
+        if (step % 3 == 2)
+          load_phase($sformatf("round %0d", round), mixes[$urandom % 8], 100, few_links(1 + $urandom % 4),
+                     $urandom % 8);
+      end
+      drain(300);
+    end
+    load_on = 1'b0;
+
+    // summary
+    $display("arb_load: %0d taken, %0d picks (%0d drops), %0d multicast requests, %0d cycles with two picks",
+             taken_count, pick_count, drop_count, request_count, pair_count);
+    $display("arb_load: %0d cycles with 12 or more intake FIFOs full, lanes out of credit %0d/%0d cycles, both %0d",
+             full_cycles, credit_out[0], credit_out[1], both_out);
+  endtask
+
   // Main
   initial begin
     void'($value$plusargs("test=%s", test_name));
     $display("run %s clk period %0.3f ns", test_name, period_ns);
     case (test_name)
       "tbl_reset": run_tbl_reset();
+      "arb_load":  run_arb_load();
       default:     fail($sformatf("unknown test %s", test_name));
     endcase
     if (errors == 0)
