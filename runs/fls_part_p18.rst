@@ -70,7 +70,13 @@ Results
 The ECO stage found nothing to repair and passed the routed database
 through. ``signoff run signoff/fls_part.toml -j 3 --record --out
 build/signoff_p18`` ended SIGNOFF PASS with 28 checks passed. Its mutant
-check passed with one new survivor in the ``all`` draw, the downward
-search's wrap case stuck at taking every request in the second search for
-bank 5 (``rtl/fls_rotate_pick.sv``, line 26). The arbiter bench fails on it
-(six heads popped in one cycle), but the sign-off benches do not reach it.
+check passed with one new survivor in the ``all`` draw, in the downward
+wrap of the second search for bank 5 (``rtl/fls_rotate_pick.sv``, line 26).
+In the mutated netlist link 3 never wins that wrap, so its head waits a
+cycle and no header is lost. The partition bench's ``arb_wrap`` run offers
+link 0 with each other link alone right after a reset and checks that both
+picks leave in one cycle. It fails on that mutant (link 3 one cycle after
+link 0), and ``signoff run signoff/fls_part.toml --only
+lock,design,bench,mutants,coverage`` with it caught 30 of 30 and 19 of 20,
+the control survivor being the intake FIFO mutant proved equivalent by
+``make formal``.

@@ -85,4 +85,4 @@ reason = "scan flops replace the plain flops and the chains are stitched after p
 [[extra_bench]]
 top = "fls_part_tb"
 files = ["tb/fls_part_tb.sv"]
-plusargs = ["+test=tbl_reset", "+test=arb_load"]
+plusargs = ["+test=tbl_reset", "+test=arb_load", "+test=arb_wrap"]

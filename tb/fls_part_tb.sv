@@ -200,6 +200,7 @@ module fls_part_tb;
   bit        load_on = 1'b0;
 
   bit [15:0] load_links = '0;
+  bit [15:0] fixed_links = '0;
   int        hot_bank = 0;
   int        hot_percent = 100;
   int        other_banks [$];
@@ -357,10 +358,13 @@ module fls_part_tb;
     both_out += int'(in_use[0] == 12 && in_use[1] == 12);
   endfunction
 
-  // Offer headers until taken
+  // Offer headers until taken. A fixed link offers its set header once.
   function automatic void drive_headers();
     for (int link = 0; link < 16; link++) begin
-      if (load_links[link] && $urandom % 100 < offer_percent) begin
+      if (fixed_links[link]) begin
+        hdr_valid[link] = 1'b1;
+        hdr_data[24 * link +: 24] = offer[link];
+      end else if (load_links[link] && $urandom % 100 < offer_percent) begin
         if (!pending[link]) begin
           offer[link] = draw_header();
           offer[link][7:0] = next_tag[link];
@@ -409,6 +413,7 @@ module fls_part_tb;
           bank_order[8 * link + int'(offer[link][14:12])].push_back(next_tag[link]);
         next_tag[link]++;
         pending[link] = 1'b0;
+        fixed_links[link] = 1'b0;
         taken_count++;
       end
     full_cycles += int'(rst_sync_n && $countones(hdr_ready) <= 4);
@@ -511,28 +516,12 @@ module fls_part_tb;
     $display("arb_load: rst_sync_n low for %0d cycles, every link offering", length);
   endtask
 
-  // All 16 links keep their intake FIFOs full with headers biased to few
-  // banks, so that banks fill and many heads wait at every round-robin start,
-  // while multicast heads spend lane credits that come back at random. Every
-  // header taken must leave once, as a pick or a multicast request.
-  task automatic run_arb_load();
+  // Write one link for four rows of each bank, through the port process
+  task automatic fill_table();
     int used [int];
     int dest;
 
-    // clear counts, seed tags
-    credit_percent = '{0, 0};
-    in_use = '{0, 0};
-    credit_out = '{0, 0};
-    for (int link = 0; link < 16; link++)
-      next_tag[link] = 8'($urandom);
-    next_hot = $urandom % 8;
-
-    // leave reset
-    tick(6);
-    rst_sync_n = 1'b1;
-    tick(2);
-
-    // write one link for four rows of each bank
+    // draw the rows and links
     for (int bank = 0; bank < 8; bank++) begin
       used.delete();
       for (int slot = 0; slot < 4; slot++) begin
@@ -551,6 +540,27 @@ module fls_part_tb;
     while (table_queue.size() > 0)
       tick();
     tick(4);
+  endtask
+
+  // All 16 links keep their intake FIFOs full with headers biased to few
+  // banks, so that banks fill and many heads wait at every round-robin start,
+  // while multicast heads spend lane credits that come back at random. Every
+  // header taken must leave once, as a pick or a multicast request.
+  task automatic run_arb_load();
+    // clear counts, seed tags
+    credit_percent = '{0, 0};
+    in_use = '{0, 0};
+    credit_out = '{0, 0};
+    for (int link = 0; link < 16; link++)
+      next_tag[link] = 8'($urandom);
+    next_hot = $urandom % 8;
+
+    // leave reset
+    tick(6);
+    rst_sync_n = 1'b1;
+    tick(2);
+
+    fill_table();
     $display("arb_load: 32 table entries written, start of load at cycle %0d", cycle);
 
     // Each round runs every mix once at full load, its hot bank stepped so
@@ -577,6 +587,157 @@ module fls_part_tb;
              full_cycles, credit_out[0], credit_out[1], both_out);
   endtask
 
+  // arb_wrap counts
+  int wrap_cases = 0;
+  int wrap_first = 0;
+  int wrap_tied = 0;
+  int pair_together = 0;
+
+  // Pulse rst_sync_n, then offer three headers in one cycle: link 0 to bank
+  // kind, or a multicast header for kind 8, and links k and 15 to two other
+  // banks. Link 0 takes the first grant and the second search has to pass
+  // over link k to reach link 15. With pair set, link 15 stays idle and link k
+  // must take the second grant.
+  task automatic wrap_case(int kind, int link, bit pair = 1'b0);
+    int        count;
+    int        links [3];
+    int        banks [3];
+    int        keys [3];
+    bit [15:0] mask;
+    bit        split;
+    int        waited;
+    string     label;
+
+    // pulse the reset with nothing in flight
+    rst_sync_n = 1'b0;
+    in_use = '{0, 0};
+    tick(3);
+    rst_sync_n = 1'b1;
+    tick(3);
+
+    // draw the banks
+    count = pair ? 2 : 3;
+    links = '{0, link, 15};
+    banks[0] = (kind < 8) ? kind : $urandom % 8;
+    banks[1] = (banks[0] + 1 + link % 7) % 8;
+    do
+      banks[2] = $urandom % 8;
+    while (banks[2] == banks[0] || banks[2] == banks[1]);
+
+    // set the headers
+    for (int i = 0; i < count; i++) begin
+      offer[links[i]] = {1'b0, rows[banks[i]][$urandom % 4], 3'(banks[i]), 4'd0, next_tag[links[i]]};
+      keys[i] = 256 * links[i] + int'(next_tag[links[i]]);
+    end
+    if (kind == 8)
+      offer[0][23:8] = {12'($urandom), 4'd1};
+    label = $sformatf("%s, link %0d to bank %0d%s",
+                      (kind < 8) ? $sformatf("link 0 to bank %0d", kind) : "link 0 multicast", link, banks[1],
+                      pair ? "" : $sformatf(", link 15 to bank %0d", banks[2]));
+
+    // offer them together
+    if (hdr_ready != '1)
+      fail($sformatf("%s: hdr_ready %04h three cycles after reset", label, hdr_ready));
+    mask = (pair ? 16'h0001 : 16'h8001) | (16'd1 << link);
+    fixed_links = mask;
+
+    // wait for all three out
+    split = 1'b0;
+    waited = 0;
+    while ((fixed_links != '0 || sent.size() > 0) && waited < 24) begin
+      tick();
+      waited++;
+      split |= fixed_links != '0 && fixed_links != mask;
+    end
+
+    // watch for late strays
+    tick(4);
+
+    // check each header out once
+    if (split || fixed_links != '0)
+      fail($sformatf("%s: headers not taken in one cycle", label));
+    fixed_links = '0;
+    foreach (sent[key])
+      fail($sformatf("%s: link %0d tag %0d not out after %0d cycles", label, key / 256, key % 256, waited));
+
+    // Check link 15 out strictly before link k. With empty queues and no table
+    // writes, both banks granted in the first cycle are read in the next, so a
+    // tie means that link 15 missed the first cycle's second grant.
+    if (!pair && done.exists(keys[1]) && done.exists(keys[2])) begin
+      if (done[keys[2]] >= done[keys[1]])
+        fail($sformatf("%s: link 15 tag %0d out in cycle %0d, not before link %0d tag %0d in cycle %0d", label,
+                       keys[2] % 256, done[keys[2]], link, keys[1] % 256, done[keys[1]]));
+      wrap_first += int'(done[keys[2]] < done[keys[1]]);
+      wrap_tied += int'(done[keys[2]] == done[keys[1]]);
+    end
+
+    // Check a lone pair out together. Both banks are granted in the first
+    // cycle and read in the next, so link k leaves with link 0.
+    if (pair && done.exists(keys[0]) && done.exists(keys[1])) begin
+      if (done[keys[0]] != done[keys[1]])
+        fail($sformatf("%s: link %0d tag %0d out in cycle %0d, link 0 tag %0d in cycle %0d", label, link,
+                       keys[1] % 256, done[keys[1]], keys[0] % 256, done[keys[0]]));
+      else
+        pair_together++;
+    end
+    wrap_cases++;
+
+    // Forget the headers still out, because the next reset drops them.
+    sent.delete();
+    foreach (bank_order[line])
+      bank_order[line].delete();
+  endtask
+
+  // Right after a reset the round-robin start is link 0, so with link 0
+  // granted first the second search wraps round and must take the highest
+  // link that can go with it, for a first grant to each bank and to a
+  // multicast lane. Credits come back at once. Every header must leave once.
+  task automatic run_arb_wrap();
+    int    errors_before;
+    int    first_before;
+    int    tied_before;
+    string grant;
+
+    // return credits at once, seed tags
+    credit_percent = '{100, 100};
+    for (int link = 0; link < 16; link++)
+      next_tag[link] = 8'($urandom);
+
+    // leave reset and write the table
+    tick(6);
+    rst_sync_n = 1'b1;
+    tick(2);
+    fill_table();
+    $display("arb_wrap: 32 table entries written, first case at cycle %0d", cycle);
+
+    // run links 1 to 14 against each kind of first grant
+    for (int kind = 0; kind <= 8; kind++) begin
+      errors_before = errors;
+      first_before = wrap_first;
+      tied_before = wrap_tied;
+      for (int link = 1; link <= 14; link++)
+        wrap_case(kind, link);
+      grant = (kind < 8) ? $sformatf("bank %0d", kind) : "multicast";
+      $display("arb_wrap: link 0 to %s, links 1 to 14 each with link 15: %s %0d, tied in %0d, %0d errors", grant,
+               "link 15 out first in", wrap_first - first_before, wrap_tied - tied_before, errors - errors_before);
+    end
+
+    // run lone pairs, link 0 unicast with each link 1 to 15
+    for (int kind = 0; kind < 8; kind++) begin
+      errors_before = errors;
+      first_before = pair_together;
+      for (int link = 1; link <= 15; link++)
+        wrap_case(kind, link, 1'b1);
+      $display("arb_wrap: link 0 to bank %0d with each link 1 to 15 alone: out together in %0d, %0d errors", kind,
+               pair_together - first_before, errors - errors_before);
+    end
+    load_on = 1'b0;
+
+    // summary
+    $display("arb_wrap: %0d cases, %0d picks, %0d multicast requests, link 15 out first in %0d cases, tied in %0d, %0d pairs out together",
+             wrap_cases, pick_count, request_count, wrap_first, wrap_tied, pair_together);
+  endtask
+
   // Main
   initial begin
     void'($value$plusargs("test=%s", test_name));
@@ -584,6 +745,7 @@ module fls_part_tb;
     case (test_name)
       "tbl_reset": run_tbl_reset();
       "arb_load":  run_arb_load();
+      "arb_wrap":  run_arb_wrap();
       default:     fail($sformatf("unknown test %s", test_name));
     endcase
     if (errors == 0)
