@@ -95,7 +95,7 @@ check() {
         && queue_proof "$name" fls_mc_lane_pair "$folder" ;;
     control_arbiter)
       # the first search also takes empty heads
-      mutate rtl/fls_arbiter.sv 101 \
+      mutate rtl/fls_arbiter.sv 100 \
         "  assign request_first = head_valid & ((head_multicast & {PART_LINKS{lane_any}})" \
         "  assign request_first = ((head_multicast & {PART_LINKS{lane_any}})" \
         "$folder/reader.sv" keep \

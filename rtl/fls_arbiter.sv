@@ -68,7 +68,6 @@ module fls_arbiter
   logic [LANES-1:0]                  grant_valid;
   logic [LANES-1:0]                  grant_multicast;
   logic [LANES-1:0][HDR_W-1:0]       grant_header;
-  logic [LANES-1:0][POINTER_W-1:0]   grant_index;
   logic [LANES-1:0][BANKS-1:0]       hit_next;
   logic [LANES-1:0]                  multicast_next;
   logic [BANKS-1:0][FREE_W-1:0]      reserve;
@@ -220,8 +219,6 @@ module fls_arbiter
   assign grant_multicast[1] = second_multicast;
   assign grant_header[0] = first_header;
   assign grant_header[1] = second_header;
-  assign grant_index[0] = first_index;
-  assign grant_index[1] = second_index;
 
   for (genvar s = 0; s < LANES; s++) begin : g_hit
     assign multicast_next[s] = grant_valid[s] & grant_multicast[s];
@@ -248,12 +245,14 @@ module fls_arbiter
 
   always_ff @(posedge clk) begin
     lanes_crossed <= lanes_crossed_next;
-    for (int s = 0; s < LANES; s++) begin
-      grant_dest[s] <= grant_header[s][23:12];
-      grant_type[s] <= grant_header[s][11:8];
-      grant_tag[s] <= grant_header[s][7:0];
-      grant_src[s] <= grant_index[s];
-    end
+    grant_dest[0] <= first_header[23:12];
+    grant_type[0] <= first_header[11:8];
+    grant_tag[0] <= first_header[7:0];
+    grant_src[0] <= first_index;
+    grant_dest[1] <= second_header[23:12];
+    grant_type[1] <= second_header[11:8];
+    grant_tag[1] <= second_header[7:0];
+    grant_src[1] <= second_index;
   end
 
   // place the multicast grants on their lanes
