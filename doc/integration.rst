@@ -10,13 +10,11 @@ formats and port timing, and the Quthing-FLS specification gives the design
 behind them.
 
 The block is not signed off. Every figure in this guide comes from the
-layout that is handed off, run P17 for the partition (built by make from
-synthesis at a98bcad, its ECO stage at 975ab80) and run T43 for the top
-(run T42, built by make from synthesis at 265e105 and from its floorplan at
-82d8af8, with its routes through the threshold swap pass at b965e4f), unless
-a sentence names another run. T43 keeps T42's wires and clock tree, so the
-figures of T42 for the tree, insertion delay and routing hold for T43. The items that keep the top
-from signing off are listed under Open items with their figures; the
+layout that is handed off, run P18 for the partition (built by make from
+synthesis at 14a6f31) and run T44 for the top (built by make from synthesis
+at 98cba42 on P18's views, with the threshold swap pass and without the ECO
+stage's repair), unless a sentence names another run. The items that keep
+the top from signing off are listed under Open items with their figures; the
 partition's sign-off passes. ``make handoff`` writes the
 hand-off views again from the final databases that a build holds.
 
@@ -100,9 +98,9 @@ need no phase relation. The specification allows at most 595 ps of
 insertion delay from ``clk`` to any flop and 100 ps of skew across the
 hierarchy (Quthing-FLS specification, section Clocks). The table gives the
 flops' clock arrival and skew in each mode, as the project's flat timing of
-both levels measured them on T42's extracted final layout.
+both levels measured them on T44's extracted final layout.
 
-.. list-table:: Insertion delay and skew at the flops, T42 (ps)
+.. list-table:: Insertion delay and skew at the flops, T44 (ps)
    :header-rows: 1
    :widths: 14 14 22 12 22 16
 
@@ -114,29 +112,29 @@ both levels measured them on T42's extracted final layout.
      - Skew
    * - ``func``
      - ``clk``
-     - 453.3 to 521.3
-     - 68.0
-     - 288.1 to 353.5
-     - 65.3
+     - 450.4 to 499.4
+     - 48.9
+     - 289.2 to 330.9
+     - 41.7
    * - ``capture``
      - ``clk``
-     - 488.6 to 558.9
-     - 70.3
-     - 306.5 to 372.5
-     - 65.9
+     - 488.4 to 536.6
+     - 48.2
+     - 308.8 to 349.9
+     - 41.1
    * - ``shift``
      - ``test_clk``
-     - 505.6 to 573.6
-     - 68.0
-     - 318.6 to 383.9
-     - 65.3
+     - 478.7 to 525.5
+     - 46.8
+     - 298.3 to 338.5
+     - 40.2
 
 The clock controller's own flops (the slot ring, the ``scan_en``
 synchronizers and the capture controllers) are clocked from the clock trunks
 ahead of the distribution and are left out of the skew. Inside a partition
-the flops arrive 182.9 to 243.1 ps after its clock port with the
-constraints' driving cell, with 60.2 ps of skew, against a budget of 255 ps
-(P17).
+the flops arrive 180.0 to 211.4 ps after its clock port with the
+constraints' driving cell, with 31.5 ps of skew, against a budget of 255 ps
+(P18).
 
 The Liberty views carry the insertion delay as clock tree path arcs of the
 clock pins, so chip timing with the views counts the block's trees and you
@@ -229,8 +227,8 @@ The Liberty views hold for input slews from 10 to 320 ps. Each data input's
 setup and hold are tables on the input's own slew, characterized at 10, 40,
 80, 160 and 320 ps, and each data input carries a ``max_transition`` of
 320 ps, the kit cells' limit, so your timing flags a slower edge. A slow
-edge costs setup inside the block: on P16's slow view a header input
-(``hdr_data[17]``) needs 22.2 ps of setup at 10 ps and 79.5 ps at 320 ps.
+edge costs setup inside the block: on P18's slow view a header input
+(``hdr_data[17]``) needs -14.4 ps of setup at 10 ps and 42.5 ps at 320 ps.
 
 Resets
 ======
@@ -279,8 +277,8 @@ Test
 
 The block is fully scanned and shifts in four staggered slots of
 ``test_clk``, so that no shift edge clocks more than about a quarter of its
-flops (25.22% on the busiest edge, 5,007 of 19,855, in the shift
-simulation of T42 with P17). Capture runs on ``clk``
+flops (25.22% on the busiest edge, 5,008 of 19,859, in the shift
+simulation of T44 with P18). Capture runs on ``clk``
 and ``ls_clk``, with pulses that the block's two capture controllers make.
 
 .. list-table:: Timing modes
@@ -414,14 +412,14 @@ those modes' constraints.
        boxes, because the kit gives them no layout.
      - The stream stops on any cell without layout other than the SRAMs and
        on any cell not placed in the block. Sign-off DRC and LVS pass on
-       P17; on T42 see Open items.
+       P18; on T44 DRC passes and LVS finds one short (Open items).
    * - ``LEVEL.lef``
      - Abstract with the pins above, the supply pins (M6 straps in the
        partition, M9 straps in the top) and an obstruction on every layer up
        to M9 over the whole outline at the top. The partition's obstructions
        reach M6 and leave a 1.08 um strip along its west and south edges
        open.
-     - T42 was placed and routed on P17's abstract.
+     - T44 was placed and routed on P18's abstract.
    * - ``LEVEL_slow.lib``, ``LEVEL_typ.lib``, ``LEVEL_fast.lib``
      - Timing models of the ``func`` mode at SS 0.63 V 100 C, TT 0.70 V
        25 C and FF 0.77 V 0 C, from the extracted final layout with
@@ -431,9 +429,7 @@ those modes' constraints.
        merged the five into tables on the input's slew and gave every data
        input a ``max_transition`` of 320 ps. The SRAMs have a typical view
        only, which every corner takes under the constraints' 10% derate.
-     - T42's flow and T43's sign-off read P17's three views. T42's own views
-       tabled 7,474 input constraints, and T43's, written the same way,
-       limit its 1,915 data inputs. The
+     - T44's flow and sign-off read P18's three views. The
        merge refuses a sweep whose views differ anywhere but in the input
        constraints. The top's views are not read by any chip-level run.
    * - ``LEVEL.v``
@@ -452,8 +448,8 @@ those modes' constraints.
      - Read back in OpenSTA with the hand-off netlist and slow parasitics
        by ``flow/handoff_sdc.tcl``, which writes them. P17's read back at
        +0.3 ps of setup in ``func`` and ``capture``, +856.6 ps in
-       ``shift``, and +11.7 ps of hold in every mode. The top's were not
-       written for T42 or T43.
+       ``shift``, and +11.7 ps of hold in every mode. They were not written
+       for P18 or T44.
    * - ``LEVEL_scan_chains.txt``
      - Every chain with its slot, length, scan ports, inversion, lockup
        latch and flops in shift order. The top's lists all 84 chains, the
@@ -475,26 +471,28 @@ keeps it open.
 
    * - Item
      - Figure
+   * - Hold
+     - T44, ``capture`` at FF: -1.97 ps at the port ``ls_up[19]`` to its
+       register, two endpoints. Every other mode and corner meets hold, and
+       setup is met in every mode.
    * - Tree timing
      - T42's tree on estimated wires: setup -4.0 ps in ``capture``, and the
-       latest ``capture`` flop at 600.2 ps against 595 ps (558.9 ps on the
-       extracted final layout).
+       latest ``capture`` flop at 600.2 ps against 595 ps. T44's tree was not
+       judged that way; on its extracted final layout the latest ``capture``
+       flop is at 536.6 ps.
    * - Slew
-     - T43: 36 pins over the 320 ps limit at SS (14 at TT, 8 at FF), worst
-       476.0 ps at ``place14199/A`` and 439.8 ps at ``u_part3/hdr_data[3]``,
-       on the header wires to the southern partitions.
+     - T44: 87 pins over the 320 ps limit at SS (44 at TT, 49 at FF), worst
+       438.0 ps at ``u_part3/hdr_data[3]``, on the header wires to the
+       southern partitions.
    * - Routing
-     - T42's routes, which T43 keeps: 15 router violations after iteration 12, M4 to M6 at partition
-       0's east pin edge (x 139.7 to 140.1 um) and M6 at partition 1's west
-       edge.
-   * - Gate-level bench
-     - T42's and T43's final netlists: the run ``mc_load,mc_split`` fails at seed 3,
-       31,999 headers in 4,000 cycles (7.9997 a cycle) in the 16-and-4 split.
+     - T44: 25 router violations after iteration 12, M4 to M6 at the east
+       pin edges of partitions 0 and 2 (x 139.7 to 140.1 um). LVS finds one
+       of them as a short.
    * - IR drop
      - Sign-off ties each partition's current to one node at its pins'
-       middles and reads 2.127% on ``VDD`` and 2.152% on ``VSS`` against
-       1.6% (T43); at the pins' landings (``scripts/ir_landing.py``) the
-       drop is 1.177% and 1.206%.
+       middles and reads 2.133% on ``VDD`` and 2.158% on ``VSS`` against
+       1.6% (T44); at the pins' landings (``scripts/ir_landing.py``) the
+       drop is 1.180% and 1.210%.
    * - Vertical arm
      - 119.016 um between the partitions against the specification's 12 um
        channel (Quthing-FLS design review, D14). The arm holds the multicast

@@ -227,16 +227,16 @@ headers a cycle with random groups.
 
 At this load the 16 links of a partition need both of its grants in every
 cycle, so a grant that is not given is never made up, and the link behind it
-falls back for good once its intake FIFO is full. A grant is not given when
-the arbiter's second search finds only the head that the first search took
-while another head waits on a bank with one free slot, or when every waiting
-head's bank is full. Testbench probes of the ``mc_split`` load, with the
-stimulus drawn from a generator of its own so that RTL and netlist saw the
-same headers, counted 31,999 headers in 5 of 1,440 windows of 4,000 cycles,
-each after one unicast link was held off for two cycles, and one or two
-headers short in 6 of 24 windows of 40,000 cycles. RTL and the top's netlist
-lost the same headers. The rate under the conditions above is therefore 8
-headers a cycle less about one header in a million.
+falls back for good once its intake FIFO is full. The arbiter gives two
+grants whenever two waiting heads can go together, so a grant is lost only in
+a cycle in which the waiting heads' banks are full, or two heads wait on one
+bank with one free slot. The testbench's ``full_rate`` run (every
+reachability entry written, every link up, no backpressure, each link
+dequeued about one cycle in eight, and uniformly random unicast destinations
+from every link at one header every 8 cycles) counted 7,679,998 headers in
+960,000 cycles on eight random starts of 120,000 cycles (``make rate`` at
+e04285c), 2 short of 8 a cycle. The rate under the conditions above is
+therefore 8 headers a cycle less about 0.3 in a million.
 
 
 Top logic

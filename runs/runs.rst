@@ -593,6 +593,26 @@ macros.
      - 0 (T42's routes)
      - 15 router violations; LVS 1 short
      - 16,710
+   * - P18
+     - fls_part
+     - 14a6f31 (second grant by the first grant's kind), by make from synthesis, ten threads
+     - GDS, full sign-off (SIGNOFF PASS, 28 passed)
+     - +1.83
+     - 0
+     - +4.2 (FF)
+     - 0
+     - 0; DRC and LVS clean
+     - 8,400
+   * - T44
+     - fls
+     - 98cba42 on P18's views, by make from synthesis, twelve threads, ECO_REPAIR=0 with the threshold swap pass
+     - GDS, full sign-off (SIGNOFF FAIL, 22 passed)
+     - +6.1 (capture; +3.8 on global routes)
+     - 0.0
+     - -1.97 (capture, FF)
+     - 0 (1 on the first route)
+     - 25 router violations; LVS 1 short
+     - 16,710
 
 The records in this folder are titled by their runs: partition placement
 (P1 to P5), partition trial route (P6), partition route with both corners
@@ -615,7 +635,7 @@ the clock lines at minimum width through the global route (P13, T30,
 T31), and the partition edges clear of the router's edge cells with the
 ECO stage on at the top (T32), and the ECO stage on T32's routed layout
 (T33), and the header wires to the southern partitions kept out of repair
-(T34), and the decoded level shift with side margins without rows (T35), and the side columns closed in the global route (T36), and the checks on T35 with the ECO's port hold and the incremental global route (T37, T38), and both levels rebuilt with the configuration writes across a reset, the input slew views and the multicast lane views (P15 to P17, T39 to T42), and the ECO stage and threshold swap pass on T42's routes (T43).
+(T34), and the decoded level shift with side margins without rows (T35), and the side columns closed in the global route (T36), and the checks on T35 with the ECO's port hold and the incremental global route (T37, T38), and both levels rebuilt with the configuration writes across a reset, the input slew views and the multicast lane views (P15 to P17, T39 to T42), and the ECO stage and threshold swap pass on T42's routes (T43), and the partition with the arbiter's second search by the first grant's kind (P18), and the top on P18's views (T44).
 T5's timing is after the tree with estimated wires, and its overflow is that
 of a separate global route of the tree's database. T6's timing is on its
 global routes, T7's after repair on its first global route (its hold at the
