@@ -80,3 +80,8 @@ link 0), and ``signoff run signoff/fls_part.toml --only
 lock,design,bench,mutants,coverage`` with it caught 30 of 30 and 19 of 20,
 the control survivor being the intake FIFO mutant proved equivalent by
 ``make formal``.
+
+After the arbiter's text change for Icarus (e843272, no change of logic),
+the full sign-off was run again on the same layout with the same command:
+SIGNOFF PASS with 28 checks passed, the equivalence check passing against
+the new text and the mutant check catching 30 of 30 and 19 of 20.

@@ -94,6 +94,9 @@ partitions, as on T42 before its ECO stage. The gate-level bench passed every
 run, ``mc_load,mc_split`` included, so its pending row was removed. The
 ``levels`` check failed because the arbiter's text changed (e843272) after
 P18's sign-off; P18's sign-off was run again at e843272 for that reason.
+``signoff run signoff/fls.toml -j 12 --only levels,gatesim,slack --out
+build/signoff_t44_rerun`` then passed levels and gatesim (24 of 24) and left
+slack open under the new ``fls:slack`` row.
 ``make LEVEL=fls checks SIGNOFF_OUT=build/signoff_t44`` passed every check
 but the vertical arm and flat timing, whose hold in ``capture`` at the fast
 corner reads -2.0 ps at the same port.

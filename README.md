@@ -13,7 +13,8 @@ in four staggered slots of the test clock.
 
 The partition is signed off: `signoff run signoff/fls_part.toml -j 3` ends
 SIGNOFF PASS with 28 checks passed on run P18, built by make from synthesis
-at 14a6f31, and `make LEVEL=fls_part checks` passes on it.
+at 14a6f31 and signed off again at e843272, and `make LEVEL=fls_part checks`
+passes on it.
 
 The top is **not signed off**. Run T44 is the top built by make from
 synthesis on P18's views at 98cba42, with the ECO stage's repair off and the
@@ -24,7 +25,11 @@ and the other checks, and leaves open hold in `capture` at FF (-1.97 ps at
 the port `ls_up[19]`, two endpoints), 87 pins over the slew limit on the
 southern partitions' header wires, 25 router violations at the western
 partitions' east pin edges with one short in LVS, and the 'tool:' IR row.
-Every open item stands in `signoff/pending` with its figure.
+Its gate-level bench and levels checks failed only on a stale pending row and
+on P18's sign-off predating e843272; with the row removed and P18 signed off
+again, `--only levels,gatesim,slack --out build/signoff_t44_rerun` passes
+levels and gatesim and leaves slack open under its pending row. Every open
+item stands in `signoff/pending` with its figure.
 
 Every figure in this README comes from the run and commit that its row or
 sentence names; the repository is described at its latest commit. The
@@ -52,7 +57,7 @@ own scripts. The `runs/` folder holds a record for each run.
 | header to pick, no conflict | at most 9 cycles | 8 | bench, latency run (265e105) |
 | pick to every selector's levels | at most 7 cycles | 5 | bench, loop run (265e105) |
 | coverage, both levels | 90% of lines and branches | 100% and 100% | signoff, P18 and T44 |
-| mutants caught, partition | 85% of 30, 70% of 20 | 30 of 30, 19 of 20; the survivor proved equivalent (29 of 30 in P18's sign-off, before the `arb_wrap` run) | bench (98cba42); `make formal` |
+| mutants caught, partition | 85% of 30, 70% of 20 | 30 of 30, 19 of 20; the survivor proved equivalent (29 of 30 by the design's own bench alone, which binds at a release) | signoff, P18 at e843272; `make formal` |
 | mutants caught, top | 85% of 30, 70% of 20 | 30 of 30, 20 of 20 | bench, mutants only (fa847a2) |
 | partition cells (synthesized) | about 24,000 (size check 72,000) | 24,574 counted by the size check | signoff, P18 |
 | top's own logic cells | size check 48,000 | 44,272, 7,475 flops (41,269 without buffers and ties); split by unit in the specification | signoff, T44 (98cba42); `make LEVEL=fls unit-cells` (a98bcad) |
@@ -275,6 +280,9 @@ Weaknesses found on the way and not covered by a check:
   which position or lane a grant takes beyond the slot and credit rules.
   `arb_wrap` at the partition's ports covers the second search's wrap from a
   start of link 0 only; other starts are reached at random by `arb_load`.
+  Sign-off's mutant of that wrap (link 3 never wins bank 5's second search)
+  is caught only by `arb_wrap`, an extra bench of the partition, which does
+  not count at a release, where the draw reads 29 of 30.
 - The ECO stage's route on T42's layout stopped twice in the router's guide
   processing (an access pattern index out of range) when its setup repair
   resized 65 cells; the cause was not found (run T43's record).
