@@ -426,11 +426,15 @@ formal:
 arbiter-test:
 	bash scripts/arbiter_test.sh
 
-# Measure the header rate at full unicast load, RATE_SEEDS runs of RATE_CYCLES cycles
+# Measure the header rate at full unicast load, RATE_SEEDS runs of RATE_CYCLES cycles, with the
+# links' first offers arranged as RATE_PHASE says (aligned, staggered or random) and the missing
+# headers also counted in blocks of RATE_BLOCK cycles where that is set
 RATE_SEEDS ?= 8
 RATE_CYCLES ?= 120000
+RATE_PHASE ?= aligned
+RATE_BLOCK ?= 0
 rate:
-	bash scripts/rate.sh $(RATE_SEEDS) $(RATE_CYCLES) 4
+	env RATE_PHASE=$(RATE_PHASE) RATE_BLOCK=$(RATE_BLOCK) bash scripts/rate.sh $(RATE_SEEDS) $(RATE_CYCLES) 4
 
 # Judge a stage's clock tree before routing
 # Insertion delay, skew and flat timing across both levels on the stage's estimated wires.

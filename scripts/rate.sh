@@ -9,6 +9,12 @@ jobs=${3:-4}
 out=${RATE_OUT:-build/rate}
 max_missing=${RATE_MAX_MISSING:-1000000000}
 replace=${RATE_REPLACE:-}
+# RATE_PHASE spreads the links' first offers: aligned (all in one cycle, the
+# arrangement that loses the most headers), staggered (link i first in cycle
+# i mod 8) or random. RATE_BLOCK, where set, also counts the missing headers
+# in each block of that many cycles.
+phase=${RATE_PHASE:-aligned}
+block=${RATE_BLOCK:-0}
 
 fail() {
   echo "FAIL rate: $*"
@@ -19,9 +25,16 @@ fail() {
 for tool in verilator python3 timeout; do
   command -v "$tool" > /dev/null || fail "$tool is not on PATH"
 done
-for value in "$seeds" "$cycles" "$jobs" "$max_missing"; do
+for value in "$seeds" "$cycles" "$jobs" "$max_missing" "$block"; do
   [[ "$value" =~ ^[0-9]+$ ]] || fail "'$value' is not a whole number"
 done
+case "$phase" in
+  staggered | aligned | random) ;;
+  *) fail "RATE_PHASE '$phase' is not staggered, aligned or random" ;;
+esac
+if [ "$block" -gt 0 ] && [ $((cycles % block)) -ne 0 ]; then
+  fail "RATE_BLOCK $block does not divide $cycles cycles"
+fi
 [ "$seeds" -ge 1 ] && [ "$jobs" -ge 1 ] || fail "need at least one seed and one job"
 
 # List the top's RTL, the SRAM and kit cell models and the bench.
@@ -69,20 +82,21 @@ run_seed() {
   local begin end
   begin=$(date +%s.%N)
   timeout $((600 + cycles / 50)) "$out/obj/fls_tb" +test=full_rate +seed="$seed" +rate_cycles="$cycles" \
-    +max_missing="$max_missing" > "$log" 2>&1
+    +max_missing="$max_missing" +rate_phase="$phase" +rate_block="$block" > "$log" 2>&1
   echo $? > "$out/seed_$seed.rc"
   end=$(date +%s.%N)
   python3 -c "print(f'{$end - $begin:.1f}')" > "$out/seed_$seed.seconds"
   echo "rate: seed $seed finished in $(cat "$out/seed_$seed.seconds") s"
 }
 
-echo "rate: $seeds seeds of $cycles cycles, $jobs at a time, +max_missing=$max_missing"
+echo "rate: $seeds seeds of $cycles cycles, first offers $phase, $jobs at a time, +max_missing=$max_missing"
 rm -f "$out"/seed_*.log "$out"/seed_*.rc "$out"/seed_*.seconds
 for seed in $(seq 1 "$seeds"); do
   while [ "$(jobs -rp | wc -l)" -ge "$jobs" ]; do
     wait -n
   done
-  echo "rate: seed $seed: $out/obj/fls_tb +test=full_rate +seed=$seed +rate_cycles=$cycles +max_missing=$max_missing"
+  echo "rate: seed $seed: $out/obj/fls_tb +test=full_rate +seed=$seed +rate_cycles=$cycles +max_missing=$max_missing" \
+    "+rate_phase=$phase +rate_block=$block"
   run_seed "$seed" &
 done
 wait
@@ -117,6 +131,25 @@ done
 [ "$total_cycles" -gt 0 ] || fail "no run measured a window"
 python3 -c "print(f'total: $total_headers headers in $total_cycles cycles, $total_missing missing, \
 {1e6 * $total_missing / (8 * $total_cycles):.2f} per million, {$total_headers / $total_cycles:.6f} a cycle')"
+
+# the missing headers of each block, summed over the runs
+if [ "$block" -gt 0 ]; then
+  blocks=$((cycles / block))
+  for index in $(seq 0 $((blocks - 1))); do
+    count=0
+    sum=0
+    for seed in $(seq 1 "$seeds"); do
+      value=$(grep -m 1 "^full_rate: block $index: " "$out/seed_$seed.log" 2>/dev/null | awk '{print $9}')
+      if [ -n "$value" ]; then
+        count=$((count + 1))
+        sum=$((sum + value))
+      fi
+    done
+    [ "$count" = "$seeds" ] || fail "block $index is missing from $((seeds - count)) of $seeds logs"
+    python3 -c "print(f'block $index (cycles $((index * block)) to $(((index + 1) * block - 1))): $sum missing \
+over $seeds runs, {$sum / $seeds:.2f} a run, {1e6 * $sum / (8 * $block * $seeds):.2f} per million')"
+  done
+fi
 
 if [ "$failed" -gt 0 ]; then
   fail "$failed of $seeds runs did not end in BENCH PASS, logs in $out"

@@ -2413,16 +2413,35 @@ module fls_tb;
   // whenever its last handshake was 8 or more cycles earlier, with all links
   // up, no backpressure and each link dequeued about one cycle in eight. A
   // long window needs more than the default limits, so the test raises both.
+  // The links' first offers are spread over 8 cycles as traffic_on spreads
+  // them (+rate_phase=staggered, link i first in cycle i mod 8), all fall in
+  // one cycle (aligned), or each link takes a random cycle of the 8 (random).
+  // +rate_block=N also counts the missing headers in each block of N cycles.
   task automatic run_full_rate();
     int window;
     int allowed;
     int started;
     int missing;
+    int block;
+    int blocks;
+    int block_accepted;
+    int block_cycles;
+    int total_accepted;
+    int total_cycles;
+    string phase;
     real rate;
     window = 4000;
     allowed = 0;
+    block = 0;
+    phase = "staggered";
     void'($value$plusargs("rate_cycles=%d", window));
     void'($value$plusargs("max_missing=%d", allowed));
+    void'($value$plusargs("rate_block=%d", block));
+    void'($value$plusargs("rate_phase=%s", phase));
+    if (phase != "staggered" && phase != "aligned" && phase != "random")
+      bench_error($sformatf("unknown +rate_phase=%s: staggered, aligned or random", phase));
+    if (block < 0 || (block > 0 && window % block != 0))
+      bench_error($sformatf("+rate_block=%0d does not divide +rate_cycles=%0d", block, window));
     cycle_limit = window + 20000;
     time_limit_ns = real'(cycle_limit) * period_ns + 1000.0;
     traffic_off();
@@ -2439,17 +2458,35 @@ module fls_tb;
     wait_links();
 
     // offer from every link and wait for each link's first handshake
-    $display("full_rate: all 64 links unicast every 8 cycles, %0d cycles measured, at most %0d headers missing",
-             window, allowed);
+    $display("full_rate: all 64 links unicast every 8 cycles, first offers %s, %0d cycles measured, at most %0d headers missing",
+             phase, window, allowed);
     deq_permille = 125;
     traffic_on('1);
+    for (int link = 0; link < 64; link++)
+      if (phase == "aligned")
+        next_offer[link] = cycle + 1;
+      else if (phase == "random")
+        next_offer[link] = cycle + 1 + $urandom_range(7);
     started = cycle;
     while (!all_handshakes_since(started))
       tick();
     $display("full_rate: every link took its first header by cycle %0d", cycle);
 
-    // count the window against 8 headers a cycle
-    measure(window, rate);
+    // count the window against 8 headers a cycle, block by block if asked
+    blocks = block > 0 ? window / block : 1;
+    total_accepted = 0;
+    total_cycles = 0;
+    for (int index = 0; index < blocks; index++) begin
+      measure(block > 0 ? block : window, rate);
+      total_accepted += window_accepted;
+      total_cycles += window_cycles;
+      if (block > 0)
+        $display("full_rate: block %0d: %0d headers in %0d cycles, %0d missing", index, window_accepted,
+                 window_cycles, 8 * window_cycles - window_accepted);
+    end
+    window_accepted = total_accepted;
+    window_cycles = total_cycles;
+    rate = real'(window_accepted) / real'(window_cycles);
     missing = 8 * window_cycles - window_accepted;
     $display("full_rate: %0d headers in %0d cycles, %0d missing against 8 a cycle, %0.1f per million", window_accepted,
              window_cycles, missing, 1.0e6 * real'(missing) / real'(8 * window_cycles));
