@@ -230,13 +230,25 @@ cycle, so a grant that is not given is never made up, and the link behind it
 falls back for good once its intake FIFO is full. The arbiter gives two
 grants whenever two waiting heads can go together, so a grant is lost only in
 a cycle in which the waiting heads' banks are full, or two heads wait on one
-bank with one free slot. The testbench's ``full_rate`` run (every
-reachability entry written, every link up, no backpressure, each link
-dequeued about one cycle in eight, and uniformly random unicast destinations
-from every link at one header every 8 cycles) counted 7,679,998 headers in
-960,000 cycles on eight random starts of 120,000 cycles (``make rate`` at
-e04285c), 2 short of 8 a cycle. The rate under the conditions above is
-therefore 8 headers a cycle less about 0.3 in a million.
+bank with one free slot. The loss depends on how the links' offers are phased.
+The testbench's ``full_rate`` run (every reachability entry written, every
+link up, no backpressure, each link dequeued about one cycle in eight, and
+every link offering a uniformly random unicast header whenever its last
+handshake was 8 or more cycles earlier) counts the headers accepted from the
+cycle after every link's first handshake. With the first offers of all 64
+links in one cycle, the one of three arrangements measured that lost the most,
+24 random starts of 480,000 cycles lost 372 of 92,160,000 headers (4.0 in a
+million), from 1.8 in a million in their first 40,000 cycles to 4 to 6 in a
+million after 280,000, and 8 starts of 1,920,000 cycles lost 411 of
+122,880,000 (3.3 in a million), at most 5.6 in a million in any block of
+160,000 cycles. With the first offers spread over 8 cycles (link i first in
+cycle i mod 8), 24 runs of 480,000 cycles on the same seeds lost 80 headers (0.9 in a
+million), and with a random first cycle for each link 26 (0.3 in a million),
+all by ``make rate`` with ``RATE_PHASE`` and ``RATE_BLOCK`` at c5e55ff. The
+rate under the conditions above is therefore 8 headers a cycle less about 4 in
+a million, and less at most about 6 in a million over any stretch of 40,000
+cycles or more that was measured. No header is lost: ``hdr_ready`` holds the
+link back.
 
 
 Top logic

@@ -46,14 +46,14 @@ signoff/fls_part.toml -j 3 --record --out build/signoff_p18`) and checks at
 threads, on P18's views (`make LEVEL=fls NUM_CORES=12 groute`, then `route`,
 then `ECO_REPAIR=0 final abstract`), then its full sign-off and checks. The
 bench figures come from `signoff run --only design,bench` at 14a6f31, and
-the rate at full load from `make rate` at e04285c. "Bench" is `signoff run
+the rate at full load from `make rate` at c5e55ff. "Bench" is `signoff run
 --only design,bench,mutants,coverage`; "signoff" is the full `signoff run` of
 the level on the named run's layout; "checks" is `make checks`, the project's
 own scripts. The `runs/` folder holds a record for each run.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| headers accepted per cycle | 8.0 | 8.000 (workload); 8.000 with random-group multicast from 16 links of one partition and 4 (2.5 a cycle) or 6 (2.75) of another; 7.999998 at full unicast load, 2 of 7,680,000 headers missing over eight starts of 120,000 cycles (about 0.3 in a million, see Weaknesses) | bench, workload and `mc_split` runs (14a6f31); `make rate` (e04285c) |
+| headers accepted per cycle | 8.0 | 8.000 (workload); 8.000 with random-group multicast from 16 links of one partition and 4 (2.5 a cycle) or 6 (2.75) of another; 7.999968 at full unicast load with every link's first offer in one cycle, 372 of 92,160,000 headers missing over 24 starts of 480,000 cycles (4.0 in a million, at most 5.9 in a million in a block of 40,000 cycles), and 411 of 122,880,000 over eight starts of 1,920,000 cycles (3.3 in a million); 0.9 in a million with first offers spread over 8 cycles, 0.3 with random first cycles (see Weaknesses) | bench, workload and `mc_split` runs (14a6f31); `make rate` with `RATE_PHASE` and `RATE_BLOCK` (c5e55ff) |
 | header to pick, no conflict | at most 9 cycles | 8 | bench, latency run (265e105) |
 | pick to every selector's levels | at most 7 cycles | 5 | bench, loop run (265e105) |
 | coverage, both levels | 90% of lines and branches | 100% and 100% | signoff, P18 and T44 |
@@ -139,7 +139,7 @@ Other targets, each for `LEVEL=fls_part` (the default) or `LEVEL=fls`:
 | `ir-picture` | the drop map of a static IR result folder (`IR_DIR`) |
 | `formal` | the equivalence proofs of the surviving mutants |
 | `arbiter-test` | the arbiter's own bench: directed pairing cases and 200,000 random cycles checked against the most grants that the free slots and credits allow |
-| `rate` | the top bench's `full_rate` run on `RATE_SEEDS` (8) random starts of `RATE_CYCLES` (120,000) cycles, with the headers missing against 8 a cycle |
+| `rate` | the top bench's `full_rate` run on `RATE_SEEDS` (8) random starts of `RATE_CYCLES` (120,000) cycles, with every link's first offer in one cycle (`RATE_PHASE=aligned`; `staggered` spreads them over 8 cycles, `random` draws each), with the headers missing against 8 a cycle, also in blocks of `RATE_BLOCK` cycles where that is set |
 | `unit-cells` | the top's synthesized cells by unit (`LEVEL=fls`) |
 | `signoff` | rebuilds both levels from a clean checkout, runs `signoff` at each level and the own checks; `NUM_CORES` threads for the flow and `SIGNOFF_JOBS` (default `NUM_CORES`) jobs for sign-off |
 
@@ -271,10 +271,19 @@ Weaknesses found on the way and not covered by a check:
   grants in every cycle and cannot make up one that it misses. The arbiter
   misses none that two waiting heads allow, but a cycle in which the waiting
   heads' banks are full, or two heads wait on one bank with one free slot,
-  gives one grant. `make rate` at e04285c counted 2 of 7,680,000 headers
-  missing (specification, Bank scheduling). The count depends on Verilator's
-  release, whose random streams differ: 5.046 was used, and 5.032 missed
-  headers on other starts.
+  gives one grant. The loss depends on how the links' offers are phased and
+  moves over a run: with every link's first offer in one cycle, `make rate`
+  at c5e55ff counted 372 of 92,160,000 headers missing over 24 starts of
+  480,000 cycles (1.8 in a million in the first 40,000 cycles, 4 to 6 after
+  280,000) and 411 of 122,880,000 over eight starts of 1,920,000 cycles (5.6
+  in a million in the worst block of 160,000 cycles, 1.5 in the last); with
+  first offers spread over 8 cycles 80 of 92,160,000, with random first
+  cycles 26 (specification, Bank scheduling). The earlier figure, 2 of
+  7,680,000 over eight starts of 120,000 cycles with spread first offers,
+  came from runs too short for the loss to settle and is withdrawn. Other
+  arrangements of offers that meet the stated conditions were not measured
+  and may lose more. The count depends on Verilator's release, whose random
+  streams differ: 5.046 was used.
 - The arbiter's own bench models each bank queue as a count with random
   reads, without the scheduler's bypass or shared reads, and does not check
   which position or lane a grant takes beyond the slot and credit rules.
