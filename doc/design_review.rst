@@ -281,3 +281,52 @@ real cell areas. The synthesis of both levels now gives the cell areas.
 Sign-off timing in ``shift`` and the IR analysis of both workloads have run
 on the partition (P10) and on the top (T8), and their figures stand in the
 rows above.
+
+Arbiter review
+==============
+
+The arbiter's second search by the first grant's kind (14a6f31, with the
+grant register rewritten at e843272) was reviewed at ddc61b8 against Bank
+scheduling in the Quthing-FLS specification. The RTL was read line by line,
+its own bench ran on six seeds of up to 1,000,000 cycles, the partition runs
+``arb_load`` and ``arb_wrap`` ran, a short Icarus run started every register
+unknown, and 13 one-line mutants of the arbiter ran through all three. No
+functional fault was found. The top bench, gate-level simulation and timing
+were not part of the review.
+
+.. list-table:: Arbiter review
+   :header-rows: 1
+   :widths: 5 40 10 45
+
+   * - ID
+     - Finding
+     - Severity
+     - Outcome
+   * - A1
+     - The interface guide said that every partition output comes straight
+       from a register. The four ``mcr_*`` outputs pass through the lane
+       crossing mux after the grant register.
+     - document
+     - Interface guide corrected. P18's sign-off timed these outputs.
+   * - A2
+     - The specification said that the arbiter keeps a free-slot count and
+       that slots return when the read issues. The arbiter derives the free
+       slots from the queue count, so a freed slot is granted from the next
+       cycle.
+     - document
+     - Specification corrected, with the second search's wrap, the credit's
+       reuse two cycles after its pulse and the unicast scope of the lost
+       grants.
+   * - A3
+     - ``lanes_crossed`` has no reset and selects between two values that
+       reset clears. The credit counters have no upper-bound assertion.
+     - low
+     - Listed under the README's weaknesses. The RTL was not changed, since
+       a change needs the partition rebuilt and signed off again.
+   * - A4
+     - ``arb_load`` and ``arb_wrap`` do not check pairing, the round-robin
+       order or the return of credits. Four mutants passed both and were
+       caught by the arbiter's own bench alone.
+     - test gap
+     - Listed under the README's weaknesses. The partition bench was not
+       changed, since a change needs P18's sign-off run again.

@@ -221,7 +221,10 @@ except that in ``shift`` the header ports have 1,200 ps and the scan ports
 1,300 ps. Minimum delays are 0 ps. The Quthing-FLS specification derives
 these budgets.
 
-Every partition output comes straight from a register. Every input except
+Every partition output comes straight from a register, except that
+``mcr_valid``, ``mcr_group``, ``mcr_src`` and ``mcr_tag`` pass through a 2:1
+lane-crossing mux after the arbiter's grant register, selected by a register.
+Every input except
 ``hdr_valid`` and ``hdr_data`` is registered on entry, and those two go
 straight into the intake FIFOs.
 

@@ -163,9 +163,10 @@ A partition's arbiter grants up to two intake FIFO heads a cycle, round robin
 over its 16 links, and a head that cannot be granted does not block the
 others. The reachability table is split into eight 256 x 64 single-port
 banks, with the bank chosen by ``dest[2:0]`` and the row by ``dest[10:3]``.
-Each bank has a request queue of 4 entries. The arbiter keeps a free-slot
-count per bank and reserves slots at grant, two for a pair granted to the
-same bank, and the slots return when the read issues (D6). A unicast or
+Each bank has a request queue of 4 entries. The arbiter reserves slots at grant,
+two for a pair granted to the same bank, and finds each bank's free slots as
+4 less the queue's count and the slots reserved in the cycle before. A slot
+freed by a read in one cycle can be granted from the next (D6). A unicast or
 dropped head is granted only when its bank has a free slot. A multicast head
 needs a credit on one of the partition's two multicast request lanes instead,
 and two multicast heads in one cycle go one on each lane (D1).
@@ -173,10 +174,13 @@ and two multicast heads in one cycle go one on each lane (D1).
 The arbiter gives two grants in every cycle in which two waiting heads can be
 granted together. Two unicast or dropped heads for one bank need two free
 slots, and two multicast heads need a credit on each lane. The first grant
-goes to the first request at or after the round-robin start, and the second
-to the last request before the start that can go with the first. The start
-then moves past the first grant. A multicast header takes a lane that has a
-credit, and which lane it takes when both have one is free.
+goes to the first request at or after the round-robin start. The second goes
+to the last request, other than the first grant, that can go with it,
+counting down from the link before the start and wrapping past link 15. The
+start then moves past the first grant, so the round robin orders the first
+grant only. A multicast header takes a lane that has a credit, and which lane
+it takes when both have one is free. A credit returned on ``mcr_credit`` can
+be spent two cycles after its pulse.
 
 In cycle 2 the scheduler reads at most two banks and serves the oldest
 request of each, which is the queue head or, for an empty queue, a request
@@ -192,7 +196,7 @@ bank, the scheduler sees it coming. The write has priority on its bank in its
 cycle, and a header whose bypass it blocks goes into the slot reserved for
 it. Queue overflow is therefore impossible, and the RTL asserts it.
 
-Round robin gives every link a turn but no bound on its wait. In a testbench
+Round robin gives no bound on a link's wait. In a testbench
 probe with all links offering in every cycle, 13 links of each partition
 sending to one row and table writes going to that bank, the arbiter's
 rotation fell into a 9-cycle pattern with the bank's free-slot count, and
@@ -228,7 +232,7 @@ headers a cycle with random groups.
 At this load the 16 links of a partition need both of its grants in every
 cycle, so a grant that is not given is never made up, and the link behind it
 falls back for good once its intake FIFO is full. The arbiter gives two
-grants whenever two waiting heads can go together, so a grant is lost only in
+grants whenever two waiting heads can go together, so under unicast load a grant is lost only in
 a cycle in which the waiting heads' banks are full, or two heads wait on one
 bank with one free slot. The loss depends on how the links' offers are phased.
 The testbench's ``full_rate`` run (every reachability entry written, every

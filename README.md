@@ -284,6 +284,20 @@ Weaknesses found on the way and not covered by a check:
   arrangements of offers that meet the stated conditions were not measured
   and may lose more. The count depends on Verilator's release, whose random
   streams differ: 5.046 was used.
+- A review of the arbiter at ddc61b8, with 13 one-line mutants of it run
+  through its own bench and the partition's `arb_load` and `arb_wrap` runs,
+  found no functional fault. Its own bench caught all 13. The partition runs,
+  which alone count at a release, passed four of them: no multicast second
+  grant after a unicast first grant, no multicast pair, a start that skips
+  link 0 after a grant to link 15, and a credit return lost in a cycle with a
+  request (after `arb_load` that one leaves one credit a lane for twelve).
+  Neither run checks the pairing, the round-robin order or the credits'
+  return.
+- The arbiter's lane-crossing register (`lanes_crossed`) has no reset. It
+  selects between two values that reset clears, so the four-state reset check
+  sees no unknown, but a gate model whose mux passes an unknown select with
+  equal inputs would put one into the credit counters (not simulated). The
+  credit counters have no assertion of their upper bound.
 - The arbiter's own bench models each bank queue as a count with random
   reads, without the scheduler's bypass or shared reads, and does not check
   which position or lane a grant takes beyond the slot and credit rules.
