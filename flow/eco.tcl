@@ -30,7 +30,7 @@ read_routed_parasitics $build/7_route.spef $mode_nets
 # Time port hold against sign-off's reference registers
 # The hold figures that this stage reports include the shift of the ports' minimum input delays.
 source [file dirname [info script]]/port_hold.tcl
-add_port_hold_margin $build
+set port_shifts [add_port_hold_margin $build]
 
 # Name a mode after its constraints' file
 proc mode_name {sdc} {
@@ -65,19 +65,21 @@ puts "eco: $route_violations router violations on the routed layout, on nets $vi
 # Report slack and slew on extracted wires
 set setup_margin $::env(ECO_SETUP_MARGIN_PS)
 set hold_margin $::env(ECO_HOLD_MARGIN_PS)
+# Hold is judged at sign-off's reference registers (reference_hold_wns), without the ports' shift.
 set before {}
 foreach corner {slow fast} {
   set setup [sta::worst_slack -corner $corner -max]
-  set hold [sta::worst_slack -corner $corner -min]
+  set hold [reference_hold_wns $corner $port_shifts]
   lappend before ${corner}_wns_ps $setup ${corner}_hold_wns_ps $hold
-  puts "eco: $corner worst setup [format %.1f $setup] ps, hold [format %.1f $hold] ps before the ECO"
+  puts "eco: $corner worst setup [format %.1f $setup] ps, hold [format %.1f $hold] ps at the reference,\
+    [format %.1f [sta::worst_slack -corner $corner -min]] ps with the ports' shift, before the ECO"
 }
 set slew_misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 puts "eco: $slew_misses slew and load misses before the ECO"
 
 # Find what needs repair
 set repairs {}
-if {$slew_misses > 0} {
+if {$slew_misses > 0 && $::env(ECO_SLEW_REPAIR)} {
   lappend repairs slew
 }
 if {[sta::worst_slack -max] < $setup_margin && $::env(ECO_SETUP_REPAIR)} {
@@ -98,8 +100,8 @@ set skip ""
 if {!$::env(ECO_REPAIR)} {
   set skip "ECO_REPAIR is 0"
 } elseif {$repairs eq ""} {
-  set skip "nothing to repair: no slew or load miss, setup over $setup_margin ps, hold over\
-    $hold_margin ps in every mode, no router violation"
+  set skip "nothing to repair: no slew or load miss to repair, setup over $setup_margin ps, hold\
+    over $hold_margin ps in every mode, no router violation"
 }
 
 # Copy the routed layout and date the copy
@@ -820,7 +822,7 @@ report_paths eco
 set after [dict create]
 foreach corner {slow fast} {
   dict set after ${corner}_wns_ps [sta::worst_slack -corner $corner -max]
-  dict set after ${corner}_hold_wns_ps [sta::worst_slack -corner $corner -min]
+  dict set after ${corner}_hold_wns_ps [reference_hold_wns $corner $port_shifts]
 }
 set slew_after [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 set file [open $reports/eco_func_slacks.txt w]
@@ -833,7 +835,9 @@ close $file
 # off. A figure that ends below zero and more than 2 ps below its value before the ECO, more slew
 # misses or more router violations than the routed layout had send the routed layout on
 # unchanged. The 2 ps let a slack that the stage does not repair move by the coupling of the nets
-# that it reroutes.
+# that it reroutes. Hold is read at sign-off's reference registers: on run T46 the port ls_up[22]
+# read -26.8 ps of fast hold after the route with the ports' shift of 30.7 ps, +3.9 ps without it,
+# and the stage had kept the routed layout for that alone.
 set worse {}
 foreach {key value} $before {
   set figure [dict get $after $key]
@@ -876,6 +880,9 @@ if {$other_modes ne ""} {
 }
 close $file
 if {$worse ne ""} {
+  # The stage's own result stays beside the routed layout for inspection.
+  file copy -force $build/7_eco.odb $build/7_eco_unkept.odb
+  file copy -force $build/7_eco.spef $build/7_eco_unkept.spef
   file copy -force $build/7_route.odb $build/7_eco.odb
   file copy -force $build/7_route.spef $build/7_eco.spef
   file mtime $build/7_eco.odb [clock seconds]

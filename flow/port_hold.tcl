@@ -75,3 +75,34 @@ proc add_port_hold_margin {build} {
   puts "port hold: $added minimum input delays added"
   return $shifts
 }
+
+# Worst hold slack at one corner against sign-off's reference registers
+# A path from an input port gets back its clock's shift, so that the figure reads the port at the
+# reference register that the constraints name, as sign-off does, and the shift stays a margin of
+# the repair alone. Only paths within the largest shift of the worst are read.
+proc reference_hold_wns {corner shifts} {
+  set largest 0.0
+  dict for {clock shift} $shifts {
+    set largest [expr {max($largest, [lindex $shift 1])}]
+  }
+  set limit [expr {[sta::worst_slack -corner $corner -min] + $largest}]
+  set worst [sta::worst_slack -corner $corner -min]
+  if {$largest <= 0} {
+    return $worst
+  }
+  set worst INF
+  foreach path [find_timing_paths -corner $corner -path_delay min -group_path_count 100000 \
+      -endpoint_path_count 1 -slack_max $limit] {
+    set slack [get_property $path slack]
+    set start [get_property $path startpoint]
+    set clock [get_property $path startpoint_clock]
+    if {[get_ports -quiet [get_full_name $start]] ne "" && $clock ne ""
+        && [dict exists $shifts [get_name $clock]]} {
+      set slack [expr {$slack + [lindex [dict get $shifts [get_name $clock]] 1]}]
+    }
+    if {$worst eq "INF" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}

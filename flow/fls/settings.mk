@@ -125,8 +125,13 @@ ECO_REPAIR := 1
 # u_part2/hdr_data[83]) where the flow read +8.0 ps: its reference register for the port budgets
 # arrived 8.3 ps later at FF than sign-off's, which times one corner a session. The stage moves
 # the ports' minimum input delays by that (flow/port_hold.tcl). A margin of 20 ps instead had the
-# capture pass on T35's routed layout add 4,361 hold buffers, so the margin stays at 10 ps.
-ECO_HOLD_MARGIN_PS := 10
+# capture pass on T35's routed layout add 4,361 hold buffers, so the margin stayed at 10 ps.
+# Each new buffer's nets are rerouted beside held ones, and on run T43 (T42's routed layout) the
+# route of the stage's 190 capture hold buffers and its slew buffers left 12 more violations than
+# the routed layout, among the multicast macros. Run T44's sign-off missed hold only at one port in
+# capture (-1.97 ps at FF), with +0.5 ps in func and +6.0 ps in shift, so the margin is 5 ps, that
+# of the threshold swap pass.
+ECO_HOLD_MARGIN_PS := 5
 # Run T35's ECO read -7.1 ps of setup once routed and extracted, where its repair, run again on
 # T35's routed layout, reads +1.1 ps on estimates (run T37). The top therefore repairs setup to
 # 5 ps, which read +5.5 ps there. With every failing endpoint a call (-repair_tns 100) rather than
@@ -141,7 +146,18 @@ ECO_SETUP_MARGIN_PS := 5
 # to 25 ps at every missing endpoint (-repair_tns 100), its route stopped twice in the router's
 # guide processing (an access pattern index out of range), so the margin stays at 5 ps with the
 # stock share of endpoints, and the Vt swap pass below takes setup further.
-ECO_SETUP_REPAIR := 1
+# On run T44 the swap pass alone took the routed layout's setup from -35.1 ps to +5.7 ps in its
+# func session (sign-off +11.6 ps in func and +6.1 ps in capture) and moved no wire, where a resize
+# moves pins and reroutes the cell's nets. The stage therefore leaves setup to that pass.
+ECO_SETUP_REPAIR := 0
+# On run T45 (T44's routed layout) the stage's slew repair put 80 buffers on 69 nets, among them a
+# BUFx12f (wire20448) at the start of _10111_, a 52 um net from the link load's picks. Rerouted
+# among the held nets, the wire after it took 400 ps and the stage read -94.3 ps of setup, so it
+# kept the routed layout. 30 of T44's 87 slew misses (sign-off, SS) lie on four placement buffers'
+# nets of 34 to 53 loads in the multicast macros' channel, whose slews (up to 358 ps) come from
+# their wires: a swap of the drivers to SL took them down by 12 ps only. The top's slew misses are
+# left open, and the stage repairs hold and the router's violations.
+ECO_SLEW_REPAIR := 0
 ECO_SETUP_REPAIR_ARGS := -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_pin_swap
 # Sign-off also times capture and shift. Run T32's sign-off missed hold by 2.9 ps in capture at FF
 # and by 6.6 ps in shift at FF (scan_in[64]), which func does not time, so the stage repairs hold
