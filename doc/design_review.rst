@@ -328,5 +328,7 @@ were not part of the review.
        order or the return of credits. Four mutants passed both and were
        caught by the arbiter's own bench alone.
      - test gap
-     - Listed under the README's weaknesses. The partition bench was not
-       changed, since a change needs P18's sign-off run again.
+     - ``arb_load`` now counts each lane's credits after the load, and
+       ``arb_wrap`` offers a multicast header beside each kind of first
+       grant and links 0, 1 and 2 after a grant to link 15 alone. Each of
+       the four mutants fails them, and P18's sign-off passes with them.

@@ -546,6 +546,35 @@ module fls_part_tb;
   // banks, so that banks fill and many heads wait at every round-robin start,
   // while multicast heads spend lane credits that come back at random. Every
   // header taken must leave once, as a pick or a multicast request.
+  // Count each lane's credits after the load. With every credit back and none
+  // returned after that, multicast offers from every link must take exactly
+  // 12 requests on each lane.
+  task automatic credit_count();
+    int waited;
+    load_links = '0;
+    credit_percent = '{100, 100};
+    waited = 0;
+    while ((in_use[0] > 0 || in_use[1] > 0) && waited < 100) begin
+      tick();
+      waited++;
+    end
+    if (in_use[0] > 0 || in_use[1] > 0)
+      fail($sformatf("credit count: %0d and %0d credits still out after %0d cycles", in_use[0], in_use[1], waited));
+    credit_percent = '{0, 0};
+    offer_percent = 97;
+    multicast_percent = 100;
+    drop_percent = 0;
+    load_links = '1;
+    tick(60);
+    load_links = '0;
+    tick(10);
+    $display("arb_load: credit count: %0d and %0d requests with no credit returned", in_use[0], in_use[1]);
+    if (in_use[0] != 12 || in_use[1] != 12)
+      fail($sformatf("credit count: the lanes took %0d and %0d requests with no credit returned, not 12 each",
+                     in_use[0], in_use[1]));
+    drain(300);
+  endtask
+
   task automatic run_arb_load();
     // clear counts, seed tags
     credit_percent = '{0, 0};
@@ -578,6 +607,7 @@ module fls_part_tb;
       end
       drain(300);
     end
+    credit_count();
     load_on = 1'b0;
 
     // summary
@@ -592,13 +622,18 @@ module fls_part_tb;
   int wrap_first = 0;
   int wrap_tied = 0;
   int pair_together = 0;
+  int multicast_latency = -1;
 
   // Pulse rst_sync_n, then offer three headers in one cycle: link 0 to bank
   // kind, or a multicast header for kind 8, and links k and 15 to two other
   // banks. Link 0 takes the first grant and the second search has to pass
   // over link k to reach link 15. With pair set, link 15 stays idle and link k
-  // must take the second grant.
-  task automatic wrap_case(int kind, int link, bit pair = 1'b0);
+  // must take the second grant. With second_multicast set, link k offers a
+  // multicast header, whose request must leave as early as a first grant's.
+  // With wrapped set, link 15 is granted alone first, so that the start wraps
+  // to link 0, and links 0, 1 and 2 offer: link 2 must take the second grant.
+  task automatic wrap_case(int kind, int link, bit pair = 1'b0, bit second_multicast = 1'b0,
+                           bit wrapped = 1'b0);
     int        count;
     int        links [3];
     int        banks [3];
@@ -606,6 +641,7 @@ module fls_part_tb;
     bit [15:0] mask;
     bit        split;
     int        waited;
+    int        offered;
     string     label;
 
     // pulse the reset with nothing in flight
@@ -615,9 +651,24 @@ module fls_part_tb;
     rst_sync_n = 1'b1;
     tick(3);
 
+    // grant link 15 alone, so that the start wraps to link 0
+    if (wrapped) begin
+      offer[15] = {1'b0, rows[0][$urandom % 4], 3'd0, 4'd0, next_tag[15]};
+      fixed_links = 16'h8000;
+      waited = 0;
+      while ((fixed_links != '0 || sent.size() > 0) && waited < 24) begin
+        tick();
+        waited++;
+      end
+      if (fixed_links != '0 || sent.size() > 0)
+        fail($sformatf("link 15 alone not out after %0d cycles", waited));
+      fixed_links = '0;
+      tick(2);
+    end
+
     // draw the banks
     count = pair ? 2 : 3;
-    links = '{0, link, 15};
+    links = wrapped ? '{0, 1, 2} : '{0, link, 15};
     banks[0] = (kind < 8) ? kind : $urandom % 8;
     banks[1] = (banks[0] + 1 + link % 7) % 8;
     do
@@ -631,15 +682,19 @@ module fls_part_tb;
     end
     if (kind == 8)
       offer[0][23:8] = {12'($urandom), 4'd1};
-    label = $sformatf("%s, link %0d to bank %0d%s",
-                      (kind < 8) ? $sformatf("link 0 to bank %0d", kind) : "link 0 multicast", link, banks[1],
-                      pair ? "" : $sformatf(", link 15 to bank %0d", banks[2]));
+    if (second_multicast)
+      offer[link][23:8] = {12'($urandom), 4'd1};
+    label = $sformatf("%s%s, link %0d %s%s", wrapped ? "after link 15, " : "",
+                      (kind < 8) ? $sformatf("link 0 to bank %0d", kind) : "link 0 multicast", links[1],
+                      second_multicast ? "multicast" : $sformatf("to bank %0d", banks[1]),
+                      pair ? "" : $sformatf(", link %0d to bank %0d", links[2], banks[2]));
 
     // offer them together
     if (hdr_ready != '1)
       fail($sformatf("%s: hdr_ready %04h three cycles after reset", label, hdr_ready));
-    mask = (pair ? 16'h0001 : 16'h8001) | (16'd1 << link);
+    mask = 16'h0001 | (16'd1 << links[1]) | (pair ? 16'h0000 : 16'd1 << links[2]);
     fixed_links = mask;
+    offered = cycle;
 
     // wait for all three out
     split = 1'b0;
@@ -665,15 +720,32 @@ module fls_part_tb;
     // tie means that link 15 missed the first cycle's second grant.
     if (!pair && done.exists(keys[1]) && done.exists(keys[2])) begin
       if (done[keys[2]] >= done[keys[1]])
-        fail($sformatf("%s: link 15 tag %0d out in cycle %0d, not before link %0d tag %0d in cycle %0d", label,
-                       keys[2] % 256, done[keys[2]], link, keys[1] % 256, done[keys[1]]));
+        fail($sformatf("%s: link %0d tag %0d out in cycle %0d, not before link %0d tag %0d in cycle %0d", label,
+                       links[2], keys[2] % 256, done[keys[2]], links[1], keys[1] % 256, done[keys[1]]));
       wrap_first += int'(done[keys[2]] < done[keys[1]]);
       wrap_tied += int'(done[keys[2]] == done[keys[1]]);
     end
 
+    // Note how long a multicast first grant takes to leave
+    if (kind == 8 && multicast_latency < 0 && done.exists(keys[0]))
+      multicast_latency = done[keys[0]] - offered;
+
+    // Check a multicast second grant after a unicast first grant out as early
+    // as a first grant's request
+    if (pair && second_multicast && kind < 8 && done.exists(keys[1])) begin
+      if (multicast_latency < 0)
+        fail($sformatf("%s: no multicast first grant timed before", label));
+      else if (done[keys[1]] - offered != multicast_latency)
+        fail($sformatf("%s: link %0d's request out %0d cycles after the offer, not %0d", label, link,
+                       done[keys[1]] - offered, multicast_latency));
+      else
+        pair_together++;
+    end
+
     // Check a lone pair out together. Both banks are granted in the first
-    // cycle and read in the next, so link k leaves with link 0.
-    if (pair && done.exists(keys[0]) && done.exists(keys[1])) begin
+    // cycle and read in the next, so link k leaves with link 0. Two multicast
+    // requests leave together on the two lanes.
+    if (pair && !(second_multicast && kind < 8) && done.exists(keys[0]) && done.exists(keys[1])) begin
       if (done[keys[0]] != done[keys[1]])
         fail($sformatf("%s: link %0d tag %0d out in cycle %0d, link 0 tag %0d in cycle %0d", label, link,
                        keys[1] % 256, done[keys[1]], keys[0] % 256, done[keys[0]]));
@@ -730,6 +802,25 @@ module fls_part_tb;
         wrap_case(kind, link, 1'b1);
       $display("arb_wrap: link 0 to bank %0d with each link 1 to 15 alone: out together in %0d, %0d errors", kind,
                pair_together - first_before, errors - errors_before);
+    end
+
+    // run links 0, 1 and 2 after a grant to link 15 alone, for each kind of first grant
+    errors_before = errors;
+    first_before = wrap_first;
+    for (int kind = 0; kind <= 8; kind++)
+      wrap_case(kind, 1, 1'b0, 1'b0, 1'b1);
+    $display("arb_wrap: links 0, 1 and 2 after a grant to link 15 alone: link 2 out first in %0d of 9, %0d errors",
+             wrap_first - first_before, errors - errors_before);
+
+    // run lone pairs with a multicast header on link 1, 8 or 15, after each kind of first grant
+    for (int kind = 0; kind <= 8; kind++) begin
+      errors_before = errors;
+      first_before = pair_together;
+      for (int link = 1; link <= 15; link += 7)
+        wrap_case(kind, link, 1'b1, 1'b1);
+      grant = (kind < 8) ? $sformatf("bank %0d", kind) : "multicast";
+      $display("arb_wrap: link 0 to %s with a multicast header on link 1, 8 or 15: granted together in %0d, %0d errors",
+               grant, pair_together - first_before, errors - errors_before);
     end
     load_on = 1'b0;
 

@@ -291,8 +291,11 @@ Weaknesses found on the way and not covered by a check:
   grant after a unicast first grant, no multicast pair, a start that skips
   link 0 after a grant to link 15, and a credit return lost in a cycle with a
   request (after `arb_load` that one leaves one credit a lane for twelve).
-  Neither run checks the pairing, the round-robin order or the credits'
-  return.
+  `arb_load` now counts each lane's credits after the load, and `arb_wrap`
+  offers a multicast header beside each kind of first grant and links 0, 1
+  and 2 after a grant to link 15 alone; in a scratch copy each of the four
+  mutants fails them and the arbiter passes. The partition runs still check
+  the pairing only in these directed cases.
 - The arbiter's lane-crossing register (`lanes_crossed`) has no reset. It
   selects between two values that reset clears, so the four-state reset check
   sees no unknown, but a gate model whose mux passes an unknown select with
