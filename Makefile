@@ -136,6 +136,8 @@ ECO_REPAIR ?= 1
 ECO_SETUP_REPAIR ?= 1
 # A level may leave slew and load misses unrepaired, as a later pass's or as open items.
 ECO_SLEW_REPAIR ?= 1
+# A level may name nets for the stage to reroute with those of the router's violations.
+ECO_REROUTE_NETS ?=
 # A level may limit the setup repair's moves, such as to resizing alone.
 ECO_SETUP_REPAIR_ARGS ?=
 # A level may name the constraints of its other sign-off modes, in which the stage repairs hold too.
@@ -149,7 +151,7 @@ VT_ECO_HOLD_MARGIN_PS ?= 5
 VT_ECO_GUARD_PS ?= 10
 export VT_ECO_SDC_FILES VT_ECO_SETUP_MARGIN_PS VT_ECO_HOLD_MARGIN_PS VT_ECO_GUARD_PS
 export ECO_HOLD_MARGIN_PS ECO_SETUP_MARGIN_PS ECO_REPAIR ECO_MODE_SDC_FILES ECO_ROUTE_END_ITER \
-  ECO_SETUP_REPAIR ECO_SETUP_REPAIR_ARGS ECO_SLEW_REPAIR
+  ECO_SETUP_REPAIR ECO_SETUP_REPAIR_ARGS ECO_SLEW_REPAIR ECO_REROUTE_NETS
 
 # A first pass may start detailed routing with some global overflow and some setup miss on global
 # routes, and bound the detailed router's iterations. The level's settings give them; a level that
@@ -268,6 +270,7 @@ ECO_INPUTS = $(BUILD)/7_route.odb $(BUILD)/7_route.spef $(BUILD)/reports/route_d
   flow/port_hold.tcl $(if $(VT_ECO_SDC_FILES),flow/vt_eco.tcl $(VT_ECO_SDC_FILES))
 ECO_VARS = VT_FLAVOURS MACROS DONT_USE_CELLS MAX_ROUTING_LAYER REPAIR_TIMING_ARGS ECO_HOLD_MARGIN_PS \
   ECO_SETUP_MARGIN_PS ECO_REPAIR ECO_MODE_SDC_FILES ECO_ROUTE_END_ITER ECO_SETUP_REPAIR ECO_SETUP_REPAIR_ARGS ECO_SLEW_REPAIR \
+  ECO_REROUTE_NETS \
   VT_ECO_SDC_FILES VT_ECO_SETUP_MARGIN_PS VT_ECO_HOLD_MARGIN_PS VT_ECO_GUARD_PS
 FINAL_INPUTS = $(BUILD)/7_eco.odb $(REPAIR_INPUTS) $(TECH_LEF) $(STDCELL_LEFS) $(MACRO_LEFS) \
   $(BLOCK_LEFS) $(BLOCK_GDS) $(STDCELL_GDS) $(PLATFORM_DIR)/KLayout/asap7.lyt $(PLATFORM_DIR)/rcx_patterns.rules \

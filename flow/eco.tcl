@@ -62,6 +62,25 @@ foreach line [split [read $file] \n] {
 close $file
 puts "eco: $route_violations router violations on the routed layout, on nets $violation_nets"
 
+# Add the nets that the level names
+# Sign-off's own rule check may find a net in a violation that the router did not report. The
+# database escapes a bus bit's brackets, as the router's report does.
+set named_nets {}
+foreach bus_name $::env(ECO_REROUTE_NETS) {
+  set name [string map {[ \\[ ] \\]} $bus_name]
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net isSpecial]} {
+    fail "ECO_REROUTE_NETS names $name, which is no signal net"
+  }
+  if {$name ni $violation_nets} {
+    lappend violation_nets $name
+    lappend named_nets $name
+  }
+}
+if {$named_nets ne ""} {
+  puts "eco: [llength $named_nets] more nets to reroute that the level names: $named_nets"
+}
+
 # Report slack and slew on extracted wires
 set setup_margin $::env(ECO_SETUP_MARGIN_PS)
 set hold_margin $::env(ECO_HOLD_MARGIN_PS)
@@ -91,7 +110,7 @@ if {[sta::worst_slack -min] < $hold_margin} {
 if {$mode_nets ne ""} {
   lappend repairs "hold in [join [lmap sdc $other_modes {mode_name $sdc}] {, }]"
 }
-if {$route_violations > 0} {
+if {$route_violations > 0 || $named_nets ne ""} {
   lappend repairs route
 }
 

@@ -165,7 +165,13 @@ ECO_SETUP_REPAIR_ARGS := -skip_buffering -skip_gate_cloning -skip_buffer_removal
 ECO_MODE_SDC_FILES := sdc/fls_capture.sdc sdc/fls_shift.sdc
 # The top's routed layout needed eleven iterations to end at one violation (run T32), and the ECO's
 # route of T32's 1,022 changed and free nets read 7,596 violations after its first iteration.
-ECO_ROUTE_END_ITER := 20
+# On run T47 the route of 501 nets read 221 violations after its first pass, 35 to 32 up to its 16th
+# iteration, then 40, 19, 13 and 5 in its 17th to 20th, all at the western partitions' east pin
+# edges, so the bound is 40.
+ECO_ROUTE_END_ITER := 40
+# Run T47's sign-off found three shorts of tbl_bitmap[19] with u_part0's obstruction at its pins on
+# M5 and M6 (x 139.8 um, y 180.0 and 154.7 um), as on T44, where the router reported none of them.
+ECO_REROUTE_NETS := tbl_bitmap[19]
 # The ECO stage's route of T42's repair left 27 router violations against the routed layout's 15,
 # so the stage kept the routed layout. A pass of threshold swaps moves no wire, so it follows the
 # stage in each sign-off mode (flow/vt_eco.tcl): setup misses take SL, and hold misses at ports a
