@@ -613,6 +613,56 @@ macros.
      - 0 (1 on the first route)
      - 25 router violations; LVS 1 short
      - 16,710
+   * - T45
+     - fls
+     - T44's routes through the ECO stage with slew and hold repair, hold margin 5 ps, no setup repair (98cba42's arbiter text), twelve threads
+     - ECO route (kept the routed layout)
+     - -94.3 (flow, a slew buffer's rerouted wire)
+     - -742.0
+     - -10.4 (flow, with the ports' shift)
+     - 0 (T44's routes)
+     - 16 in the ECO's route
+     - 16,710
+   * - T46
+     - fls
+     - as T45 without the slew repair
+     - ECO route (kept the routed layout)
+     - -35.2 (flow, before the swap pass)
+     - -550.8
+     - -26.8 (flow, with the ports' shift; +3.9 without)
+     - 0 (T44's routes)
+     - 5 in the ECO's route
+     - 16,710
+   * - T47
+     - fls
+     - as T46 with hold judged at sign-off's reference (c4f6ff7), then the swap pass
+     - GDS, full sign-off (SIGNOFF FAIL, 24 passed)
+     - +6.1 (capture)
+     - 0.0
+     - +6.0 (FF, every mode)
+     - 0 (T44's routes)
+     - 8 routing faults at sign-off; LVS 3 shorts
+     - 16,710
+   * - T48
+     - fls
+     - as T47 with the ECO's route bounded at 40 iterations, in a copy of the build folder
+     - GDS, sign-off without DRC
+     - +6.1 (capture)
+     - 0.0
+     - +6.0 (FF)
+     - 0 (T44's routes)
+     - 0 in the ECO's route; 3 routing faults at sign-off (``tbl_bitmap[19]``); LVS clean
+     - 16,710
+   * - T49
+     - fls
+     - as T48 with ``tbl_bitmap[19]`` rerouted too (5927039)
+     - GDS, full sign-off (SIGNOFF FAIL, 24 passed; open: slew, the 'tool:' IR row)
+     - +6.1 (capture; +12.4 in func)
+     - 0.0
+     - +6.0 (FF, every mode)
+     - 0 (T44's routes)
+     - 0; DRC and LVS clean
+     - 16,710
 
 The records in this folder are titled by their runs: partition placement
 (P1 to P5), partition trial route (P6), partition route with both corners
@@ -635,7 +685,7 @@ the clock lines at minimum width through the global route (P13, T30,
 T31), and the partition edges clear of the router's edge cells with the
 ECO stage on at the top (T32), and the ECO stage on T32's routed layout
 (T33), and the header wires to the southern partitions kept out of repair
-(T34), and the decoded level shift with side margins without rows (T35), and the side columns closed in the global route (T36), and the checks on T35 with the ECO's port hold and the incremental global route (T37, T38), and both levels rebuilt with the configuration writes across a reset, the input slew views and the multicast lane views (P15 to P17, T39 to T42), and the ECO stage and threshold swap pass on T42's routes (T43), and the partition with the arbiter's second search by the first grant's kind (P18), and the top on P18's views (T44).
+(T34), and the decoded level shift with side margins without rows (T35), and the side columns closed in the global route (T36), and the checks on T35 with the ECO's port hold and the incremental global route (T37, T38), and both levels rebuilt with the configuration writes across a reset, the input slew views and the multicast lane views (P15 to P17, T39 to T42), and the ECO stage and threshold swap pass on T42's routes (T43), and the partition with the arbiter's second search by the first grant's kind (P18), and the top on P18's views (T44), and the ECO stage with repair on T44's routes (T45 to T49).
 T5's timing is after the tree with estimated wires, and its overflow is that
 of a separate global route of the tree's database. T6's timing is on its
 global routes, T7's after repair on its first global route (its hold at the

@@ -6,19 +6,19 @@ fls,bench_mc_split_16_6_headers_per_cycle,8
 fls,bench_uncontended_latency_cycles,8
 fls,bench_workload_from_ns,2088.7
 fls,bench_workload_to_ns,4755.1
-fls,cell_area_um2,7287.46
+fls,cell_area_um2,7304.08
 fls,core_area_um2,113818
 fls,die_area_um2,115356
 fls,excepted_endpoints,16027
 fls,exceptions,28
-fls,hold_slack_ns,-0.001967
+fls,hold_slack_ns,0.005977
 fls,max_delays_ns,7.611
 fls,period_ns,1.111
-fls,power_mw,216.071
-fls,setup_slack_ns,0.006057
+fls,power_mw,216.073
+fls,setup_slack_ns,0.006087
 fls,synth_cells,44272
 fls,timed_endpoints,67071
-fls,wire_length_um,877570
+fls,wire_length_um,877705
 fls_part,bench_headers_per_cycle,8
 fls_part,bench_level_loop_cycles,5
 fls_part,bench_uncontended_latency_cycles,8

@@ -9,33 +9,34 @@ load counters, the multicast table, configuration and link status. The block
 runs at 900 MHz in the ASAP7 kit with 36 SRAM macros and shifts its scan chains
 in four staggered slots of the test clock.
 
-![Final top layout of run T44, cells coloured by unit, partitions and multicast macros as outlines, the clock controller in blue at the centre](doc/images/fls_t44_units.png)
+![Final top layout of run T49, cells coloured by unit, partitions and multicast macros as outlines, the clock controller in blue at the centre](doc/images/fls_t49_units.png)
 
-The partition is signed off: `signoff run signoff/fls_part.toml -j 3` ends
+The partition is signed off: `signoff run signoff/fls_part.toml` ends
 SIGNOFF PASS with 28 checks passed on run P18, built by make from synthesis
-at 14a6f31 and signed off again at e843272, and `make LEVEL=fls_part checks`
+at 14a6f31, signed off again at e843272 and again at e869505 with the
+partition bench's stronger arbiter runs, and `make LEVEL=fls_part checks`
 passes on it.
 
-The top is **not signed off**. Run T44 is the top built by make from
-synthesis on P18's views at 98cba42, with the ECO stage's repair off and the
-threshold swap pass on. Its full sign-off (`signoff run signoff/fls.toml -j
-10 --record --out build/signoff_t44`) passes setup in every mode and corner,
-DRC, the gate-level bench on every run, levels, the port registers' clocks
-and the other checks, and leaves open hold in `capture` at FF (-1.97 ps at
-the port `ls_up[19]`, two endpoints), 87 pins over the slew limit on the
-southern partitions' header wires, 25 router violations at the western
-partitions' east pin edges with one short in LVS, and the 'tool:' IR row.
-Its gate-level bench and levels checks failed only on a stale pending row and
-on P18's sign-off predating e843272; with the row removed and P18 signed off
-again, `--only levels,gatesim,slack --out build/signoff_t44_rerun` passes
-levels and gatesim and leaves slack open under its pending row. Every open
+The top is **not signed off**. Run T49 is T44's routed top (built by make
+from synthesis on P18's views at 98cba42) through the ECO stage at 5927039,
+with hold repair, the reroute of the router's violations and a threshold
+swap pass, and without slew repair. Its full sign-off (`signoff run
+signoff/fls.toml -j 10 --record --out build/signoff_t49`) passes setup and
+hold in every mode and corner, routing (no violation), LVS (no short), DRC,
+the gate-level bench, levels and every other check but two, which stay open:
+86 pins over the slew limit at SS, and the 'tool:' IR row. Slack, routing and
+LVS failed there only on their pending rows, which have been removed; run
+again without them (`--out build/signoff_t49_rerun`) they pass. Every open
 item stands in `signoff/pending` with its figure.
 
 Every figure in this README comes from the run and commit that its row or
 sentence names; the repository is described at its latest commit. The
 arbiter's text changed after both layouts (e843272, for Icarus) without a
 change of logic: `signoff run signoff/fls_part.toml --only equiv` at e843272
-passes on P18's netlists.
+passes on P18's netlists, and both levels' sign-off runs since then read the
+latest text. Because make's content stamps would rebuild T44 from synthesis
+at the latest commit, T49's ECO stage ran by make in a checkout of 5927039
+with the arbiter's text of 98cba42.
 
 ## Targets and results
 
@@ -43,8 +44,10 @@ Run P18 (partition) ran by make from synthesis at 14a6f31 on ten threads
 (`make NUM_CORES=10 final abstract`), then its full sign-off (`signoff run
 signoff/fls_part.toml -j 3 --record --out build/signoff_p18`) and checks at
 14a6f31. Run T44 (top) ran by make from synthesis at 98cba42 on twelve
-threads, on P18's views (`make LEVEL=fls NUM_CORES=12 groute`, then `route`,
-then `ECO_REPAIR=0 final abstract`), then its full sign-off and checks. The
+threads, on P18's views (`make LEVEL=fls NUM_CORES=12 groute`, then
+`route`). Run T49 took T44's routed layout through `make LEVEL=fls
+NUM_CORES=12 eco final abstract` at 5927039 (see above), then its full
+sign-off and checks. The
 bench figures come from `signoff run --only design,bench` at 14a6f31, and
 the rate at full load from `make rate` at c5e55ff. "Bench" is `signoff run
 --only design,bench,mutants,coverage`; "signoff" is the full `signoff run` of
@@ -56,37 +59,37 @@ own scripts. The `runs/` folder holds a record for each run.
 | headers accepted per cycle | 8.0 | 8.000 (workload); 8.000 with random-group multicast from 16 links of one partition and 4 (2.5 a cycle) or 6 (2.75) of another; 7.999968 at full unicast load with every link's first offer in one cycle, 372 of 92,160,000 headers missing over 24 starts of 480,000 cycles (4.0 in a million, at most 5.9 in a million in a block of 40,000 cycles), and 411 of 122,880,000 over eight starts of 1,920,000 cycles (3.3 in a million); 0.9 in a million with first offers spread over 8 cycles, 0.3 with random first cycles (see Weaknesses) | bench, workload and `mc_split` runs (14a6f31); `make rate` with `RATE_PHASE` and `RATE_BLOCK` (c5e55ff) |
 | header to pick, no conflict | at most 9 cycles | 8 | bench, latency run (265e105) |
 | pick to every selector's levels | at most 7 cycles | 5 | bench, loop run (265e105) |
-| coverage, both levels | 90% of lines and branches | 100% and 100% | signoff, P18 and T44 |
-| mutants caught, partition | 85% of 30, 70% of 20 | 30 of 30, 19 of 20; the survivor proved equivalent (29 of 30 by the design's own bench alone, which binds at a release) | signoff, P18 at e843272; `make formal` |
+| coverage, both levels | 90% of lines and branches | 100% and 100% | signoff, P18 and T49 |
+| mutants caught, partition | 85% of 30, 70% of 20 | 30 of 30, 19 of 20; the survivor proved equivalent | signoff, P18 at e869505; `make formal` |
 | mutants caught, top | 85% of 30, 70% of 20 | 30 of 30, 20 of 20 | bench, mutants only (fa847a2) |
 | partition cells (synthesized) | about 24,000 (size check 72,000) | 24,574 counted by the size check | signoff, P18 |
-| top's own logic cells | size check 48,000 | 44,272, 7,475 flops (41,269 without buffers and ties); split by unit in the specification | signoff, T44 (98cba42); `make LEVEL=fls unit-cells` (a98bcad) |
-| die area | 17,950 um2 partition, 115,400 um2 top | 17,934.6 um2 (133.92 um square), 115,356.3 um2 (398 x 289.84 um) | floorplan, P18 and T44 |
+| top's own logic cells | size check 48,000 | 44,272, 7,475 flops (41,269 without buffers and ties); split by unit in the specification | signoff, T49 (98cba42's netlist); `make LEVEL=fls unit-cells` (a98bcad) |
+| die area | 17,950 um2 partition, 115,400 um2 top | 17,934.6 um2 (133.92 um square), 115,356.3 um2 (398 x 289.84 um) | floorplan, P18 and T44 (T49's) |
 | partition setup and hold, every mode, both corners | met | setup +1.83 ps, hold +4.2 ps (FF) | signoff, P18 |
 | partition slew, capacitance, clock slew | Liberty and SDC limits | pass, worst slew 260.7 ps, clock slew 39.7 ps (limit 60) | signoff, P18 |
 | partition DRC, LVS, IR (functional) | clean, within 0.8% | pass, 0.586% VDD, 0.464% VSS | signoff, P18 |
 | partition power | | 41.92 mW | signoff, P18 |
 | partition utilization | 53% | 53.8% | checks, P18 |
-| SLVT share | at most 32% | 17.1% partition; 11.5% top | checks, P18 and T44 |
-| hold buffers | under 10% of cell area | 6.6% partition (3,265); 4.3% top (4,288) | checks, P18 and T44 |
+| SLVT share | at most 32% | 17.1% partition; 11.5% top | checks, P18 and T49 |
+| hold buffers | under 10% of cell area | 6.6% partition (3,265); 4.5% top (4,516) | checks, P18 and T49 |
 | partition insertion delay | 255 ps budget | 180.0 to 211.4 ps at the flops with the constraints' driving cell, skew 31.5 ps | checks, P18 |
 | shift IR drop, partition | within its 0.8% share (1.0% at 1.25x) | 0.072% VDD, 0.063% VSS; 0.090% and 0.079% at 1.25x | checks, P18 |
 | partition input slew in the views | | setup and hold tabled at 10 to 320 ps, `max_transition` 320 ps on every data input (the integration notes give one input's setup) | abstract stage, P18 |
-| scan chains | at most 400 flops | 16 of 193 or 194 in a partition; top 20 chains of 364 to 382 | scan stage, P18 and T44 |
-| top timing after the tree | met | setup +1.6 ps, hold +16.6 ps (slow) and +9.2 ps (fast) on estimated wires | tree stage, T44 (98cba42) |
-| top timing on global routes after repair | within 60 ps to start detailed routing | setup +3.8 ps, hold +26.8 ps (slow) and +10.2 ps (fast), 4,288 hold buffers (4.3% of cell area) | global routing stage, T44 (98cba42) |
-| top global route overflow | none | 1 on the first route, 0 after each repair round | global routing stage, T44 (98cba42) |
-| top setup and hold, routed | met | setup +11.6 ps (`func`), +6.1 ps (`capture`), +381.4 ps (`shift`) at SS; hold +0.5 ps (`func`), -1.97 ps (`capture`, two endpoints at the port `ls_up[19]`, open), +6.0 ps (`shift`) at FF | signoff, T44 |
-| top pins over the slew limit | none | 87 at SS (44 at TT, 49 at FF), worst 438.0 ps at `u_part3/hdr_data[3]` (open; the ECO stage's repair was not run) | signoff, T44 |
-| router violations, LVS | none, clean | 25 after iteration 12, at the western partitions' east pin edges; LVS finds one of them, a short of `net15572` to `net20154` (open) | route stage and signoff, T44 |
-| gate-level bench | every run passes | 24 of 24, `mc_load,mc_split` included, on both netlists from every start | signoff, T44 |
-| insertion delay across the hierarchy | at most 595 ps, skew 100 ps | `func` 450.4 to 499.4 ps, skew 48.9 ps; `capture` 488.4 to 536.6 ps, skew 48.2 ps; `shift` 478.7 to 525.5 ps, skew 46.8 ps, routed and extracted, slow corner (the tree on estimated wires: T42's, `capture` up to 600.2 ps, open) | checks (flat timing), T44; stage checks, T42's tree |
-| flat timing across the hierarchy, routed | met | setup +1.9 ps (`func` and `capture`, slow); hold +0.5 ps (`func`, fast), +4.2 ps (`shift`, fast), -2.0 ps (`capture`, fast, the port miss that sign-off reads, open) | checks (flat timing), T44 |
-| slot share of scan flops | at most 35% a test_clk edge | 25.22% (5,008 of 19,859 scan flops), every edge one slot | checks (scan shift simulation), T44 with P18 |
-| capture pulses (review D2) | capture_count + 1 | exact on every scan flop in both patterns (4 and 1 pulses) | checks (scan shift simulation), T44 with P18 |
-| top IR drop (functional) | within 1.6% | sign-off 2.133% VDD at `u_part2`, 2.158% VSS at `u_part0`, at a partition's centre node (open, the 'tool:' row); 1.180% and 1.210% at the partitions' pin landings | signoff, T44; `scripts/ir_landing.py` in checks, T44 |
-| shift IR drop, top | within its 1.6% share (2.0% at 1.25x) | 0.307% VDD, 0.310% VSS; 0.384% and 0.388% at 1.25x | checks, T44 |
-| channel width between partitions | at most 12 um | 10.80 um horizontal arm; vertical arm 119.016 um (open, review D14) | checks (layout), T44 |
+| scan chains | at most 400 flops | 16 of 193 or 194 in a partition; top 20 chains of 364 to 382 | scan stage, P18 and T44 (T49's) |
+| top timing after the tree | met | setup +1.6 ps, hold +16.6 ps (slow) and +9.2 ps (fast) on estimated wires | tree stage, T44 (98cba42, T49's) |
+| top timing on global routes after repair | within 60 ps to start detailed routing | setup +3.8 ps, hold +26.8 ps (slow) and +10.2 ps (fast), 4,288 hold buffers (4.3% of cell area) | global routing stage, T44 (98cba42, T49's) |
+| top global route overflow | none | 1 on the first route, 0 after each repair round | global routing stage, T44 (98cba42, T49's) |
+| top setup and hold, routed | met | setup +12.4 ps (`func`), +6.1 ps (`capture`), +381.5 ps (`shift`) at SS; hold +6.0 ps in every mode at FF | signoff, T49 |
+| top pins over the slew limit | none | 86 at SS (44 at TT, 49 at FF), worst 438.0 ps at `u_part3/hdr_data[3]` (open; the ECO stage's slew repair is off, see Weaknesses) | signoff, T49 |
+| router violations, LVS | none, clean | none, clean (T44's 25 at the western partitions' east pin edges rerouted by the ECO stage, 0 after its 22nd iteration) | ECO stage and signoff, T49 |
+| gate-level bench | every run passes | 24 of 24, `mc_load,mc_split` included, on both netlists from every start | signoff, T49 |
+| insertion delay across the hierarchy | at most 595 ps, skew 100 ps | `func` 450.9 to 499.8 ps, skew 48.9 ps; `capture` 488.8 to 537.0 ps, skew 48.2 ps; `shift` 479.3 to 526.1 ps, skew 46.8 ps, routed and extracted, slow corner (T44's tree on estimated wires: 498.9 to 530.1 ps, skew 31.3 ps) | checks (flat timing), T49; stage checks, T44's tree |
+| flat timing across the hierarchy, routed | met | setup +1.9 ps (`func` and `capture`, slow); hold +4.2 ps in every mode (fast) | checks (flat timing), T49 |
+| slot share of scan flops | at most 35% a test_clk edge | 25.22% (5,008 of 19,859 scan flops), every edge one slot | checks (scan shift simulation), T49 with P18 |
+| capture pulses (review D2) | capture_count + 1 | exact on every scan flop in both patterns (4 and 1 pulses) | checks (scan shift simulation), T49 with P18 |
+| top IR drop (functional) | within 1.6% | sign-off 2.133% VDD at `u_part2`, 2.158% VSS at `u_part0`, at a partition's centre node (open, the 'tool:' row); 1.180% and 1.210% at the partitions' pin landings | signoff, T49; `scripts/ir_landing.py` in checks, T49 |
+| shift IR drop, top | within its 1.6% share (2.0% at 1.25x) | 0.307% VDD, 0.310% VSS; 0.384% and 0.388% at 1.25x | checks, T49 |
+| channel width between partitions | at most 12 um | 10.80 um horizontal arm; vertical arm 119.016 um (open, review D14) | checks (layout), T49 |
 
 The IR drop of both workloads at both levels, at 1x and 1.25x, is tabled in
 the specification (Layers and power), from earlier runs named there.
@@ -101,8 +104,10 @@ Plan its time: from an empty build folder the partition took 39 minutes to
 its views on ten threads with its ECO stage (P18), and the top 29 minutes
 from its floorplan to the end of its global route and about 145 minutes of
 detailed routing on twelve threads, bounded after iteration 12, beside other
-jobs (T44). Sign-off of the partition took 27 minutes on three threads (P18),
-and of the top about 35 minutes at `-j 10` (T44).
+jobs (T44), then 36 minutes through its ECO stage (29 of them in the ECO's
+route) and 16 minutes through the swap pass, final stage and views on twelve
+threads (T49). Sign-off of the partition took 27 minutes on three threads
+(P18), and of the top about 41 minutes at `-j 10` (T49).
 
 ## Using the repository
 
@@ -238,19 +243,20 @@ both levels whose input constraints are tabled on the input's slew, with a
 320 ps `max_transition` on every data input; the scan chain description with
 the tester sequence; the integration guide; the project's own checks, each
 shown failing on a bad input; the arbiter's own bench and the full-load rate
-run; a proof that the partition's surviving control mutant is equivalent; the top's routed setup in every mode and corner (T44), and flat timing
-across both levels; the top's cell count by unit; `make handoff`, `make checks`
-and `make signoff`.
+run; a proof that the partition's surviving control mutant is equivalent;
+the top's routed setup and hold in every mode and corner, its routing, LVS
+and DRC (T49), and flat timing across both levels; the top's cell count by
+unit; `make handoff`, `make checks` and `make signoff`.
 
-Open, each with its figure in `signoff/pending` (run T44 unless named): hold
-in `capture` at FF at the port `ls_up[19]` (-1.97 ps, two endpoints); 87
-header pins over the slew limit, since the ECO stage's repair was not run; 25
-router violations at the western partitions' east pin edges, with one short
-in LVS; the tree's flat timing on estimated wires (T42's tree; T44's tree was
-not judged by `make stage-checks`); the vertical arm's width (119.016 um
-against 12 um, review D14); the functional IR drop, where sign-off ties each
-partition's current to one node at its pin middles (a 'tool:' row, tried
-again on T44; `scripts/ir_landing.py` stands in).
+Open, each with its figure in `signoff/pending` (run T49 unless named): 86
+pins over the slew limit at SS, on wire-bound nets of many loads in the
+multicast macros' channel, five inputs whose buffers stand far from their
+ports and the direct header wires to `u_part3`; the tree's timing on
+estimated wires (T44's tree, `make stage-checks`: setup -3.2 ps in `func`
+and -5.2 ps in `capture`, met once routed); the vertical arm's width (119.016
+um against 12 um, review D14); the functional IR drop, where sign-off ties
+each partition's current to one node at its pin middles (a 'tool:' row, tried
+again on T49; `scripts/ir_landing.py` stands in).
 
 Weaknesses found on the way and not covered by a check:
 - The intake arbiter gives no per-link wait bound, and a bench probe saw
@@ -309,6 +315,17 @@ Weaknesses found on the way and not covered by a check:
   Sign-off's mutant of that wrap (link 3 never wins bank 5's second search)
   is caught only by `arb_wrap`, an extra bench of the partition, which does
   not count at a release, where the draw reads 29 of 30.
+- The top's slew misses need nets rerouted: on T44's routes the ECO stage's
+  slew repair put a buffer at the start of a 52 um net, whose wire after it
+  rerouted among the held nets took 400 ps (run T45), so that repair is off
+  at the top. A swap of every missing net's driver to SL took the misses
+  from 87 to 57 only. The ECO also reroutes a held net beside its changes on
+  other layers: on T46 the port `ls_up[22]`'s 101 um wire got 43 ps faster,
+  and its hold at FF fell from +45.1 to +3.9 ps.
+- The ECO stage reroutes only the nets in the router's violations and those
+  named in `ECO_REROUTE_NETS`. Sign-off's routing check found three shorts of
+  `tbl_bitmap[19]` that the router had not reported (T47, T48), so that net
+  is named for the top.
 - The ECO stage's route on T42's layout stopped twice in the router's guide
   processing (an access pattern index out of range) when its setup repair
   resized 65 cells; the cause was not found (run T43's record).
@@ -331,13 +348,14 @@ Weaknesses found on the way and not covered by a check:
 - The tree is judged on estimated wires with M5's values, while its lines
   route on M5 to M7.
 
-`runs/signoff.csv` holds P18's and T44's sign-off figures, written by
+`runs/signoff.csv` holds P18's and T49's sign-off figures, written by
 `signoff run --record`. `make checks` at the top reads sign-off's IR result
 from `build/signoff/fls/ir`, where `make signoff` writes it; for a sign-off
 run with its own `--out`, give that folder as `SIGNOFF_OUT`, as in `make
-LEVEL=fls checks SIGNOFF_OUT=build/signoff_t44`.
+LEVEL=fls checks SIGNOFF_OUT=build/signoff_t49`.
 
 The arbiter's text changed at e843272, after P18 and T44 were built, so make
-rebuilds both levels from synthesis at the latest commit. The change moves no
+rebuilds both levels from synthesis at the latest commit, and T49's ECO ran
+in a checkout with 98cba42's arbiter text. The change moves no
 logic (the grant register names its two positions instead of looping over
 them, for Icarus).
