@@ -85,3 +85,14 @@ After the arbiter's text change for Icarus (e843272, no change of logic),
 the full sign-off was run again on the same layout with the same command:
 SIGNOFF PASS with 28 checks passed, the equivalence check passing against
 the new text and the mutant check catching 30 of 30 and 19 of 20.
+
+A review of the arbiter then found four one-line mutants that the partition
+runs passed and only the arbiter's own bench caught (a credit return lost in
+a cycle with a request, no multicast second grant after a unicast one, no
+multicast pair, a start that skips link 0 after a grant to link 15).
+``arb_load`` now counts each lane's credits after the load, and ``arb_wrap``
+offers a multicast header beside each kind of first grant and links 0, 1
+and 2 after a grant to link 15 alone. Each of the four fails them in a
+scratch copy. The full sign-off on the same layout at e869505 (``-j 6``)
+ended SIGNOFF PASS with 28 checks passed, the mutant check catching 30 of
+30 (one more proved equivalent) and 19 of 20.
