@@ -66,30 +66,42 @@ SYNTH_KEEP_REGISTERS ?=
 # Cells kept out of mapping and repair
 DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-export LEVEL NUM_CORES PLATFORM_DIR TECH_LEF SITE BUILD DESIGN_TOP DESIGN_FILES DESIGN_INCLUDES
-export PRIMARY_TAG
-export STDCELL_LIBS STDCELL_LEFS MACRO_LIBS MACRO_LEFS BLOCK_LEFS BLOCK_LIBS DONT_USE_CELLS
-export FAST_BLOCK_LIBS BLOCK_GDS BLOCK_CLOCK
+# Settings that the stages read from their environment
+# FLOW_EXPORTS gathers every variable that this make exports; one export line at the end of the
+# settings exports them all. A make that another make's recipe starts inherits them, and a level's
+# settings that are set with ?= would then take the other level's values, so the targets that run
+# make for a level (ci, signoff, ci-flow) take every one of them out of the environment first.
+FLOW_EXPORTS := LEVEL NUM_CORES FLOW_THREADS PLATFORM_DIR TECH_LEF SITE BUILD DESIGN_TOP DESIGN_FILES \
+  DESIGN_INCLUDES PRIMARY_TAG
+FLOW_EXPORTS += STDCELL_LIBS STDCELL_LEFS MACRO_LIBS MACRO_LEFS BLOCK_LEFS BLOCK_LIBS DONT_USE_CELLS
+FLOW_EXPORTS += FAST_BLOCK_LIBS BLOCK_GDS BLOCK_CLOCK
 SYNTH_PARAMS ?=
-export SYNTH_PARAMS MACROS SYNTH_BLACKBOXES SYNTH_KEEP_REGISTERS CLOCK_PERIOD_PS SDC_FILE
+FLOW_EXPORTS += SYNTH_PARAMS MACROS SYNTH_BLACKBOXES SYNTH_KEEP_REGISTERS CLOCK_PERIOD_PS SDC_FILE
 CHANNEL_MOUTH_UM ?= 0
-export DIE_WIDTH DIE_HEIGHT CORE_MARGIN MACRO_HALO TAP_CELL TAP_DISTANCE PLACE_DENSITY CHANNEL_MOUTH_UM
-export FAST_STDCELL_LIBS MAX_ROUTING_LAYER
-export SCAN_EXCLUDE SCAN_FIRST_CHAIN SCAN_CHAIN_GROUPS
+FLOW_EXPORTS += DIE_WIDTH DIE_HEIGHT CORE_MARGIN MACRO_HALO TAP_CELL TAP_DISTANCE PLACE_DENSITY CHANNEL_MOUTH_UM
+FLOW_EXPORTS += FAST_STDCELL_LIBS MAX_ROUTING_LAYER
+FLOW_EXPORTS += SCAN_EXCLUDE SCAN_FIRST_CHAIN SCAN_CHAIN_GROUPS VT_FLAVOURS
 
-OPENROAD := openroad -exit -no_init -threads $(NUM_CORES)
+# Threads of the flow's stages
+# Placement and detailed routing come out alike only at one thread count, so a level's settings
+# pin FLOW_THREADS at the count of its recorded runs, and NUM_CORES does not change it. A level
+# that pins none runs on NUM_CORES threads.
+FLOW_THREADS ?= $(NUM_CORES)
+OPENROAD := env NUM_CORES=$(FLOW_THREADS) openroad -exit -no_init -threads $(FLOW_THREADS)
+# Clear the settings out of a recipe's environment before it runs make for a level
+CLEAN_ENV = env $(addprefix -u ,$(sort $(FLOW_EXPORTS)))
 
 # Bound timing repair at the top
 # A full repair pass over the top's 379 failing endpoints after the tree had not ended after 25
 # minutes, so the top repairs a tenth of its failing endpoints in at most 300 moves a call.
 REPAIR_TIMING_ARGS ?= $(if $(filter fls,$(LEVEL)),-repair_tns 10 -max_iterations 300)
-export REPAIR_TIMING_ARGS
+FLOW_EXPORTS += REPAIR_TIMING_ARGS
 
 # Long clock wires get a buffer about every CLOCK_REPEATER_UM um; the clock network and the nets
 # of the instances that CLOCK_REPEATER_PATTERN names count. A level that sets no distance gets none.
 CLOCK_REPEATER_UM ?=
 CLOCK_REPEATER_PATTERN ?=
-export CLOCK_REPEATER_UM CLOCK_REPEATER_PATTERN
+FLOW_EXPORTS += CLOCK_REPEATER_UM CLOCK_REPEATER_PATTERN
 
 # A level that names a box fences the clock controller's cells in it. A level that gives a tap size
 # splits the registers of each clock root into tiles of that size, each on a tap fed by a line of
@@ -100,23 +112,23 @@ CLOCK_ROOT_CELLS ?=
 CLOCK_TAP_UM ?=
 CLOCK_LINE_UM ?=
 CLOCK_CONTROL_RING_UM ?=
-export CLOCK_CONTROL_BOX CLOCK_CONTROL_CELLS CLOCK_ROOT_CELLS CLOCK_TAP_UM CLOCK_LINE_UM CLOCK_CONTROL_RING_UM
+FLOW_EXPORTS += CLOCK_CONTROL_BOX CLOCK_CONTROL_CELLS CLOCK_ROOT_CELLS CLOCK_TAP_UM CLOCK_LINE_UM CLOCK_CONTROL_RING_UM
 
 # A level may keep the nets at some block pins out of repair, with their port buffers of one master
 # (place.tcl).
 DIRECT_NET_PINS ?=
 DIRECT_NET_DRIVER ?=
-export DIRECT_NET_PINS DIRECT_NET_DRIVER
+FLOW_EXPORTS += DIRECT_NET_PINS DIRECT_NET_DRIVER
 
 # A level that names its shift constraints gets a hold repair in shift mode after the tree.
 SHIFT_SDC_FILE ?=
-export SHIFT_SDC_FILE
+FLOW_EXPORTS += SHIFT_SDC_FILE
 
 # Hold margin of timing repair after the tree and at global route, in ps
 HOLD_MARGIN_PS ?= 12
 # The shift hold pass at the tree may ask the scan inputs for this much more hold (shift_hold.tcl).
 SHIFT_INPUT_HOLD_MARGIN_PS ?= 0
-export HOLD_MARGIN_PS SHIFT_INPUT_HOLD_MARGIN_PS
+FLOW_EXPORTS += HOLD_MARGIN_PS SHIFT_INPUT_HOLD_MARGIN_PS
 
 # Timing ECO on the routed layout
 # The ECO stage repairs slew and load misses, setup under ECO_SETUP_MARGIN_PS and hold under
@@ -149,8 +161,8 @@ VT_ECO_SDC_FILES ?=
 VT_ECO_SETUP_MARGIN_PS ?= 5
 VT_ECO_HOLD_MARGIN_PS ?= 5
 VT_ECO_GUARD_PS ?= 10
-export VT_ECO_SDC_FILES VT_ECO_SETUP_MARGIN_PS VT_ECO_HOLD_MARGIN_PS VT_ECO_GUARD_PS
-export ECO_HOLD_MARGIN_PS ECO_SETUP_MARGIN_PS ECO_REPAIR ECO_MODE_SDC_FILES ECO_ROUTE_END_ITER \
+FLOW_EXPORTS += VT_ECO_SDC_FILES VT_ECO_SETUP_MARGIN_PS VT_ECO_HOLD_MARGIN_PS VT_ECO_GUARD_PS
+FLOW_EXPORTS += ECO_HOLD_MARGIN_PS ECO_SETUP_MARGIN_PS ECO_REPAIR ECO_MODE_SDC_FILES ECO_ROUTE_END_ITER \
   ECO_SETUP_REPAIR ECO_SETUP_REPAIR_ARGS ECO_SLEW_REPAIR ECO_REROUTE_NETS
 
 # A first pass may start detailed routing with some global overflow and some setup miss on global
@@ -176,12 +188,12 @@ ROUTE_EDGE_FREE_UM ?= 0
 # A level may close layers of the global route in the side columns beside its blocks
 # (flow/LEVEL/global_route.tcl).
 ROUTE_SIDE_CLOSED_LAYERS ?=
-export ROUTE_MAX_OVERFLOW ROUTE_MAX_SETUP_MISS_PS DETAILED_ROUTE_END_ITER GLOBAL_ROUTE_ITERATIONS ROUTE_REPAIR ROUTE_REPAIR_ROUNDS \
+FLOW_EXPORTS += ROUTE_MAX_OVERFLOW ROUTE_MAX_SETUP_MISS_PS DETAILED_ROUTE_END_ITER GLOBAL_ROUTE_ITERATIONS ROUTE_REPAIR ROUTE_REPAIR_ROUNDS \
   ROUTE_LAYER_ADJUSTMENTS ROUTE_GCELL_UM ROUTE_EDGE_FREE_UM GLOBAL_ROUTE_CLEAR_ITERATIONS ROUTE_SIDE_CLOSED_LAYERS
 timed = /usr/bin/time -f "$(1) %e s" -a -o $(BUILD)/reports/runtime.txt
 
 .PHONY: all synth floorplan pdn place scan cts groute route eco final abstract handoff checks stage-checks formal arbiter-test rate unit-cells signoff bumps ci ci-flow \
-  pictures violation-picture ir-picture clean FORCE
+  pictures violation-picture ir-picture print-settings clean FORCE
 all: place
 
 synth: $(BUILD)/1_synth.v
@@ -199,22 +211,12 @@ abstract: $(BUILD)/$(DESIGN_TOP).lef $(foreach corner,slow typ fast,$(BUILD)/$(D
 
 # Run the partition through global placement with every stage's checks as errors.
 ci-flow:
-	$(MAKE) LEVEL=fls_part place
+	$(CLEAN_ENV) $(MAKE) LEVEL=fls_part place
 
 # Run every continuous integration step
-# Run the CI checks. Each level's make must read its own settings, so nothing this make exports
-# reaches them.
-FLOW_EXPORTS := LEVEL PLATFORM_DIR TECH_LEF SITE BUILD DESIGN_TOP DESIGN_FILES DESIGN_INCLUDES \
-  PRIMARY_TAG STDCELL_LIBS STDCELL_LEFS MACRO_LIBS MACRO_LEFS BLOCK_LEFS BLOCK_LIBS DONT_USE_CELLS \
-  FAST_BLOCK_LIBS BLOCK_GDS BLOCK_CLOCK \
-  SYNTH_PARAMS MACROS SYNTH_BLACKBOXES SYNTH_KEEP_REGISTERS CLOCK_PERIOD_PS SDC_FILE DIE_WIDTH \
-  DIE_HEIGHT CORE_MARGIN MACRO_HALO TAP_CELL TAP_DISTANCE PLACE_DENSITY VT_FLAVOURS \
-  SCAN_EXCLUDE SCAN_FIRST_CHAIN SCAN_CHAIN_GROUPS REPAIR_TIMING_ARGS HOLD_MARGIN_PS CLOCK_REPEATER_UM \
-  CLOCK_REPEATER_PATTERN \
-  ROUTE_MAX_OVERFLOW ROUTE_MAX_SETUP_MISS_PS DETAILED_ROUTE_END_ITER ECO_HOLD_MARGIN_PS ECO_SETUP_MARGIN_PS \
-  GLOBAL_ROUTE_ITERATIONS GLOBAL_ROUTE_CLEAR_ITERATIONS ROUTE_REPAIR ECO_REPAIR
+# Each level's make must read its own settings, so nothing this make exports reaches them.
 ci:
-	env $(addprefix -u ,$(FLOW_EXPORTS)) NUM_CORES=$(NUM_CORES) bash scripts/ci.sh
+	$(CLEAN_ENV) NUM_CORES=$(NUM_CORES) bash scripts/ci.sh
 
 # Content stamps
 # A stamp holds the checksums of a stage's inputs and the values of its settings. It is rewritten
@@ -304,7 +306,9 @@ $(STAMPS)/final: $(FINAL_INPUTS) FORCE
 # Each corner's timing view is written in a session of its own with only that corner's Liberty,
 # because with several corners loaded every view takes the slow corner's clock-to-output.
 ABSTRACT_SOURCE ?= final
-export VIEW_INPUT_SLEWS_PS ?= 10 40 80 160 320
+VIEW_INPUT_SLEWS_PS ?= 10 40 80 160 320
+FLOW_EXPORTS += VIEW_INPUT_SLEWS_PS
+export $(FLOW_EXPORTS)
 ABSTRACT_INPUTS = $(BUILD)/$(ABSTRACT_SOURCE).odb $(if $(filter final,$(ABSTRACT_SOURCE)),$(BUILD)/final.spef) \
   $(SDC_INPUTS) $(PLATFORM_DIR)/setRC.tcl flow/checks.tcl flow/abstract.tcl flow/slew_views.py
 ABSTRACT_VARS = VT_FLAVOURS MACROS ABSTRACT_SOURCE VIEW_INPUT_SLEWS_PS
@@ -448,9 +452,14 @@ stage-checks: $(BUILD)/$(STAGE).odb
 	env STAGE=$(STAGE) $(OPENROAD) -log $(BUILD)/logs/view_$(STAGE).log flow/stage_view.tcl
 	bash scripts/stage_checks.sh $(BUILD) $(STAGE)
 
+# Print the settings that the stages read from their environment, one NAME=value a line
+print-settings:
+	@$(foreach var,$(sort $(FLOW_EXPORTS)),printf '%s\n' '$(var)=$($(var))';)
+
 # Rebuild both levels from a clean checkout, judge them and run the own checks
+# With SIGNOFF_SETTINGS_ONLY=1 it only prints the settings that each level's build would read.
 signoff:
-	bash scripts/signoff.sh
+	$(CLEAN_ENV) NUM_CORES=$(NUM_CORES) $(if $(SIGNOFF_JOBS),SIGNOFF_JOBS=$(SIGNOFF_JOBS)) bash scripts/signoff.sh
 
 # Bump sources for sign-off
 # The power grid step writes them beside its database. Sign-off includes the copy in signoff/, which

@@ -76,7 +76,10 @@ start_step function_fls signoff run signoff/fls.toml --only lock,design,bench,mu
   -j 3 --out "$out/signoff_fls"
 
 # Take the partition through global placement with the flow's own checks as errors
-step flow_fls_part make ci-flow NUM_CORES="$cores"
+step flow_fls_part make ci-flow NUM_CORES="$cores" FLOW_THREADS="$cores"
+
+# Check that each level's build under make signoff reads its own settings, and that the check can fail
+step settings bash scripts/settings_test.sh
 
 # Hold the placed partition to the floorplan and scan targets
 check_floorplan() {
@@ -121,7 +124,7 @@ step_fails formal_bad_scheduler bash formal/prove.sh control_scheduler
 # Judge constraints and taps early at both levels
 step early_fls_part signoff run signoff/fls_part.toml --early build/fls_part/4_place.odb \
   --out "$out/early_fls_part"
-step synth_fls make LEVEL=fls synth NUM_CORES="$cores"
+step synth_fls make LEVEL=fls synth NUM_CORES="$cores" FLOW_THREADS="$cores"
 step early_fls signoff run signoff/fls.toml --early build/fls/1_synth.v --out "$out/early_fls"
 
 wait

@@ -7,8 +7,15 @@ cores=${NUM_CORES:-8}
 # Sign-off's parallel jobs; each job of the top's sign-off holds the whole layout.
 jobs=${SIGNOFF_JOBS:-$cores}
 out=build/signoff_run
-mkdir -p "$out"
 failures=()
+
+# Print the settings that each level's build below would read, and stop
+if [ "${SIGNOFF_SETTINGS_ONLY:-0}" = 1 ]; then
+  for level in fls_part fls; do
+    make -s --no-print-directory LEVEL="$level" NUM_CORES="$cores" print-settings | sed "s/^/$level: /" || exit 1
+  done
+  exit 0
+fi
 
 # Run one step, keep its log and note a failure
 step() {
@@ -25,6 +32,8 @@ step() {
   fi
   grep -E '^(FAIL|OPEN|ERROR) |^SIGNOFF' "$out/$name.log" | sed 's/^/    /' || true
 }
+
+mkdir -p "$out"
 
 # Build the partition and its views, then judge it
 step build_fls_part make LEVEL=fls_part NUM_CORES="$cores" final abstract handoff

@@ -4,6 +4,11 @@ DESIGN_TOP := fls
 SDC_FILE ?= sdc/fls_func.sdc
 MACROS := fakeram7_256x256 fakeram_256x64
 
+# Threads
+# Runs T44 and T49, which runs/signoff.csv records, ran on twelve threads; their placement and
+# routes repeat only at that count.
+FLOW_THREADS := 12
+
 # Hardened partition
 BLOCK_LEFS := build/fls_part/fls_part.lef
 BLOCK_LIBS := build/fls_part/fls_part_slow.lib

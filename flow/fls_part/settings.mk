@@ -5,6 +5,11 @@ RTL_EXCLUDE := rtl/fls.sv
 SDC_FILE ?= sdc/fls_part_func.sdc
 MACROS := fakeram_256x64
 
+# Threads
+# Run P18, which runs/signoff.csv records, ran on ten threads; its placement and routes repeat only
+# at that count.
+FLOW_THREADS := 10
+
 # Synthesis
 # LVT comes first, so flops and clock buffers take it. SLVT is added because the placed partition
 # missed 1111 ps by 85 ps with LVT and RVT alone. It then took 14% of the cells, against the limit

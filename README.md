@@ -126,7 +126,10 @@ through global placement with the flow's own checks as errors, holds the
 placed partition to the floorplan and scan targets, runs the arbiter's own
 bench, the four-state reset check of the top RTL in Icarus and the
 equivalence proof of the partition's control survivor (each of these four
-checks is also shown failing on a bad input), measures the header rate at
+checks is also shown failing on a bad input), checks that each level's
+build under `make signoff` reads that level's own settings and not those of
+the level that `make` exports (`scripts/settings_test.sh`, which also runs
+the comparison without the clearing and requires it to fail), measures the header rate at
 full unicast load (`make rate`), and runs `signoff run --early` on both
 levels.
 
@@ -146,7 +149,8 @@ Other targets, each for `LEVEL=fls_part` (the default) or `LEVEL=fls`:
 | `arbiter-test` | the arbiter's own bench: directed pairing cases and 200,000 random cycles checked against the most grants that the free slots and credits allow |
 | `rate` | the top bench's `full_rate` run on `RATE_SEEDS` (8) random starts of `RATE_CYCLES` (120,000) cycles, with every link's first offer in one cycle (`RATE_PHASE=aligned`; `staggered` spreads them over 8 cycles, `random` draws each), with the headers missing against 8 a cycle, also in blocks of `RATE_BLOCK` cycles where that is set |
 | `unit-cells` | the top's synthesized cells by unit (`LEVEL=fls`) |
-| `signoff` | rebuilds both levels from a clean checkout, runs `signoff` at each level and the own checks; `NUM_CORES` threads for the flow and `SIGNOFF_JOBS` (default `NUM_CORES`) jobs for sign-off |
+| `signoff` | rebuilds both levels from a clean checkout, runs `signoff` at each level and the own checks; the flow's stages on each level's pinned `FLOW_THREADS` (10 at the partition, 12 at the top), `NUM_CORES` threads for synthesis and the own checks, and `SIGNOFF_JOBS` (default `NUM_CORES`) jobs for sign-off; with `SIGNOFF_SETTINGS_ONLY=1` it prints the settings that each level's build would read |
+| `print-settings` | the settings that the level's stages read from their environment, one a line |
 
 Every stage reruns only when the content of its inputs or of the settings it
 reads changes. A stage's scripts must not be edited while it runs: OpenSTA
