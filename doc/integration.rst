@@ -10,10 +10,10 @@ formats and port timing, and the Quthing-FLS specification gives the design
 behind them.
 
 The block is not signed off. Every figure in this guide comes from the
-layout that is handed off, run P18 for the partition (built by make from
-synthesis at 14a6f31) and run T44 for the top (built by make from synthesis
-at 98cba42 on P18's views, with the threshold swap pass and without the ECO
-stage's repair), unless a sentence names another run. The items that keep
+layout that is handed off, run P19 for the partition and run T50 for the
+top, both built by make from an empty build folder, T50 on P19's views with
+the ECO stage's hold repair and the threshold swap pass, unless a sentence
+names another run. The items that keep
 the top from signing off are listed under Open items with their figures; the
 partition's sign-off passes. ``make handoff`` writes the
 hand-off views again from the final databases that a build holds.
@@ -98,9 +98,9 @@ need no phase relation. The specification allows at most 595 ps of
 insertion delay from ``clk`` to any flop and 100 ps of skew across the
 hierarchy (Quthing-FLS specification, section Clocks). The table gives the
 flops' clock arrival and skew in each mode, as the project's flat timing of
-both levels measured them on T44's extracted final layout.
+both levels measured them on T50's extracted final layout.
 
-.. list-table:: Insertion delay and skew at the flops, T44 (ps)
+.. list-table:: Insertion delay and skew at the flops, T50 (ps)
    :header-rows: 1
    :widths: 14 14 22 12 22 16
 
@@ -112,29 +112,29 @@ both levels measured them on T44's extracted final layout.
      - Skew
    * - ``func``
      - ``clk``
-     - 450.4 to 499.4
-     - 48.9
-     - 289.2 to 330.9
-     - 41.7
+     - 454.5 to 511.1
+     - 56.5
+     - 287.2 to 336.4
+     - 49.2
    * - ``capture``
      - ``clk``
-     - 488.4 to 536.6
-     - 48.2
-     - 308.8 to 349.9
-     - 41.1
+     - 489.6 to 550.0
+     - 60.4
+     - 305.2 to 357.4
+     - 52.2
    * - ``shift``
      - ``test_clk``
-     - 478.7 to 525.5
-     - 46.8
-     - 298.3 to 338.5
-     - 40.2
+     - 491.5 to 546.9
+     - 55.4
+     - 305.6 to 355.1
+     - 49.5
 
 The clock controller's own flops (the slot ring, the ``scan_en``
 synchronizers and the capture controllers) are clocked from the clock trunks
 ahead of the distribution and are left out of the skew. Inside a partition
-the flops arrive 180.0 to 211.4 ps after its clock port with the
-constraints' driving cell, with 31.5 ps of skew, against a budget of 255 ps
-(P18).
+the flops arrive 185.8 to 220.6 ps after its clock port with the
+constraints' driving cell, with 34.8 ps of skew, against a budget of 255 ps
+(P19).
 
 The Liberty views carry the insertion delay as clock tree path arcs of the
 clock pins, so chip timing with the views counts the block's trees and you
@@ -227,8 +227,9 @@ The Liberty views hold for input slews from 10 to 320 ps. Each data input's
 setup and hold are tables on the input's own slew, characterized at 10, 40,
 80, 160 and 320 ps, and each data input carries a ``max_transition`` of
 320 ps, the kit cells' limit, so your timing flags a slower edge. A slow
-edge costs setup inside the block: on P18's slow view a header input
-(``hdr_data[17]``) needs -14.4 ps of setup at 10 ps and 42.5 ps at 320 ps.
+edge costs setup inside the block: on P19's slow view a header input
+(``hdr_data[17]``) needs -19.1 ps of setup at 10 ps and 37.3 ps at 320 ps
+(rising data).
 
 Resets
 ======
@@ -278,7 +279,7 @@ Test
 The block is fully scanned and shifts in four staggered slots of
 ``test_clk``, so that no shift edge clocks more than about a quarter of its
 flops (25.22% on the busiest edge, 5,008 of 19,859, in the shift
-simulation of T44 with P18). Capture runs on ``clk``
+simulation of T50 with P19). Capture runs on ``clk``
 and ``ls_clk``, with pulses that the block's two capture controllers make.
 
 .. list-table:: Timing modes
@@ -412,14 +413,14 @@ those modes' constraints.
        boxes, because the kit gives them no layout.
      - The stream stops on any cell without layout other than the SRAMs and
        on any cell not placed in the block. Sign-off DRC and LVS pass on
-       P18; on T44 DRC passes and LVS finds one short (Open items).
+       P19 and on T50.
    * - ``LEVEL.lef``
      - Abstract with the pins above, the supply pins (M6 straps in the
        partition, M9 straps in the top) and an obstruction on every layer up
        to M9 over the whole outline at the top. The partition's obstructions
        reach M6 and leave a 1.08 um strip along its west and south edges
        open.
-     - T44 was placed and routed on P18's abstract.
+     - T50 was placed and routed on P19's abstract.
    * - ``LEVEL_slow.lib``, ``LEVEL_typ.lib``, ``LEVEL_fast.lib``
      - Timing models of the ``func`` mode at SS 0.63 V 100 C, TT 0.70 V
        25 C and FF 0.77 V 0 C, from the extracted final layout with
@@ -429,7 +430,7 @@ those modes' constraints.
        merged the five into tables on the input's slew and gave every data
        input a ``max_transition`` of 320 ps. The SRAMs have a typical view
        only, which every corner takes under the constraints' 10% derate.
-     - T44's flow and sign-off read P18's three views. The
+     - T50's flow and sign-off read P19's three views. The
        merge refuses a sweep whose views differ anywhere but in the input
        constraints. The top's views are not read by any chip-level run.
    * - ``LEVEL.v``
@@ -446,10 +447,11 @@ those modes' constraints.
      - Each mode's constraints with every budget resolved to a number
        against a reference register, in standard SDC commands only
      - Read back in OpenSTA with the hand-off netlist and slow parasitics
-       by ``flow/handoff_sdc.tcl``, which writes them. P17's read back at
-       +0.3 ps of setup in ``func`` and ``capture``, +856.6 ps in
-       ``shift``, and +11.7 ps of hold in every mode. They were not written
-       for P18 or T44.
+       by ``flow/handoff_sdc.tcl``, which writes them, at the slow corner.
+       P19's read back at +4.6 ps of setup in ``func`` and ``capture``,
+       +866.8 ps in ``shift``, and +22.2 ps of hold in every mode; T50's at
+       +7.2 ps of setup in ``func``, +5.5 ps in ``capture`` and +375.9 ps in
+       ``shift``, and +18.0 to +25.4 ps of hold.
    * - ``LEVEL_scan_chains.txt``
      - Every chain with its slot, length, scan ports, inversion, lockup
        latch and flops in shift order. The top's lists all 84 chains, the
@@ -471,28 +473,22 @@ keeps it open.
 
    * - Item
      - Figure
-   * - Hold
-     - T44, ``capture`` at FF: -1.97 ps at the port ``ls_up[19]`` to its
-       register, two endpoints. Every other mode and corner meets hold, and
-       setup is met in every mode.
    * - Tree timing
-     - T42's tree on estimated wires: setup -4.0 ps in ``capture``, and the
-       latest ``capture`` flop at 600.2 ps against 595 ps. T44's tree was not
-       judged that way; on its extracted final layout the latest ``capture``
-       flop is at 536.6 ps.
+     - T50's tree on estimated wires (flat timing of both levels): setup
+       -3.6 ps in ``capture`` and +0.5 ps in ``func``, and the latest
+       ``capture`` flop at 579.6 ps against 595 ps. On the extracted final
+       layout setup is met in every mode and the latest ``capture`` flop is
+       at 550.0 ps.
    * - Slew
-     - T44: 87 pins over the 320 ps limit at SS (44 at TT, 49 at FF), worst
-       438.0 ps at ``u_part3/hdr_data[3]``, on the header wires to the
-       southern partitions.
-   * - Routing
-     - T44: 25 router violations after iteration 12, M4 to M6 at the east
-       pin edges of partitions 0 and 2 (x 139.7 to 140.1 um). LVS finds one
-       of them as a short.
+     - T50: 76 pins over the 320 ps limit at SS (33 at TT, 30 at FF), worst
+       426.9 ps at a placement buffer's input; 39 of them on three buffered
+       nets of 32 to 42 loads in the channel between the southern multicast
+       macros.
    * - IR drop
      - Sign-off ties each partition's current to one node at its pins'
-       middles and reads 2.133% on ``VDD`` and 2.158% on ``VSS`` against
-       1.6% (T44); at the pins' landings (``scripts/ir_landing.py``) the
-       drop is 1.180% and 1.210%.
+       middles and reads 2.130% on ``VDD`` and 2.155% on ``VSS`` against
+       1.6% (T50); with the partitions' drop taken at their pins' landings
+       (``scripts/ir_landing.py``) the drop is 1.190% and 1.209%.
    * - Vertical arm
      - 119.016 um between the partitions against the specification's 12 um
        channel (Quthing-FLS design review, D14). The arm holds the multicast

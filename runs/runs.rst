@@ -663,6 +663,26 @@ macros.
      - 0 (T44's routes)
      - 0; DRC and LVS clean
      - 16,710
+   * - P19
+     - fls_part
+     - e622129 (958df0f's stage inputs), by make from an empty build folder, ten threads
+     - GDS, full sign-off (SIGNOFF PASS, 28 passed)
+     - +4.59
+     - 0
+     - +1.81 (FF)
+     - 0
+     - 0; DRC and LVS clean
+     - 8,424
+   * - T50
+     - fls
+     - 958df0f on P19's views, by make from an empty build folder, twelve threads
+     - GDS, full sign-off (SIGNOFF OPEN, 27 passed; open: slew, the 'tool:' IR row)
+     - +5.5 (capture; +7.2 in func)
+     - 0.0
+     - +6.6 (FF, every mode)
+     - 0 (1 on the first route)
+     - 0 after iteration 7; DRC and LVS clean
+     - 16,710
 
 The records in this folder are titled by their runs: partition placement
 (P1 to P5), partition trial route (P6), partition route with both corners
@@ -685,7 +705,7 @@ the clock lines at minimum width through the global route (P13, T30,
 T31), and the partition edges clear of the router's edge cells with the
 ECO stage on at the top (T32), and the ECO stage on T32's routed layout
 (T33), and the header wires to the southern partitions kept out of repair
-(T34), and the decoded level shift with side margins without rows (T35), and the side columns closed in the global route (T36), and the checks on T35 with the ECO's port hold and the incremental global route (T37, T38), and both levels rebuilt with the configuration writes across a reset, the input slew views and the multicast lane views (P15 to P17, T39 to T42), and the ECO stage and threshold swap pass on T42's routes (T43), and the partition with the arbiter's second search by the first grant's kind (P18), and the top on P18's views (T44), and the ECO stage with repair on T44's routes (T45 to T49).
+(T34), and the decoded level shift with side margins without rows (T35), and the side columns closed in the global route (T36), and the checks on T35 with the ECO's port hold and the incremental global route (T37, T38), and both levels rebuilt with the configuration writes across a reset, the input slew views and the multicast lane views (P15 to P17, T39 to T42), and the ECO stage and threshold swap pass on T42's routes (T43), and the partition with the arbiter's second search by the first grant's kind (P18), and the top on P18's views (T44), and the ECO stage with repair on T44's routes (T45 to T49), and both levels rebuilt by make from an empty build folder (P19, T50).
 T5's timing is after the tree with estimated wires, and its overflow is that
 of a separate global route of the tree's database. T6's timing is on its
 global routes, T7's after repair on its first global route (its hold at the

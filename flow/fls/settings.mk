@@ -5,8 +5,8 @@ SDC_FILE ?= sdc/fls_func.sdc
 MACROS := fakeram7_256x256 fakeram_256x64
 
 # Threads
-# Runs T44 and T49, which runs/signoff.csv records, ran on twelve threads; their placement and
-# routes repeat only at that count.
+# The top's recorded runs (T44 to T50) ran on twelve threads. Placement and routes come out alike
+# only at one thread count.
 FLOW_THREADS := 12
 
 # Hardened partition

@@ -6,8 +6,8 @@ SDC_FILE ?= sdc/fls_part_func.sdc
 MACROS := fakeram_256x64
 
 # Threads
-# Run P18, which runs/signoff.csv records, ran on ten threads; its placement and routes repeat only
-# at that count.
+# The partition's recorded runs (P18, P19) ran on ten threads. Placement and routes come out alike
+# only at one thread count.
 FLOW_THREADS := 10
 
 # Synthesis

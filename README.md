@@ -9,45 +9,36 @@ load counters, the multicast table, configuration and link status. The block
 runs at 900 MHz in the ASAP7 kit with 36 SRAM macros and shifts its scan chains
 in four staggered slots of the test clock.
 
-![Final top layout of run T49, cells coloured by unit, partitions and multicast macros as outlines, the clock controller in blue at the centre](doc/images/fls_t49_units.png)
+![Final top layout of run T50, cells coloured by unit, partitions and multicast macros as outlines, the clock controller in blue at the centre](doc/images/fls_t50_units.png)
 
 The partition is signed off: `signoff run signoff/fls_part.toml` ends
-SIGNOFF PASS with 28 checks passed on run P18, built by make from synthesis
-at 14a6f31, signed off again at e843272 and again at e869505 with the
-partition bench's stronger arbiter runs, and `make LEVEL=fls_part checks`
-passes on it.
+SIGNOFF PASS with 28 checks passed on run P19, built by make from an empty
+build folder at the latest RTL, and `make LEVEL=fls_part checks` passes on
+it.
 
-The top is **not signed off**. Run T49 is T44's routed top (built by make
-from synthesis on P18's views at 98cba42) through the ECO stage at 5927039,
-with hold repair, the reroute of the router's violations and a threshold
-swap pass, and without slew repair. Its full sign-off (`signoff run
-signoff/fls.toml -j 10 --record --out build/signoff_t49`) passes setup and
-hold in every mode and corner, routing (no violation), LVS (no short), DRC,
-the gate-level bench, levels and every other check but two, which stay open:
-86 pins over the slew limit at SS, and the 'tool:' IR row. Slack, routing and
-LVS failed there only on their pending rows, which have been removed; run
-again without them (`--out build/signoff_t49_rerun`) they pass. Every open
-item stands in `signoff/pending` with its figure.
+The top is **not signed off**. Run T50, built by make from an empty build
+folder on P19's views, with the ECO stage's hold repair and a threshold swap
+pass and without slew repair, ends SIGNOFF OPEN with 27 checks passed
+(`signoff run signoff/fls.toml -j 10 --record`). It passes setup and hold in
+every mode and corner, routing (no violation), LVS (no short), DRC, the
+gate-level bench, levels and every other check but two, which stay open: 76
+pins over the slew limit at SS, and the 'tool:' IR row. Every open item
+stands in `signoff/pending` with its figure.
 
 Every figure in this README comes from the run and commit that its row or
-sentence names; the repository is described at its latest commit. The
-arbiter's text changed after both layouts (e843272, for Icarus) without a
-change of logic: `signoff run signoff/fls_part.toml --only equiv` at e843272
-passes on P18's netlists, and both levels' sign-off runs since then read the
-latest text. Because make's content stamps would rebuild T44 from synthesis
-at the latest commit, T49's ECO stage ran by make in a checkout of 5927039
-with the arbiter's text of 98cba42.
+sentence names; the repository is described at its latest commit.
 
 ## Targets and results
 
-Run P18 (partition) ran by make from synthesis at 14a6f31 on ten threads
-(`make NUM_CORES=10 final abstract`), then its full sign-off (`signoff run
-signoff/fls_part.toml -j 3 --record --out build/signoff_p18`) and checks at
-14a6f31. Run T44 (top) ran by make from synthesis at 98cba42 on twelve
-threads, on P18's views (`make LEVEL=fls NUM_CORES=12 groute`, then
-`route`). Run T49 took T44's routed layout through `make LEVEL=fls
-NUM_CORES=12 eco final abstract` at 5927039 (see above), then its full
-sign-off and checks. The
+Runs P19 (partition) and T50 (top) were built by make from an empty build
+folder with the build steps of `make signoff`: `make LEVEL=fls_part
+NUM_CORES=10 final abstract handoff` at e622129 on ten threads, then `make
+LEVEL=fls NUM_CORES=8 final abstract handoff` at 958df0f on the twelve
+threads that the top's settings pin; the stages' inputs and settings are the
+same at both commits. Their sign-offs ran as `make signoff` runs them, with
+`--record` added (`signoff run signoff/fls_part.toml -j 3 --record` and
+`signoff run signoff/fls.toml -j 10 --record`), and their checks as
+`scripts/checks.sh LEVEL`. The
 bench figures come from `signoff run --only design,bench` at 14a6f31, and
 the rate at full load from `make rate` at c5e55ff. "Bench" is `signoff run
 --only design,bench,mutants,coverage`; "signoff" is the full `signoff run` of
@@ -59,37 +50,37 @@ own scripts. The `runs/` folder holds a record for each run.
 | headers accepted per cycle | 8.0 | 8.000 (workload); 8.000 with random-group multicast from 16 links of one partition and 4 (2.5 a cycle) or 6 (2.75) of another; 7.999968 at full unicast load with every link's first offer in one cycle, 372 of 92,160,000 headers missing over 24 starts of 480,000 cycles (4.0 in a million, at most 5.9 in a million in a block of 40,000 cycles), and 411 of 122,880,000 over eight starts of 1,920,000 cycles (3.3 in a million); 0.9 in a million with first offers spread over 8 cycles, 0.3 with random first cycles (see Weaknesses) | bench, workload and `mc_split` runs (14a6f31); `make rate` with `RATE_PHASE` and `RATE_BLOCK` (c5e55ff) |
 | header to pick, no conflict | at most 9 cycles | 8 | bench, latency run (265e105) |
 | pick to every selector's levels | at most 7 cycles | 5 | bench, loop run (265e105) |
-| coverage, both levels | 90% of lines and branches | 100% and 100% | signoff, P18 and T49 |
-| mutants caught, partition | 85% of 30, 70% of 20 | 30 of 30, 19 of 20; the survivor proved equivalent | signoff, P18 at e869505; `make formal` |
-| mutants caught, top | 85% of 30, 70% of 20 | 30 of 30, 20 of 20 | bench, mutants only (fa847a2) |
-| partition cells (synthesized) | about 24,000 (size check 72,000) | 24,574 counted by the size check | signoff, P18 |
-| top's own logic cells | size check 48,000 | 44,272, 7,475 flops (41,269 without buffers and ties); split by unit in the specification | signoff, T49 (98cba42's netlist); `make LEVEL=fls unit-cells` (a98bcad) |
-| die area | 17,950 um2 partition, 115,400 um2 top | 17,934.6 um2 (133.92 um square), 115,356.3 um2 (398 x 289.84 um) | floorplan, P18 and T44 (T49's) |
-| partition setup and hold, every mode, both corners | met | setup +1.83 ps, hold +4.2 ps (FF) | signoff, P18 |
-| partition slew, capacitance, clock slew | Liberty and SDC limits | pass, worst slew 260.7 ps, clock slew 39.7 ps (limit 60) | signoff, P18 |
-| partition DRC, LVS, IR (functional) | clean, within 0.8% | pass, 0.586% VDD, 0.464% VSS | signoff, P18 |
-| partition power | | 41.92 mW | signoff, P18 |
-| partition utilization | 53% | 53.8% | checks, P18 |
-| SLVT share | at most 32% | 17.1% partition; 11.5% top | checks, P18 and T49 |
-| hold buffers | under 10% of cell area | 6.6% partition (3,265); 4.5% top (4,516) | checks, P18 and T49 |
-| partition insertion delay | 255 ps budget | 180.0 to 211.4 ps at the flops with the constraints' driving cell, skew 31.5 ps | checks, P18 |
-| shift IR drop, partition | within its 0.8% share (1.0% at 1.25x) | 0.072% VDD, 0.063% VSS; 0.090% and 0.079% at 1.25x | checks, P18 |
-| partition input slew in the views | | setup and hold tabled at 10 to 320 ps, `max_transition` 320 ps on every data input (the integration notes give one input's setup) | abstract stage, P18 |
-| scan chains | at most 400 flops | 16 of 193 or 194 in a partition; top 20 chains of 364 to 382 | scan stage, P18 and T44 (T49's) |
-| top timing after the tree | met | setup +1.6 ps, hold +16.6 ps (slow) and +9.2 ps (fast) on estimated wires | tree stage, T44 (98cba42, T49's) |
-| top timing on global routes after repair | within 60 ps to start detailed routing | setup +3.8 ps, hold +26.8 ps (slow) and +10.2 ps (fast), 4,288 hold buffers (4.3% of cell area) | global routing stage, T44 (98cba42, T49's) |
-| top global route overflow | none | 1 on the first route, 0 after each repair round | global routing stage, T44 (98cba42, T49's) |
-| top setup and hold, routed | met | setup +12.4 ps (`func`), +6.1 ps (`capture`), +381.5 ps (`shift`) at SS; hold +6.0 ps in every mode at FF | signoff, T49 |
-| top pins over the slew limit | none | 86 at SS (44 at TT, 49 at FF), worst 438.0 ps at `u_part3/hdr_data[3]` (open; the ECO stage's slew repair is off, see Weaknesses) | signoff, T49 |
-| router violations, LVS | none, clean | none, clean (T44's 25 at the western partitions' east pin edges rerouted by the ECO stage, 0 after its 22nd iteration) | ECO stage and signoff, T49 |
-| gate-level bench | every run passes | 24 of 24, `mc_load,mc_split` included, on both netlists from every start | signoff, T49 |
-| insertion delay across the hierarchy | at most 595 ps, skew 100 ps | `func` 450.9 to 499.8 ps, skew 48.9 ps; `capture` 488.8 to 537.0 ps, skew 48.2 ps; `shift` 479.3 to 526.1 ps, skew 46.8 ps, routed and extracted, slow corner (T44's tree on estimated wires: 498.9 to 530.1 ps, skew 31.3 ps) | checks (flat timing), T49; stage checks, T44's tree |
-| flat timing across the hierarchy, routed | met | setup +1.9 ps (`func` and `capture`, slow); hold +4.2 ps in every mode (fast) | checks (flat timing), T49 |
-| slot share of scan flops | at most 35% a test_clk edge | 25.22% (5,008 of 19,859 scan flops), every edge one slot | checks (scan shift simulation), T49 with P18 |
-| capture pulses (review D2) | capture_count + 1 | exact on every scan flop in both patterns (4 and 1 pulses) | checks (scan shift simulation), T49 with P18 |
-| top IR drop (functional) | within 1.6% | sign-off 2.133% VDD at `u_part2`, 2.158% VSS at `u_part0`, at a partition's centre node (open, the 'tool:' row); 1.180% and 1.210% at the partitions' pin landings | signoff, T49; `scripts/ir_landing.py` in checks, T49 |
-| shift IR drop, top | within its 1.6% share (2.0% at 1.25x) | 0.307% VDD, 0.310% VSS; 0.384% and 0.388% at 1.25x | checks, T49 |
-| channel width between partitions | at most 12 um | 10.80 um horizontal arm; vertical arm 119.016 um (open, review D14) | checks (layout), T49 |
+| coverage, both levels | 90% of lines and branches | 100% and 100% | signoff, P19 and T50 |
+| mutants caught, partition | 85% of 30, 70% of 20 | 30 of 30, 19 of 20; the survivor proved equivalent | signoff, P19; `make formal` |
+| mutants caught, top | 85% of 30, 70% of 20 | 29 of 30, 20 of 20; the survivor is the partition arbiter's second-search wrap, which only the partition's `arb_wrap` run catches (see Weaknesses) | signoff, T50 |
+| partition cells (synthesized) | about 24,000 (size check 72,000) | 24,951 counted by the size check | signoff, P19 |
+| top's own logic cells | size check 48,000 | 44,272, 7,475 flops (41,269 without buffers and ties); split by unit in the specification | signoff, T50; `make LEVEL=fls unit-cells` (a98bcad) |
+| die area | 17,950 um2 partition, 115,400 um2 top | 17,934.6 um2 (133.92 um square), 115,356.3 um2 (398 x 289.84 um) | floorplan, P19 and T50 |
+| partition setup and hold, every mode, both corners | met | setup +4.59 ps, hold +1.81 ps (FF) | signoff, P19 |
+| partition slew, capacitance, clock slew | Liberty and SDC limits | pass, worst slew 274.1 ps, clock slew 47.0 ps (limit 60) | signoff, P19 |
+| partition DRC, LVS, IR (functional) | clean, within 0.8% | pass, 0.500% VDD, 0.514% VSS | signoff, P19 |
+| partition power | | 41.86 mW | signoff, P19 |
+| partition utilization | 53% | 54.0% | checks, P19 |
+| SLVT share | at most 32% | 16.5% partition; 11.2% top | checks, P19 and T50 |
+| hold buffers | under 10% of cell area | 6.3% partition (3,126); 4.7% top (4,745) | checks, P19 and T50 |
+| partition insertion delay | 255 ps budget | 185.8 to 220.6 ps at the flops with the constraints' driving cell, skew 34.8 ps | checks, P19 |
+| shift IR drop, partition | within its 0.8% share (1.0% at 1.25x) | 0.078% VDD, 0.074% VSS; 0.097% and 0.093% at 1.25x | checks, P19 |
+| partition input slew in the views | | setup and hold tabled at 10 to 320 ps, `max_transition` 320 ps on every data input (the integration notes give one input's setup) | abstract stage, P19 |
+| scan chains | at most 400 flops | 16 of 193 or 194 in a partition; top 20 chains of 364 to 382 | scan stage, P19 and T50 |
+| top timing after the tree | met | setup +2.8 ps, hold +23.7 ps (slow) and +10.0 ps (fast) on estimated wires | tree stage, T50 |
+| top timing on global routes after repair | within 60 ps to start detailed routing | setup +0.9 ps, hold +25.8 ps (slow) and +8.3 ps (fast), 4,493 hold buffers (4.5% of cell area) | global routing stage, T50 |
+| top global route overflow | none | 1 on the first route, 0 after each repair round | global routing stage, T50 |
+| top setup and hold, routed | met | setup +7.2 ps (`func`), +5.5 ps (`capture`), +375.9 ps (`shift`) at SS; hold +6.6 ps in every mode at FF | signoff, T50 |
+| top pins over the slew limit | none | 76 at SS (33 at TT, 30 at FF), worst 426.9 ps at the input of placement buffer `place15494` (open; the ECO stage's slew repair is off, see Weaknesses) | signoff, T50 |
+| router violations, LVS | none, clean | none, clean (the detailed route reached 0 after its seventh iteration, the ECO's route 0) | route and ECO stages and signoff, T50 |
+| gate-level bench | every run passes | 24 of 24, `mc_load,mc_split` included, on both netlists from every start | signoff, T50 |
+| insertion delay across the hierarchy | at most 595 ps, skew 100 ps | `func` 454.5 to 511.1 ps, skew 56.5 ps; `capture` 489.6 to 550.0 ps, skew 60.4 ps; `shift` 491.5 to 546.9 ps, skew 55.4 ps, routed and extracted, slow corner (T50's tree on estimated wires: `func` 484.8 to 541.9 ps, skew 57.1 ps) | checks (flat timing), T50; stage checks, T50's tree |
+| flat timing across the hierarchy, routed | met | setup +3.0 ps (`func` and `capture`, slow); hold +1.8 ps in every mode (fast) | checks (flat timing), T50 |
+| slot share of scan flops | at most 35% a test_clk edge | 25.22% (5,008 of 19,859 scan flops), every edge one slot | checks (scan shift simulation), T50 with P19 |
+| capture pulses (review D2) | capture_count + 1 | exact on every scan flop in both patterns (4 and 1 pulses) | checks (scan shift simulation), T50 with P19 |
+| top IR drop (functional) | within 1.6% | sign-off 2.130% VDD at `u_part2`, 2.155% VSS at `u_part0`, at a partition's centre node (open, the 'tool:' row); 1.190% and 1.209% with the partitions' drop taken at their pin landings | signoff, T50; `scripts/ir_landing.py` in checks, T50 |
+| shift IR drop, top | within its 1.6% share (2.0% at 1.25x) | 0.306% VDD, 0.309% VSS; 0.382% and 0.386% at 1.25x | checks, T50 |
+| channel width between partitions | at most 12 um | 10.80 um horizontal arm; vertical arm 119.016 um (open, review D14) | checks (layout), T50 |
 
 The IR drop of both workloads at both levels, at 1x and 1.25x, is tabled in
 the specification (Layers and power), from earlier runs named there.
@@ -100,14 +91,12 @@ No release has been made. Release 1.0 waits for a top that signs off, or for
 the closure work to end with its misses listed; it will come from a clean
 checkout with `make signoff` run once end to end, and `signoff run --record`
 and `signoff run --release` at each level.
-Plan its time: from an empty build folder the partition took 39 minutes to
-its views on ten threads with its ECO stage (P18), and the top 29 minutes
-from its floorplan to the end of its global route and about 145 minutes of
-detailed routing on twelve threads, bounded after iteration 12, beside other
-jobs (T44), then 36 minutes through its ECO stage (29 of them in the ECO's
-route) and 16 minutes through the swap pass, final stage and views on twelve
-threads (T49). Sign-off of the partition took 27 minutes on three threads
-(P18), and of the top about 41 minutes at `-j 10` (T49).
+Plan its time: from an empty build folder the partition took 32 minutes to
+its views on ten threads (P19), and the top 155 minutes from synthesis to
+its views on twelve threads, 100 of them in detailed routing and 7 in the
+ECO stage's route, beside the partition's sign-off (T50). Sign-off of the
+partition took 23 minutes at `-j 3` beside the top's flow (P19), and of the
+top 39 minutes at `-j 10` (T50).
 
 ## Using the repository
 
@@ -221,11 +210,12 @@ failing on a bad input kept in `tests/cases/`.
 
 ## Status
 
-CI (`.ci/run`) passed in a fresh clone with an empty HOME at e843272 (20
-steps in 11 minutes on four cores), the last commit that changes code; the
-commits after it change documents, run records and sign-off lists. The
-figures above come from the runs and commits named in
-each row; the documents describe the repository at its latest commit.
+CI (`.ci/run`) passed in a fresh clone with an empty HOME at 958df0f (21
+steps in 8.7 minutes on four cores), the last commit that changes how
+anything runs; the commits after it change documents, comments, run records
+and sign-off lists. The figures above come from the runs and commits named
+in each row, P19 and T50 for the layouts; the documents describe the
+repository at its latest commit.
 
 RTL freeze: the RTL was frozen at commit 10b38b1. Since then it has changed
 only for a reason from a report, a review or a failing test, named in the
@@ -242,25 +232,24 @@ configuration writes across a core reset (`cfg_reset`, and `tbl_reset` at
 the partition) and random-group multicast split over two partitions
 (`mc_split`); the RTL of both levels at full size; constraints for three
 modes at both levels; the partition from synthesis to GDS and its hand-off
-views with a full sign-off run that ends SIGNOFF PASS (P18); timing views of
+views with a full sign-off run that ends SIGNOFF PASS (P19); timing views of
 both levels whose input constraints are tabled on the input's slew, with a
 320 ps `max_transition` on every data input; the scan chain description with
 the tester sequence; the integration guide; the project's own checks, each
 shown failing on a bad input; the arbiter's own bench and the full-load rate
 run; a proof that the partition's surviving control mutant is equivalent;
 the top's routed setup and hold in every mode and corner, its routing, LVS
-and DRC (T49), and flat timing across both levels; the top's cell count by
+and DRC (T50), and flat timing across both levels; the top's cell count by
 unit; `make handoff`, `make checks` and `make signoff`.
 
-Open, each with its figure in `signoff/pending` (run T49 unless named): 86
-pins over the slew limit at SS, on wire-bound nets of many loads in the
-multicast macros' channel, five inputs whose buffers stand far from their
-ports and the direct header wires to `u_part3`; the tree's timing on
-estimated wires (T44's tree, `make stage-checks`: setup -3.2 ps in `func`
-and -5.2 ps in `capture`, met once routed); the vertical arm's width (119.016
+Open, each with its figure in `signoff/pending` (run T50 unless named): 76
+pins over the slew limit at SS, 39 of them on three placement buffers' nets
+of many loads in the channel between the southern multicast macros; the tree's timing on
+estimated wires (T50's tree, `make stage-checks`: setup +0.5 ps in `func`
+and -3.6 ps in `capture`, met once routed); the vertical arm's width (119.016
 um against 12 um, review D14); the functional IR drop, where sign-off ties
 each partition's current to one node at its pin middles (a 'tool:' row, tried
-again on T49; `scripts/ir_landing.py` stands in).
+again on T50; `scripts/ir_landing.py` stands in).
 
 Weaknesses found on the way and not covered by a check:
 - The intake arbiter gives no per-link wait bound, and a bench probe saw
@@ -319,11 +308,13 @@ Weaknesses found on the way and not covered by a check:
   Sign-off's mutant of that wrap (link 3 never wins bank 5's second search)
   is caught only by `arb_wrap`, an extra bench of the partition, which does
   not count at a release, where the draw reads 29 of 30.
+  The top's draw on T50 met the same kind of mutant (the wrap of bank 4 in
+  `u_part0`), which the top's bench does not catch either: it reads 29 of 30.
 - The top's slew misses need nets rerouted: on T44's routes the ECO stage's
   slew repair put a buffer at the start of a 52 um net, whose wire after it
   rerouted among the held nets took 400 ps (run T45), so that repair is off
   at the top. A swap of every missing net's driver to SL took the misses
-  from 87 to 57 only. The ECO also reroutes a held net beside its changes on
+  from 87 to 57 only. T50, rebuilt with the repair off, has 76. The ECO also reroutes a held net beside its changes on
   other layers: on T46 the port `ls_up[22]`'s 101 um wire got 43 ps faster,
   and its hold at FF fell from +45.1 to +3.9 ps.
 - The ECO stage reroutes only the nets in the router's violations and those
@@ -343,7 +334,7 @@ Weaknesses found on the way and not covered by a check:
   under 8 never reads 8.000.
 - The ECO stage's swap of a new buffer without a twin to a twin's master has
   run only in a trial session; P17's ECO turned its one such cell instead.
-- P18's fast-corner hold stands at +4.2 ps, with no ECO margin at the
+- P19's fast-corner hold stands at +1.8 ps, with no ECO margin at the
   partition.
 - Yosys gave the top a slightly different cell count in repeated runs of the
   same RTL and script (40,644 to 40,804 before the lane views), so a rebuild
@@ -352,14 +343,10 @@ Weaknesses found on the way and not covered by a check:
 - The tree is judged on estimated wires with M5's values, while its lines
   route on M5 to M7.
 
-`runs/signoff.csv` holds P18's and T49's sign-off figures, written by
+`runs/signoff.csv` holds P19's and T50's sign-off figures, written by
 `signoff run --record`. `make checks` at the top reads sign-off's IR result
 from `build/signoff/fls/ir`, where `make signoff` writes it; for a sign-off
-run with its own `--out`, give that folder as `SIGNOFF_OUT`, as in `make
-LEVEL=fls checks SIGNOFF_OUT=build/signoff_t49`.
+run with its own `--out`, give that folder as `SIGNOFF_OUT`: after
+`signoff run signoff/fls.toml --out build/signoff_try`, run `make LEVEL=fls
+checks SIGNOFF_OUT=build/signoff_try`.
 
-The arbiter's text changed at e843272, after P18 and T44 were built, so make
-rebuilds both levels from synthesis at the latest commit, and T49's ECO ran
-in a checkout with 98cba42's arbiter text. The change moves no
-logic (the grant register names its two positions instead of looping over
-them, for Icarus).
