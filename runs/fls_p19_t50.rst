@@ -235,3 +235,22 @@ The layout picture of T50's final stage is ``doc/images/fls_t50_units.png``
 and its congestion map ``doc/images/fls_t50_congestion.png``
 (``make LEVEL=fls pictures PICTURE_STAGE=final``); the congestion map reads
 no overflow on M2 to M7.
+
+make signoff
+============
+
+``make signoff NUM_CORES=10`` then ran end to end on this build, at
+958df0f's code with the pending rows above, in 79 minutes:
+
+- ``build_fls_part`` and ``build_fls`` found every stage current (3 and 4
+  seconds), since the settings that each level's build read under
+  ``make signoff`` are those that built P19 and T50.
+- ``signoff_fls_part``: SIGNOFF PASS, 29 passed, the record check among them
+  (every figure equal to P19's record).
+- ``signoff_fls``: SIGNOFF OPEN, 28 passed, the record check among them;
+  open: ``electrical`` and ``ir``, with T50's figures.
+- ``checks_fls_part`` passed; ``checks_fls`` failed on the vertical arm's
+  width alone, with the other figures as above.
+
+It exits with make's status 2, since ``checks_fls`` fails on the vertical
+arm. That miss stands in ``signoff/pending``.

@@ -38,7 +38,12 @@ threads that the top's settings pin; the stages' inputs and settings are the
 same at both commits. Their sign-offs ran as `make signoff` runs them, with
 `--record` added (`signoff run signoff/fls_part.toml -j 3 --record` and
 `signoff run signoff/fls.toml -j 10 --record`), and their checks as
-`scripts/checks.sh LEVEL`. The
+`scripts/checks.sh LEVEL`. `make signoff NUM_CORES=10` then ran end to end
+on that build in 79 minutes: its build steps found every stage current, the
+partition's sign-off passed (29 checks, the record among them), the top's
+ended SIGNOFF OPEN (28 passed; open: slew and the 'tool:' IR row), and the
+own checks failed only on the vertical arm, so it exits with status 2 (run
+record `runs/fls_p19_t50.rst`). The
 bench figures come from `signoff run --only design,bench` at 14a6f31, and
 the rate at full load from `make rate` at c5e55ff. "Bench" is `signoff run
 --only design,bench,mutants,coverage`; "signoff" is the full `signoff run` of
@@ -240,7 +245,8 @@ shown failing on a bad input; the arbiter's own bench and the full-load rate
 run; a proof that the partition's surviving control mutant is equivalent;
 the top's routed setup and hold in every mode and corner, its routing, LVS
 and DRC (T50), and flat timing across both levels; the top's cell count by
-unit; `make handoff`, `make checks` and `make signoff`.
+unit; `make handoff`, `make checks` and `make signoff`, whose builds read
+each level's own settings (checked in CI by `scripts/settings_test.sh`).
 
 Open, each with its figure in `signoff/pending` (run T50 unless named): 76
 pins over the slew limit at SS, 39 of them on three placement buffers' nets
